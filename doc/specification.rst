@@ -1,0 +1,638 @@
+.. ----------------------------------------------------------------------
+.. specification.rst
+.. Iasi-SCR block specification
+.. ----------------------------------------------------------------------
+
+==========================
+Iasi-SCR block specification
+==========================
+
+1 Design
+========
+
+Iasi-SCR answers TCP SYNs to a virtual IP (VIP) with a SYN cookie and validates
+the cookie in the returning ACK, so that a flow is installed in the switch's
+flow table only after the client has completed the handshake. One instance
+serves one 800G ingress pipe. It takes one parsed IPv4/TCP header vector every
+cycle of ``clk`` (1.2 GHz, which covers minimum-size frames at 1.19 Gpps),
+returns one result for every header exactly 18 cycles later, and queues an
+install record for every newly validated flow.
+
+The block is one flat ASAP7 macro, ``iasi_scr``, with 16 SRAM macros. The
+hierarchy of units is kept through synthesis so that placement and reports can
+find each unit by instance name.
+
+Normal operation is as follows. A SYN to a VIP is metered per VIP. A
+conforming SYN gets a ``SYN_COOKIE`` result that carries the cookie ISN, the
+acknowledgment number and the checksum delta that the deparser needs to turn
+the SYN into a SYN-ACK. An ACK that missed the flow table (a stateless ACK) is
+decoded as a cookie. When the cookie is valid, the flow is looked up in the
+pending-flow filter. A new flow takes a filter entry and its install record is
+queued toward the flow table. Later ACKs of the same flow, until the flow
+table confirms the install, are reported as duplicates. Every other header
+gets a ``PASS`` result.
+
+2 Ports
+=======
+
+Every data port is registered at the block boundary. Table 1 lists the ports.
+The header and result ports carry no backpressure. The install port uses a
+valid/ready handshake.
+
+Table 1. Ports.
+
+=================  ===  =====  ========  ========  =====  =======================================
+Port               Dir  Width  Clock     Budget    Edge   Function
+=================  ===  =====  ========  ========  =====  =======================================
+``hdr_valid``      in   1      clk       330 ps    north  header vector valid
+``hdr_data``       in   448    clk       330 ps    north  parsed header vector (section 3)
+``res_valid``      out  1      clk       330 ps    south  result valid, one for each header
+``res_data``       out  128    clk       330 ps    south  result (section 4)
+``inst_valid``     out  1      clk       420 ps    south  install record valid
+``inst_ready``     in   1      clk       420 ps    south  flow table accepts the record
+``inst_data``      out  192    clk       420 ps    south  install record (section 5)
+``cmpl_valid``     in   1      clk       420 ps    south  install completion valid
+``cmpl_data``      in   8      clk       420 ps    south  completion status and filter tag
+``ring_in_valid``  in   1      ring_clk  2.0 ns    east   register ring word valid
+``ring_in_data``   in   16     ring_clk  2.0 ns    east   register ring word
+``ring_out_valid`` out  1      ring_clk  2.0 ns    east   register ring word valid
+``ring_out_data``  out  16     ring_clk  2.0 ns    east   register ring word
+``clk``            in   1      --        --        north  core clock, at mid-length
+``rst_n``          in   1      --        async     north  core reset, active low
+``ring_clk``       in   1      --        --        east   ring clock
+``ring_rst_n``     in   1      --        async     east   ring reset, active low
+``scan_en``        in   1      --        4.0 ns    west   scan shift enable
+``scan_mode``      in   1      --        4.0 ns    west   scan test mode
+``scan_in``        in   17     --        4.0 ns    west   16 core chains and 1 ring chain
+``scan_out``       out  17     --        4.0 ns    east   chain outputs
+=================  ===  =====  ========  ========  =====  =======================================
+
+Budgets are the external delay at the pin, counted from the mean clock arrival
+at the block's registers. The scan ports are timed in mode ``shift`` only. In
+the RTL ``scan_out`` is driven low. The chains are stitched after placement.
+
+3 Header vector
+===============
+
+The header vector is the parser's common IPv4/TCP header vector. Table 2 gives
+the layout. Bit 0 is the least significant bit of ``hdr_data``. Multi-byte
+protocol fields are given as numbers, most significant byte in the most
+significant bits. The block reads the fields marked R. The others are
+reserved fields of the common vector that the block does not read.
+
+Table 2. Header vector layout.
+
+=========  ======  =====================  ===  ============================================
+Bits       Width   Field                  Use  Meaning
+=========  ======  =====================  ===  ============================================
+47:0       48      ``ts_ns``              R    ingress timestamp, ns, wraps at 2^48
+48         1       ``vip_hit``            R    destination address and port are a VIP
+57:49      9       ``vip_index``          R    VIP index, 0 to 511
+58         1       ``flow_miss``          R    the flow lookup missed (stateless segment)
+59         1       ``ipv4_tcp``           R    IPv4 without error, TCP header parsed
+91:60      32      ``ip_src``             R    source address
+123:92     32      ``ip_dst``             R    destination address
+139:124    16      ``tcp_sport``          R    source port
+155:140    16      ``tcp_dport``          R    destination port
+187:156    32      ``tcp_seq``            R    sequence number
+219:188    32      ``tcp_ack``            R    acknowledgment number
+227:220    8       ``tcp_flags``          R    CWR ECE URG ACK PSH RST SYN FIN, bit 227 is CWR
+243:228    16      ``tcp_window``              window
+259:244    16      ``tcp_checksum``            TCP checksum
+260        1       ``mss_present``        R    the MSS option is present
+276:261    16      ``mss_value``          R    MSS option value
+292:277    16      ``ip_total_length``         IPv4 total length
+308:293    16      ``ip_id``                   IPv4 identification
+324:309    16      ``ip_frag``                 IPv4 flags and fragment offset
+332:325    8       ``ip_ttl``                  IPv4 time to live
+340:333    8       ``ip_tos``                  IPv4 type of service
+356:341    16      ``ip_checksum``             IPv4 header checksum
+360:357    4       ``tcp_data_offset``         TCP data offset
+376:361    16      ``tcp_urgent``              urgent pointer
+377        1       ``wscale_present``          window scale option present
+381:378    4       ``wscale_shift``            window scale shift
+382        1       ``sack_permitted``          SACK-permitted option present
+383        1       ``tsopt_present``           timestamp option present
+415:384    32      ``tsopt_value``             timestamp option value
+423:416    8       ``ingress_port``            ingress port number
+431:424    8       ``parser_flags``            parser exception flags
+447:432    16      ``reserved_447_432``        reserved
+=========  ======  =====================  ===  ============================================
+
+3.1 Classification
+------------------
+
+A header is classified in cycle 1 as follows. ``enable`` is bit 0 of the
+``CONTROL`` register (section 11).
+
+=============  ==============================================================================
+Class          Condition
+=============  ==============================================================================
+SYN            ``enable & ipv4_tcp & vip_hit`` and flags SYN set, ACK, RST and FIN clear
+ACK            ``enable & ipv4_tcp & vip_hit & flow_miss`` and flags ACK set, SYN and RST clear
+other          every other valid header
+=============  ==============================================================================
+
+4 Result
+========
+
+Every valid header gives exactly one result. A header captured at the edge
+that ends cycle 0 (``hdr_valid`` sampled high at edge n) gives ``res_valid``
+high after edge n+18, in header order. The result is valid for one cycle.
+Table 3 lists the result fields and Table 4 the verdicts.
+
+Table 3. Result fields.
+
+=========  =====  ================  ================================================================
+Bits       Width  Field             Content
+=========  =====  ================  ================================================================
+2:0        3      ``verdict``       Table 4
+11:3       9      ``vip``           VIP index of the header (zero for ``PASS``)
+43:12      32     ``isn``           SYN: cookie ISN. ACK verdicts: the decoded cookie, ack - 1
+75:44      32     ``ack``           SYN: seq + 1. ACK verdicts: client ISN, seq - 1
+91:76      16     ``csum_delta``    SYN: checksum delta (section 6.4). Otherwise zero
+107:92     16     ``mss``           SYN: reply MSS. ACK verdicts: MSS of the cookie's class
+113:108    6      ``tag``           ``ACK_INSTALLED`` and ``ACK_DUPLICATE``: filter entry. Otherwise zero
+127:114    14     ``refusals``      SYN verdicts: the VIP's refusal count after this SYN. Otherwise zero
+=========  =====  ================  ================================================================
+
+For ``PASS`` every field but ``verdict`` is zero. For ``ACK_NOT_COOKIE`` the
+``isn``, ``ack`` and ``mss`` fields are filled as for the other ACK verdicts.
+
+Table 4. Verdicts.
+
+=====  ===================  ==================================================================
+Code   Name                 Meaning
+=====  ===================  ==================================================================
+0      ``PASS``             not a SYN or stateless ACK to a VIP, or the block is disabled
+1      ``SYN_COOKIE``       SYN conforms to the meter; send a SYN-ACK with the cookie
+2      ``SYN_REFUSED``      SYN refused by the meter, or displaced by a rate write (section 7.3)
+3      ``ACK_INSTALLED``    valid cookie, new flow; an install record is queued
+4      ``ACK_DUPLICATE``    valid cookie, flow already pending in the filter
+5      ``ACK_PUNTED``       valid cookie, new flow, but not admitted (filter full or guard)
+6      ``ACK_NOT_COOKIE``   stateless ACK whose cookie does not validate
+7      --                   not used
+=====  ===================  ==================================================================
+
+5 Install record and completion
+===============================
+
+An ``ACK_INSTALLED`` result queues one install record. Records leave on
+``inst_*`` in the order of their results. A record is transferred at every edge
+where ``inst_valid`` and ``inst_ready`` are both high. ``inst_valid`` is
+never withdrawn, and ``inst_data`` is stable, until the transfer.
+
+Table 5. Install record.
+
+=========  =====  ===============  =============================================
+Bits       Width  Field            Content
+=========  =====  ===============  =============================================
+31:0       32     ``ip_src``       client address
+63:32      32     ``ip_dst``       VIP address
+79:64      16     ``tcp_sport``    client port
+95:80      16     ``tcp_dport``    VIP port
+104:96     9      ``vip``          VIP index
+136:105    32     ``server_isn``   cookie ISN, ack - 1
+168:137    32     ``client_isn``   seq - 1
+184:169    16     ``mss``          MSS of the cookie's class
+190:185    6      ``tag``          filter entry
+191        1      --               zero
+=========  =====  ===============  =============================================
+
+Bits 95:0 form the flow tuple, which is also the filter's match key.
+
+The flow table answers each record with a completion on ``cmpl_valid`` and
+``cmpl_data``. ``cmpl_data[5:0]`` is the tag and ``cmpl_data[7:6]`` the
+status (0 installed, 1 table full, 2 and 3 other failure). Every status frees
+the entry. A completion is accepted only when its tag names an entry that is
+valid, whose record has been sent, and that has no accepted completion yet.
+Every other completion is ignored and counted (section 11). An accepted
+completion frees its entry after the completion guard delay (section 8.4).
+
+The flow table's completion latency, from the record's transfer to its
+completion, is at least 8 and at most 2,000 cycles. The upstream depth, from
+the flow lookup of a packet to its header at ``hdr_*``, is at most 24 cycles.
+
+6 Cookie and hash
+=================
+
+6.1 Time slot
+-------------
+
+The time slot is ``slot = ts_ns[47:34]``, 14 bits, so one slot lasts 2^34 ns
+(17.18 s) and the slot count wraps with the timestamp every 2^48 ns (78.2
+hours). The cookie carries the low 5 bits of the slot. An ACK's full slot is
+rebuilt from its own timestamp: with ``age = (slot[4:0] - cookie_slot) mod 32``
+the cookie's slot is ``slot - age`` (mod 2^14). A cookie is in its window when
+``age`` is 0 or 1, that is, in the slot of the SYN and the one after. The keys
+must be changed (section 6.5) at least once every 2^14 slots, so that a cookie
+whose 14-bit slot has wrapped cannot validate.
+
+6.2 MSS class
+-------------
+
+Table 6 gives the four MSS classes. A SYN's class is the largest class whose
+MSS is at most the SYN's ``mss_value``, or class 0 when ``mss_present`` is
+clear. The reply and the install record carry the class's MSS.
+
+Table 6. MSS classes.
+
+=====  ====
+Class  MSS
+=====  ====
+0      536
+1      1300
+2      1440
+3      1460
+=====  ====
+
+6.3 Hash
+--------
+
+The hash is SipHash-1-3 (one compression round per word, three finalization
+rounds) of a 14-byte message, keyed with the VIP's 128-bit key of the chosen
+epoch. The key's bits 63:0 are k0 and bits 127:64 are k1. The message is two
+64-bit words, given here as numbers:
+
+=====  =================================================================================
+Word   Value
+=====  =================================================================================
+m0     ``{ip_dst, ip_src}``
+m1     ``{8'h0E, 8'h00, slot, mss_class, tcp_dport, tcp_sport}``
+=====  =================================================================================
+
+The top byte of m1 is the message length (14), as SipHash's padding requires.
+``slot`` is the 14-bit slot (section 6.1) and ``mss_class`` the 2-bit class.
+``hash`` below means bits 23:0 of the 64-bit SipHash output.
+
+6.4 Cookie ISN, acknowledgment and checksum delta
+--------------------------------------------------
+
+A SYN is answered with the cookie ISN
+
+``isn = {slot[4:0], epoch, mss_class, (hash + tcp_seq[23:0]) mod 2^24}``
+
+with ``epoch`` the current key epoch (``CONTROL.epoch``), and the
+acknowledgment ``tcp_seq + 1``.
+
+The checksum delta lets the deparser update the SYN's TCP checksum for the
+fields that the block changes, by RFC 1624, "Computation of the Internet
+Checksum via Incremental Update", section 3 (``HC' = ~(~HC + delta)`` in
+one's complement arithmetic). It is the one's complement sum of ``~old + new``
+over five 16-bit words:
+
+==========================  ======================  ========================
+Word                        Old                     New
+==========================  ======================  ========================
+sequence, high and low      ``tcp_seq``             ``isn``
+acknowledgment, high, low   ``tcp_ack``             ``tcp_seq + 1``
+flags                       ``{8'h00, tcp_flags}``  ``{8'h00, 8'h12}``
+==========================  ======================  ========================
+
+The swap of addresses and ports leaves the checksum unchanged. The deparser
+writes the MSS option and removes the other options, and accounts for them
+itself. The delta is folded to 16 bits with end-around carry. A result of
+16'hFFFF is returned as 16'h0000.
+
+6.5 Validation
+--------------
+
+A stateless ACK is decoded with ``cookie = tcp_ack - 1``:
+``cookie_slot = cookie[31:27]``, ``cookie_epoch = cookie[26]``,
+``cookie_class = cookie[25:24]``. The hash is computed with the key of
+``cookie_epoch``, the rebuilt 14-bit slot and ``cookie_class``. The ACK's
+cookie is valid when all of the following hold:
+
+- ``age`` is 0 or 1 (section 6.1);
+- the key read was not displaced by a key write (section 11.3);
+- ``(cookie[23:0] - (tcp_seq - 1)[23:0]) mod 2^24 == hash``.
+
+The last rule means that only a segment that starts at the client's first
+byte validates, so the install record always carries the true client ISN.
+
+Keys are held in two epochs for every VIP. SYNs use ``CONTROL.epoch``. Keys are
+written only into the other (idle) epoch. After ``CONTROL.epoch`` changes, key
+writes return ``BUSY`` until two slot boundaries have passed (the slot of the
+latest header is at least the slot at the switch plus 2), because cookies of
+the previous epoch stay valid through the next slot.
+
+7 Meter
+=======
+
+7.1 Rule
+--------
+
+Each VIP has a token bucket in its theoretical-arrival-time (TAT) form. The
+rate word of a VIP holds the emission interval ``I`` in bits 15:0 and the
+burst tolerance ``T`` in bits 31:16, both in units of 64 ns. The state word
+holds a valid flag, a 48-bit TAT in ns and a 14-bit refusal count.
+
+For a SYN at ``t = ts_ns``, let ``d = (TAT - t) mod 2^48``, ``i = 64 I`` and
+``tau = 64 T``.
+
+==============================================  =========  ================================
+Condition                                       Decision   New state
+==============================================  =========  ================================
+valid flag clear, or ``d > tau + i`` (stale)    conform    TAT = t + i, valid
+``d <= tau``                                    conform    TAT = TAT + i
+``tau < d <= tau + i``                          refuse     TAT unchanged, refusals + 1
+==============================================  =========  ================================
+
+All additions are modulo 2^48, and the refusal count saturates at 16383. A TAT
+behind ``t`` gives a large ``d`` and is treated as stale, which gives the same
+new TAT as ``max(TAT, t) + i``. An interval and tolerance of zero never refuse.
+A cleared or long-idle entry (more than 2^47 ns) therefore never refuses the
+first SYN.
+
+7.2 Order
+---------
+
+Every meter decision sees the effect of every earlier SYN to the same VIP,
+however close together. The result of a SYN is exactly that of the rule above
+applied to the SYNs in header order.
+
+7.3 Rate writes
+---------------
+
+A ring write of a rate waits in a one-entry buffer until a cycle in which no
+SYN reads the same rate macro, and takes the macro's port then, but at most
+16 cycles after it entered the buffer. In the 16th cycle it takes the port in
+any case, and the SYN whose rate read it displaces is refused
+(``SYN_REFUSED``), counted in ``RATE_DISPLACED`` and leaves its state word
+unchanged. A SYN that reads a VIP whose rate waits in the buffer uses the
+buffered value. The ring write is acknowledged when the buffer accepts it.
+
+7.4 Reset sweep
+---------------
+
+After a core reset the block clears the valid flag of all 512 state words in
+128 cycles, before it accepts any header (section 12).
+
+8 Pending-flow filter
+=====================
+
+8.1 Entries
+-----------
+
+The filter has ``FILTER_ENTRIES`` entries (48; 32 to 64 allowed). Each entry
+holds a flow tuple, a valid flag, a sent flag (its install record has been
+transferred on ``inst_*``) and a free-pending flag (a completion has been
+accepted). An entry's tag is its index.
+
+8.2 Match and admission
+-----------------------
+
+A validated ACK matches an entry when the entry is valid and its tuple equals
+the ACK's tuple. A matching ACK gets ``ACK_DUPLICATE`` with the entry's tag.
+Otherwise the ACK is admitted when a free entry exists and the admission guard
+(section 8.5) is not running. It then takes the lowest-numbered free entry,
+gets ``ACK_INSTALLED`` and queues an install record. Otherwise it gets
+``ACK_PUNTED``.
+
+Validated ACKs are processed in header order, each seeing the inserts of
+every earlier ACK. In particular, an ACK directly behind an ACK of the same
+flow that was just admitted is reported as a duplicate of that entry, and an
+ACK directly behind an ACK of another flow that reused an entry is compared
+with the new tuple only, not with the tuple that the entry held before.
+
+8.3 Occupancy and high-water mark
+---------------------------------
+
+The occupancy is the number of valid entries. ``FILTER_STATUS.alarm`` is set
+while the occupancy is at least ``HIGH_WATER.mark``. In A0 the mark does not
+affect admission. The B0 stepping stops admission at the mark (section 15).
+
+8.4 Completion guard delay
+--------------------------
+
+An accepted completion sets the entry's free-pending flag, and frees the entry
+(valid, sent and free-pending cleared) exactly 40 cycles after the completion
+was sampled at ``cmpl_*``. 40 cycles is the upstream depth (24) plus the 16
+cycles from ``hdr_*`` to the filter decision, so that segments of the flow that
+were looked up before the install still match the entry. A completion for an
+entry whose free-pending flag is set is ignored and counted.
+
+8.5 Admission guard
+-------------------
+
+After the block is enabled (``CONTROL.enable`` written from 0 to 1) validated
+ACKs are punted for ``ADMIT_GUARD`` cycles. Its reset value, 4,095 cycles, is
+more than the flow table's longest completion latency, so a completion issued
+before a core reset finds no entry that a new flow could have taken.
+
+9 Install queue
+===============
+
+The queue holds 64 records in three 64x64 two-port macros. It cannot overflow,
+because every queued record holds a filter entry and there are at most 64.
+``inst_ready`` may stay low for any time. Records then wait in the queue, and
+the filter fills and punts.
+
+10 Register ring
+================
+
+10.1 Frames
+-----------
+
+The ring carries frames of four consecutive valid words. At least one idle
+cycle (``ring_in_valid`` low) separates frames.
+
+Table 7. Ring frame.
+
+====  ======  ================================================================
+Word  Bits    Content
+====  ======  ================================================================
+0     15:8    hop count
+0     7:4     command: 1 read, 2 write; any other value is an error
+0     3:0     status: 0 none, 1 done, 2 busy, 3 error
+1     15:0    register address
+2     15:0    data bits 31:16
+3     15:0    data bits 15:0
+====  ======  ================================================================
+
+10.2 Node
+---------
+
+Every word leaves the node exactly 16 ``ring_clk`` cycles after it entered,
+with its valid bit. A frame is the first four valid words after an idle
+cycle. A run of fewer than four valid words is dropped (not forwarded), and
+valid words after the fourth of a run are dropped. After a ring reset the
+node forwards nothing until it has seen an idle cycle.
+
+A node decrements a nonzero hop count. The node in which the count reaches
+zero executes the command and writes the status, and for a read the data, into
+the frame before it leaves. Frames whose hop count arrives as zero pass
+unchanged.
+
+10.3 Access to the core
+-----------------------
+
+Every register is in the core domain. The node passes the access to the core
+over a four-phase request and acknowledge handshake with two-flop
+synchronizers on both sides. Each side waits for the other to return to idle
+before it starts a new request. An access that has not been acknowledged in
+time to write its status returns ``busy``, and so does an access that arrives
+while the previous handshake has not returned to idle. A busy write may still
+take effect later. Every register write is idempotent, so the host retries
+each busy access. A read of a write-only register or of an unused address, and
+a write to a read-only register, return ``error``.
+
+11 Registers
+============
+
+11.1 Map
+--------
+
+Table 8 lists the registers. Reset values apply after a core reset.
+
+Table 8. Registers.
+
+=============  ==================  ======  ==========  ================================================
+Address        Name                Access  Reset       Fields
+=============  ==================  ======  ==========  ================================================
+0x0000         ``ID``              R       0x5C2A_0000  block identifier, A0
+0x0001         ``CONTROL``         RW      0           bit 0 ``enable``, bit 1 ``epoch``
+0x0002         ``HIGH_WATER``      RW      48          bits 6:0 ``mark``
+0x0003         ``FILTER_STATUS``   R       0           bits 6:0 occupancy, bit 8 ``alarm``, bit 9 reserved (0), bit 10 guard running
+0x0004         ``ADMIT_GUARD``     RW      4095        bits 15:0 cycles
+0x0010-0x0013  ``KEY_STAGE0..3``   W       --          key bits 31:0, 63:32, 95:64, 127:96
+0x0020-0x002A  counters            R       0           Table 9
+0x0100-0x02FF  ``KEY_COMMIT``      W       --          address - 0x0100 is the VIP; writes the staged key into the idle epoch
+0x1000-0x11FF  ``RATE``            W       --          address - 0x1000 is the VIP; bits 15:0 interval, 31:16 tolerance
+=============  ==================  ======  ==========  ================================================
+
+``HIGH_WATER.mark`` resets to ``FILTER_ENTRIES``.
+
+11.2 Counters
+-------------
+
+Counters are 32 bits, wrap, and clear at a core reset. Table 9 lists them.
+
+Table 9. Counters.
+
+=======  =======================  =============================================================
+Address  Name                     Counts
+=======  =======================  =============================================================
+0x0020   ``SYN_COOKIE``           SYN_COOKIE results
+0x0021   ``SYN_REFUSED``          SYN_REFUSED results
+0x0022   ``RATE_DISPLACED``       SYNs refused because a rate write took the port
+0x0023   ``ACK_INSTALLED``        ACK_INSTALLED results
+0x0024   ``ACK_DUPLICATE``        ACK_DUPLICATE results
+0x0025   ``ACK_PUNTED``           ACK_PUNTED results
+0x0026   ``ACK_NOT_COOKIE``       ACK_NOT_COOKIE results
+0x0027   ``KEY_DISPLACED``        ACKs whose key read was displaced by a key write
+0x0028   ``INSTALLS_SENT``        records transferred on ``inst_*``
+0x0029   ``CMPL_ACCEPTED``        completions accepted
+0x002A   ``CMPL_IGNORED``         completions ignored
+=======  =======================  =============================================================
+
+11.3 Keys and rates
+-------------------
+
+A key is written by four writes to ``KEY_STAGE0..3`` and a write to
+``KEY_COMMIT`` for the VIP. The commit writes the staged key into the VIP's
+macro of the idle epoch in the first cycle it is ready, and takes that
+macro's port from the pipeline. An ACK whose read it displaces gets
+``ACK_NOT_COOKIE`` and is counted in ``KEY_DISPLACED``. Keys and rates are
+not cleared by reset, and are write-only. The host writes the key and rate of
+every VIP before it sets ``CONTROL.enable``.
+
+12 Clocks, resets and modes
+===========================
+
+12.1 Clocks
+-----------
+
+``clk`` runs the whole datapath at 833.3 ps. ``ring_clk`` runs only the ring
+node, at 5 ns, and is asynchronous to ``clk``. In mode ``shift`` both run at
+10 ns from their own pins, with ``scan_en`` and ``scan_mode`` held at 1. In
+mode ``func`` both are 0.
+
+12.2 Resets
+-----------
+
+Each reset is asserted asynchronously into a two-flop reset synchronizer in
+its own domain, followed by two plain flops, so that both the assertion and
+the release of the internal reset are synchronous and timed. Logic below uses
+synchronous reset. Only control state is reset.
+
+A core reset alone (``rst_n`` low, ``ring_rst_n`` high) flushes the pipeline,
+clears the filter, the install queue, the counters and the configuration,
+and then runs the 128-cycle meter sweep. The internal core reset is held until
+the sweep ends. While it is held, headers give no result, ``inst_valid`` is
+low, completions are ignored, and ring accesses to core registers return
+busy. The first header sampled in the first cycle after the sweep is
+processed normally. The ring node keeps running and forwarding.
+
+A ring reset alone resets the ring node and its half of the handshake. Frames
+inside the node are lost. The core keeps processing with its configuration.
+
+12.3 Clock gating
+-----------------
+
+Clock gates are instances of the ASAP7 ICG cell behind a wrapper, with the
+test enable driven by ``scan_en``. The SipHash stages are gated by their valid
+bits, filter entries, registers and the output skid buffers by their write
+enables. The internal reset is ORed into the enable of every gate that covers
+a reset flop.
+
+13 Pipeline
+===========
+
+The pipeline has a fixed latency of 18 cycles. Cycle k of a header is the
+cycle after the edge that moved it into stage k; the ``hdr_*`` port register
+is loaded at the edge that ends cycle 0.
+
+Table 10. Pipeline stages.
+
+=====  ==================  ===================================================================
+Cycle  Unit                Work
+=====  ==================  ===================================================================
+0      intake              ``hdr_*`` port register
+1      intake              classify, slot, MSS class, cookie decode, key epoch, RAM addresses
+2      key store, meter    key, rate and meter-state reads; context write
+3      key store, meter    key select and SipHash initialization; meter read data registered
+4      meter, siphash      meter decision (one-cycle loop); half-round 1
+5      meter, siphash      meter state write-back; half-round 2
+6-13   siphash             half-rounds 3 to 10
+13     context ring        context read
+14     siphash             fold v0^v1^v2^v3, context read data
+15     reply, validator,   ISN, acknowledgment, checksum delta, window and 24-bit compare,
+       filter              match lines against the registered entries and the previous tuple
+16     filter              mask with the live valid bits, decide, insert, verdict
+17     result              result assembly; install record to the queue
+18     result              ``res_*`` port register
+=====  ==================  ===================================================================
+
+The meter's forwarding covers the three SYNs whose write-backs its read could
+not see, including the read-during-write cycle of the two-port macro. The
+macro is never relied on for read-during-write data.
+
+14 Memories
+===========
+
+Table 11 lists the 16 macros. Their Liberty views are typical-only, so timing
+figures that depend on them are estimates, and sign-off derates them by 10%.
+
+Table 11. Memories.
+
+=============  =====  ======================  ============================================
+Role           Count  Macro                   Organization
+=============  =====  ======================  ============================================
+keys           4      ``fakeram_256x128``     macro {epoch, vip[8]}, address vip[7:0]
+meter state    4      ``fakeregfile_128x64``  macro vip[8:7], address vip[6:0]
+rates          2      ``fakeram7_256x32``     macro vip[8], address vip[7:0]
+context        3      ``fakeregfile_32x46``   138-bit delay line, 32 deep
+install queue  3      ``fakeregfile_64x64``   64 records of 192 bits
+=============  =====  ======================  ============================================
+
+The meter state word is ``{1'b0, valid, TAT[47:0], refusals[13:0]}``.
+
+15 B0 stepping
+==============
+
+B0 reuses A0's base layers. It changes two things. A validated new flow is
+punted when the occupancy is at least ``HIGH_WATER.mark``, and
+``FILTER_STATUS`` bit 9 becomes a sticky flag, set by such a punt and cleared
+by writing 1 to it (``FILTER_STATUS`` becomes RW1C in bit 9). ``ID`` reads
+0x5C2A_00B0.
