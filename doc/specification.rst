@@ -3,9 +3,9 @@
 .. Iasi-SCR block specification
 .. ----------------------------------------------------------------------
 
-==========================
+============================
 Iasi-SCR block specification
-==========================
+============================
 
 1 Design
 ========
@@ -41,31 +41,31 @@ valid/ready handshake.
 
 Table 1. Ports.
 
-=================  ===  =====  ========  ========  =====  =======================================
-Port               Dir  Width  Clock     Budget    Edge   Function
-=================  ===  =====  ========  ========  =====  =======================================
-``hdr_valid``      in   1      clk       330 ps    north  header vector valid
-``hdr_data``       in   448    clk       330 ps    north  parsed header vector (section 3)
-``res_valid``      out  1      clk       330 ps    south  result valid, one for each header
-``res_data``       out  128    clk       330 ps    south  result (section 4)
-``inst_valid``     out  1      clk       420 ps    south  install record valid
-``inst_ready``     in   1      clk       420 ps    south  flow table accepts the record
-``inst_data``      out  192    clk       420 ps    south  install record (section 5)
-``cmpl_valid``     in   1      clk       420 ps    south  install completion valid
-``cmpl_data``      in   8      clk       420 ps    south  completion status and filter tag
-``ring_in_valid``  in   1      ring_clk  2.0 ns    east   register ring word valid
-``ring_in_data``   in   16     ring_clk  2.0 ns    east   register ring word
-``ring_out_valid`` out  1      ring_clk  2.0 ns    east   register ring word valid
-``ring_out_data``  out  16     ring_clk  2.0 ns    east   register ring word
-``clk``            in   1      --        --        north  core clock, at mid-length
-``rst_n``          in   1      --        async     north  core reset, active low
-``ring_clk``       in   1      --        --        east   ring clock
-``ring_rst_n``     in   1      --        async     east   ring reset, active low
-``scan_en``        in   1      --        4.0 ns    west   scan shift enable
-``scan_mode``      in   1      --        4.0 ns    west   scan test mode
-``scan_in``        in   17     --        4.0 ns    west   16 core chains and 1 ring chain
-``scan_out``       out  17     --        4.0 ns    east   chain outputs
-=================  ===  =====  ========  ========  =====  =======================================
+==================  ===  =====  ========  ======  =====  =================================
+Port                Dir  Width  Clock     Budget  Edge   Function
+==================  ===  =====  ========  ======  =====  =================================
+``hdr_valid``       in   1      clk       330 ps  north  header vector valid
+``hdr_data``        in   448    clk       330 ps  north  parsed header vector (section 3)
+``res_valid``       out  1      clk       330 ps  south  result valid, one for each header
+``res_data``        out  128    clk       330 ps  south  result (section 4)
+``inst_valid``      out  1      clk       420 ps  south  install record valid
+``inst_ready``      in   1      clk       420 ps  south  flow table accepts the record
+``inst_data``       out  192    clk       420 ps  south  install record (section 5)
+``cmpl_valid``      in   1      clk       420 ps  south  install completion valid
+``cmpl_data``       in   8      clk       420 ps  south  completion status and filter tag
+``ring_in_valid``   in   1      ring_clk  2.0 ns  east   register ring word valid
+``ring_in_data``    in   16     ring_clk  2.0 ns  east   register ring word
+``ring_out_valid``  out  1      ring_clk  2.0 ns  east   register ring word valid
+``ring_out_data``   out  16     ring_clk  2.0 ns  east   register ring word
+``clk``             in   1      --        --      north  core clock, at mid-length
+``rst_n``           in   1      --        async   north  core reset, active low
+``ring_clk``        in   1      --        --      east   ring clock
+``ring_rst_n``      in   1      --        async   east   ring reset, active low
+``scan_en``         in   1      --        4.0 ns  west   scan shift enable
+``scan_mode``       in   1      --        4.0 ns  west   scan test mode
+``scan_in``         in   17     --        4.0 ns  west   16 core chains and 1 ring chain
+``scan_out``        out  17     --        4.0 ns  east   chain outputs
+==================  ===  =====  ========  ======  =====  =================================
 
 Budgets are the external delay at the pin, counted from the mean clock arrival
 at the block's registers. The scan ports are timed in mode ``shift`` only. In
@@ -139,6 +139,8 @@ other          every other valid header
 Every valid header gives exactly one result. A header captured at the edge
 that ends cycle 0 (``hdr_valid`` sampled high at edge n) gives ``res_valid``
 high after edge n+18, in header order. The result is valid for one cycle.
+All edges are rising edges. ``res_data`` is meaningful only while
+``res_valid`` is high, and ``inst_data`` only while ``inst_valid`` is high.
 Table 3 lists the result fields and Table 4 the verdicts.
 
 Table 3. Result fields.
@@ -156,7 +158,9 @@ Bits       Width  Field             Content
 127:114    14     ``refusals``      SYN verdicts: the VIP's refusal count after this SYN. Otherwise zero
 =========  =====  ================  ================================================================
 
-For ``PASS`` every field but ``verdict`` is zero. For ``ACK_NOT_COOKIE`` the
+"SYN" in Table 3 means both SYN verdicts: a refused SYN carries the same
+``isn``, ``ack``, ``csum_delta`` and ``mss`` as a conforming one would. For
+``PASS`` every field but ``verdict`` is zero. For ``ACK_NOT_COOKIE`` the
 ``isn``, ``ack`` and ``mss`` fields are filled as for the other ACK verdicts.
 
 Table 4. Verdicts.
@@ -180,7 +184,10 @@ Code   Name                 Meaning
 An ``ACK_INSTALLED`` result queues one install record. Records leave on
 ``inst_*`` in the order of their results. A record is transferred at every edge
 where ``inst_valid`` and ``inst_ready`` are both high. ``inst_valid`` is
-never withdrawn, and ``inst_data`` is stable, until the transfer.
+never withdrawn, and ``inst_data`` is stable, until the transfer. Records
+may be transferred at consecutive edges. With ``inst_ready`` high and the queue
+empty, a record's ``inst_valid`` rises at most four cycles after its result's
+``res_valid``.
 
 Table 5. Install record.
 
@@ -208,6 +215,9 @@ the entry. A completion is accepted only when its tag names an entry that is
 valid, whose record has been sent, and that has no accepted completion yet.
 Every other completion is ignored and counted (section 11). An accepted
 completion frees its entry after the completion guard delay (section 8.4).
+A completion sampled at least four cycles after its record's transfer sees the
+record as sent. Completions are attributed to the entry's current flow, so the
+flow table must send exactly one completion for each record.
 
 The flow table's completion latency, from the record's transfer to its
 completion, is at least 8 and at most 2,000 cycles. The upstream depth, from
@@ -233,7 +243,7 @@ whose 14-bit slot has wrapped cannot validate.
 
 Table 6 gives the four MSS classes. A SYN's class is the largest class whose
 MSS is at most the SYN's ``mss_value``, or class 0 when ``mss_present`` is
-clear. The reply and the install record carry the class's MSS.
+clear or ``mss_value`` is below 536. The reply and the install record carry the class's MSS.
 
 Table 6. MSS classes.
 
@@ -307,14 +317,19 @@ cookie is valid when all of the following hold:
 - the key read was not displaced by a key write (section 11.3);
 - ``(cookie[23:0] - (tcp_seq - 1)[23:0]) mod 2^24 == hash``.
 
-The last rule means that only a segment that starts at the client's first
-byte validates, so the install record always carries the true client ISN.
+The last rule means that, modulo 2^24 in the sequence space, only a segment
+that starts at the client's first byte validates, so the install record
+carries the client ISN that the SYN had.
 
 Keys are held in two epochs for every VIP. SYNs use ``CONTROL.epoch``. Keys are
 written only into the other (idle) epoch. After ``CONTROL.epoch`` changes, key
-writes return ``BUSY`` until two slot boundaries have passed (the slot of the
-latest header is at least the slot at the switch plus 2), because cookies of
-the previous epoch stay valid through the next slot.
+commits (``KEY_COMMIT``) return busy and are not performed until two slot
+boundaries have passed, because cookies of the previous epoch stay valid
+through the next slot. The block keeps the slot of the latest valid header
+(zero after a core reset). A write to ``CONTROL`` that changes ``epoch``
+records that slot, and the window ends when the latest header's slot minus the
+recorded slot, modulo 2^14, is at least 2. Without traffic the window does not
+end. A core reset ends the window. ``KEY_STAGE`` writes are never refused.
 
 7 Meter
 =======
@@ -365,8 +380,9 @@ buffered value. The ring write is acknowledged when the buffer accepts it.
 7.4 Reset sweep
 ---------------
 
-After a core reset the block clears the valid flag of all 512 state words in
-128 cycles, before it accepts any header (section 12).
+After a core reset the block writes zero into all 512 state words in 128
+cycles (the four state macros in parallel), which clears the valid flags and
+the refusal counts, before it accepts any header (section 12).
 
 8 Pending-flow filter
 =====================
@@ -406,8 +422,11 @@ affect admission. The B0 stepping stops admission at the mark (section 15).
 --------------------------
 
 An accepted completion sets the entry's free-pending flag, and frees the entry
-(valid, sent and free-pending cleared) exactly 40 cycles after the completion
-was sampled at ``cmpl_*``. 40 cycles is the upstream depth (24) plus the 16
+(valid, sent and free-pending cleared) at edge m+40, where m is the edge that
+samples the completion at ``cmpl_*``. A header sampled at edge h makes its
+filter decision with the valid flags as they are between edges h+15 and h+16,
+so headers sampled up to edge m+24 still match the entry, and a header sampled
+at edge m+25 or later can take it. 40 cycles is the upstream depth (24) plus the 16
 cycles from ``hdr_*`` to the filter decision, so that segments of the flow that
 were looked up before the install still match the entry. A completion for an
 entry whose free-pending flag is set is ignored and counted.
@@ -416,7 +435,10 @@ entry whose free-pending flag is set is ignored and counted.
 -------------------
 
 After the block is enabled (``CONTROL.enable`` written from 0 to 1) validated
-ACKs are punted for ``ADMIT_GUARD`` cycles. Its reset value, 4,095 cycles, is
+ACKs are punted for ``ADMIT_GUARD`` cycles. Writing 1 while ``enable`` is
+already 1 does not restart the guard. While the block is disabled the filter
+still accepts completions and frees entries, and the queue still sends its
+records. Its reset value, 4,095 cycles, is
 more than the flow table's longest completion latency, so a completion issued
 before a core reset finds no entry that a new flow could have taken.
 
@@ -453,16 +475,19 @@ Word  Bits    Content
 10.2 Node
 ---------
 
-Every word leaves the node exactly 16 ``ring_clk`` cycles after it entered,
-with its valid bit. A frame is the first four valid words after an idle
+Every word leaves the node exactly 16 ``ring_clk`` cycles after it entered:
+a word sampled at ``ring_in_*`` at edge r appears at ``ring_out_*`` after edge
+r+16, with its valid bit. A frame is the first four valid words after an idle
 cycle. A run of fewer than four valid words is dropped (not forwarded), and
 valid words after the fourth of a run are dropped. After a ring reset the
 node forwards nothing until it has seen an idle cycle.
 
 A node decrements a nonzero hop count. The node in which the count reaches
-zero executes the command and writes the status, and for a read the data, into
-the frame before it leaves. Frames whose hop count arrives as zero pass
-unchanged.
+zero executes the command and writes the status, and for a read that is done
+the data, into the frame before it leaves. The status overwrites whatever
+status the frame arrived with. The data words of a write, and of a read that
+is busy or an error, leave unchanged. Frames whose hop count arrives as zero
+pass unchanged.
 
 10.3 Access to the core
 -----------------------
@@ -475,7 +500,9 @@ time to write its status returns ``busy``, and so does an access that arrives
 while the previous handshake has not returned to idle. A busy write may still
 take effect later. Every register write is idempotent, so the host retries
 each busy access. A read of a write-only register or of an unused address, and
-a write to a read-only register, return ``error``.
+a write to a read-only register or to an unused address, return ``error``.
+While the core is in reset, every access returns ``busy``, because the core
+does not answer. Unused register bits read 0 and ignore writes.
 
 11 Registers
 ============
@@ -487,19 +514,19 @@ Table 8 lists the registers. Reset values apply after a core reset.
 
 Table 8. Registers.
 
-=============  ==================  ======  ==========  ================================================
-Address        Name                Access  Reset       Fields
-=============  ==================  ======  ==========  ================================================
-0x0000         ``ID``              R       0x5C2A_0000  block identifier, A0
-0x0001         ``CONTROL``         RW      0           bit 0 ``enable``, bit 1 ``epoch``
-0x0002         ``HIGH_WATER``      RW      48          bits 6:0 ``mark``
-0x0003         ``FILTER_STATUS``   R       0           bits 6:0 occupancy, bit 8 ``alarm``, bit 9 reserved (0), bit 10 guard running
-0x0004         ``ADMIT_GUARD``     RW      4095        bits 15:0 cycles
-0x0010-0x0013  ``KEY_STAGE0..3``   W       --          key bits 31:0, 63:32, 95:64, 127:96
-0x0020-0x002A  counters            R       0           Table 9
-0x0100-0x02FF  ``KEY_COMMIT``      W       --          address - 0x0100 is the VIP; writes the staged key into the idle epoch
-0x1000-0x11FF  ``RATE``            W       --          address - 0x1000 is the VIP; bits 15:0 interval, 31:16 tolerance
-=============  ==================  ======  ==========  ================================================
+=============  =================  ======  ===========  =========================================================================
+Address        Name               Access  Reset        Fields
+=============  =================  ======  ===========  =========================================================================
+0x0000         ``ID``             R       0x5C2A_0000  block identifier
+0x0001         ``CONTROL``        RW      0            bit 0 ``enable``, bit 1 ``epoch``
+0x0002         ``HIGH_WATER``     RW      48           bits 6:0 ``mark``
+0x0003         ``FILTER_STATUS``  R       0            bits 6:0 occupancy, bit 8 ``alarm``, bit 9 reserved, bit 10 guard running
+0x0004         ``ADMIT_GUARD``    RW      4095         bits 15:0 cycles
+0x0010-0x0013  ``KEY_STAGE0..3``  W       --           key bits 31:0, 63:32, 95:64, 127:96
+0x0020-0x002A  counters           R       0            Table 9
+0x0100-0x02FF  ``KEY_COMMIT``     W       --           address - 0x0100 is the VIP; writes the staged key into the idle epoch
+0x1000-0x11FF  ``RATE``           W       --           address - 0x1000 is the VIP; bits 15:0 interval, 31:16 tolerance
+=============  =================  ======  ===========  =========================================================================
 
 ``HIGH_WATER.mark`` resets to ``FILTER_ENTRIES``.
 
@@ -534,7 +561,9 @@ A key is written by four writes to ``KEY_STAGE0..3`` and a write to
 macro of the idle epoch in the first cycle it is ready, and takes that
 macro's port from the pipeline. An ACK whose read it displaces gets
 ``ACK_NOT_COOKIE`` and is counted in ``KEY_DISPLACED``. Keys and rates are
-not cleared by reset, and are write-only. The host writes the key and rate of
+not cleared by reset, and are write-only. A commit leaves the staging
+registers unchanged, so keys that share words need only the changed words
+staged again. The host writes the key and rate of
 every VIP before it sets ``CONTROL.enable``.
 
 12 Clocks, resets and modes
@@ -556,13 +585,22 @@ its own domain, followed by two plain flops, so that both the assertion and
 the release of the internal reset are synchronous and timed. Logic below uses
 synchronous reset. Only control state is reset.
 
+The internal reset of a domain asserts at the second edge of its clock after
+its reset pin falls, and releases at the fourth edge after the pin rises. A
+reset pin must stay low for at least four cycles of its clock, with the clock
+running. Headers, results and frames in flight when a reset asserts are lost.
+
 A core reset alone (``rst_n`` low, ``ring_rst_n`` high) flushes the pipeline,
 clears the filter, the install queue, the counters and the configuration,
 and then runs the 128-cycle meter sweep. The internal core reset is held until
 the sweep ends. While it is held, headers give no result, ``inst_valid`` is
 low, completions are ignored, and ring accesses to core registers return
 busy. The first header sampled in the first cycle after the sweep is
-processed normally. The ring node keeps running and forwarding.
+processed normally. The ring node keeps running and forwarding. A rate write
+waiting in the meter's buffer is lost, and the key staging registers keep
+their contents. Completions during the reset are not counted. A ring write
+that was started during the reset may take effect after it, because its
+request is still held when the core's half of the handshake leaves reset.
 
 A ring reset alone resets the ring node and its half of the handshake. Frames
 inside the node are lost. The core keeps processing with its configuration.
@@ -579,9 +617,11 @@ a reset flop.
 13 Pipeline
 ===========
 
-The pipeline has a fixed latency of 18 cycles. Cycle k of a header is the
-cycle after the edge that moved it into stage k; the ``hdr_*`` port register
-is loaded at the edge that ends cycle 0.
+The pipeline has a fixed latency of 18 cycles. A header is at the pins in
+cycle 0 and is sampled into the ``hdr_*`` port register at edge n, which ends
+cycle 0. Cycle k of the header ends at edge n+k, and the work listed for
+cycle k is the logic whose result is loaded at that edge. The ``res_*`` port
+register is loaded at edge n+18.
 
 Table 10. Pipeline stages.
 
@@ -634,5 +674,5 @@ The meter state word is ``{1'b0, valid, TAT[47:0], refusals[13:0]}``.
 B0 reuses A0's base layers. It changes two things. A validated new flow is
 punted when the occupancy is at least ``HIGH_WATER.mark``, and
 ``FILTER_STATUS`` bit 9 becomes a sticky flag, set by such a punt and cleared
-by writing 1 to it (``FILTER_STATUS`` becomes RW1C in bit 9). ``ID`` reads
-0x5C2A_00B0.
+by writing 1 to it (``FILTER_STATUS`` becomes RW1C in bit 9). Nothing else
+changes, ``ID`` included.
