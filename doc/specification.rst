@@ -497,7 +497,9 @@ over a four-phase request and acknowledge handshake with two-flop
 synchronizers on both sides. Each side waits for the other to return to idle
 before it starts a new request. An access that has not been acknowledged in
 time to write its status returns ``busy``, and so does an access that arrives
-while the previous handshake has not returned to idle. A busy write may still
+while the previous handshake has not returned to idle, or while the previous
+frame that this node executed is still inside it. Frames for one node are
+therefore sent at least 16 ``ring_clk`` cycles apart. A busy write may still
 take effect later. Every register write is idempotent, so the host retries
 each busy access. A read of a write-only register or of an unused address, and
 a write to a read-only register or to an unused address, return ``error``.

@@ -1,0 +1,19 @@
+// ----------------------------------------------------------------------
+// scr_sync.sv
+// Two-flop single-bit synchronizer
+// ----------------------------------------------------------------------
+
+module scr_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic meta;
+
+  always_ff @(posedge clk) begin
+    meta <= d;
+    q    <= meta;
+  end
+
+endmodule
