@@ -51,6 +51,14 @@
     "top": "iasi_scr_tb",
     "files": [
       "tb/scr_tb_pkg.sv",
+      "tb/scr_tb_model.sv",
+      "tb/scr_tb_if.sv",
+      "tb/scr_tb_checks.sv",
+      "tb/scr_tb_ring.sv",
+      "tb/scr_tb_player.sv",
+      "tb/scr_tb_traffic.sv",
+      "tb/scr_tb_runs.sv",
+      "tb/scr_tb_resets.sv",
       "tb/iasi_scr_tb.sv"
     ],
     "inc": [],

@@ -19,8 +19,8 @@ module scr_ring_node (
   input  logic [1:0]  core_status
 );
 
-  // Port to port, including both port registers
-  localparam int         DEPTH         = 16;
+  // A word sampled at edge r leaves after edge r+16
+  localparam int         DEPTH         = 17;
 
   localparam logic [3:0] COMMAND_READ  = 4'd1;
   localparam logic [3:0] COMMAND_WRITE = 4'd2;
@@ -30,7 +30,7 @@ module scr_ring_node (
 
   // Cycles from a request until the last word of its frame leaves, and the
   // countdown values at which words 0, 2 and 3 enter the output register
-  localparam logic [3:0] RESULT_START  = 4'd14;
+  localparam logic [3:0] RESULT_START  = 4'd15;
   localparam logic [3:0] RESULT_WORD0  = 4'd4;
   localparam logic [3:0] RESULT_WORD2  = 4'd2;
   localparam logic [3:0] RESULT_WORD3  = 4'd1;
