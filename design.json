@@ -59,6 +59,7 @@
       "tb/scr_tb_traffic.sv",
       "tb/scr_tb_runs.sv",
       "tb/scr_tb_resets.sv",
+      "tb/scr_tb_hazards.sv",
       "tb/iasi_scr_tb.sv"
     ],
     "inc": [],
@@ -74,7 +75,8 @@
       "+test=backpressure",
       "+test=ring",
       "+test=core_reset",
-      "+test=ring_reset"
+      "+test=ring_reset",
+      "+test=hazards"
     ]
   },
   "spec": "doc/specification.rst",
