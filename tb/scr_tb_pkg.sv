@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------
 // scr_tb_pkg.sv
-// Testbench constants, header fields and cookie functions
+// Testbench constants, header fields and SipHash
 // ----------------------------------------------------------------------
 
 `timescale 1ns/1ps

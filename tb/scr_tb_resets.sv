@@ -55,7 +55,7 @@ module scr_tb_resets (scr_tb_if bus);
   // ----------------------------------------------------------------------
 
   task automatic run_core_reset();
-    int          mix[$]   = '{2, 33, 100, 130, 260, 300, 383, 45, 470};
+    int          mix[$]   = '{0, 2, 33, 100, 130, 260, 300, 383, 45, 470};
     int          tight[$] = '{8, 264, 9, 255, 511};
     int          all[$];
     int          status;
@@ -68,8 +68,8 @@ module scr_tb_resets (scr_tb_if bus);
     realtime     edge_time;
     realtime     period;
 
-    all = mix;
-    foreach (tight[i]) all.push_back(tight[i]);
+    all = tight;
+    foreach (mix[i]) all.push_back(mix[i]);
     common_setup(all, 7'd5);
     foreach (tight[i]) iasi_scr_tb.u_runs.write_rate(tight[i], {16'h0000, 16'h2000}, "check_ring_write");
     iasi_scr_tb.u_traffic.mix_vips = mix;
@@ -78,6 +78,11 @@ module scr_tb_resets (scr_tb_if bus);
     // One SYN leaves each of these VIPs' TAT far ahead with no refusal.
     foreach (tight[i]) if (tight[i] != 9) directed_syn(tight[i], "check_meter_before_reset");
     iasi_scr_tb.u_runs.run_traffic(2, 1500);
+
+    // A staged key that no commit takes must leave every key as it is.
+    for (int word = 0; word < 4; word++) begin
+      iasi_scr_tb.u_ring.write_reg(REG_KEY_STAGE0 + 16'(word), 32'hC0DE_0000 + 32'(word), "check_ring_write");
+    end
     iasi_scr_tb.u_traffic.ready_percent = 0;
     iasi_scr_tb.wait_cycles(150);
 
@@ -126,6 +131,8 @@ module scr_tb_resets (scr_tb_if bus);
     directed_syn(511, "check_meter_sweep_vs_live_syns");
     directed_syn(9, "check_meter_after_reset_and_long_idle");
     directed_syn(9, "check_meter_after_reset_and_long_idle", SYN_REFUSED);
+    directed_syn(0, "check_reset_keeps_keys");
+    directed_syn(mix[$], "check_reset_keeps_keys");
     for (int tag = 0; tag < 64; tag += 3) iasi_scr_tb.u_traffic.inject(8'(tag));
     iasi_scr_tb.u_runs.run_traffic(2, 1500);
     iasi_scr_tb.u_traffic.set_slot(14'h2240);
@@ -200,9 +207,8 @@ module scr_tb_resets (scr_tb_if bus);
       end
       if (!seen_done && statuses[i] == int'(ST_DONE) && starts[i] > bus.core_assert_edge) begin
         seen_done = 1'b1;
-        $display("NOTE first ID read done after the core reset: started at cycle %0d, %0d cycles %s the sweep end",
-                 starts[i], (starts[i] > bus.core_ready_edge) ? starts[i] - bus.core_ready_edge
-                 : bus.core_ready_edge - starts[i], (starts[i] > bus.core_ready_edge) ? "after" : "before");
+        $display("NOTE first ID read done after the core reset: started at cycle %0d, %0d cycles from the sweep end",
+                 starts[i], starts[i] - bus.core_ready_edge);
       end
     end
     if (!seen_done) bus.fail("check_ring_busy_in_core_reset", "no ID read answered done after the reset");

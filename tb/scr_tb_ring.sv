@@ -62,10 +62,11 @@ module scr_tb_ring (scr_tb_if bus);
   endtask
 
   // Words sampled at consecutive edges from the first edge at or after
-  // at_edge that leaves one idle cycle behind the previous word.
+  // at_edge that leaves one idle cycle behind the previous word. Extra
+  // valid words after the fourth are not forwarded.
   task automatic send_frame(input logic [7:0] hop, input logic [3:0] command, input logic [3:0] status,
                             input logic [15:0] address, input logic [31:0] data, input int kind,
-                            input longint at_edge, output int id);
+                            input longint at_edge, output int id, input int extra = 0);
     frame_t frame;
     while (lock) @(negedge bus.ring_clk);
     lock = 1'b1;
@@ -94,7 +95,12 @@ module scr_tb_ring (scr_tb_if bus);
       in_flight[bus.ring_cycle + 1] = '{frame: id, position: position};
       @(negedge bus.ring_clk);
     end
-    last_word_edge = frame.first_edge + 3;
+    for (int i = 0; i < extra; i++) begin
+      bus.ring_in_data = 16'(next_random(filler));
+      in_flight[bus.ring_cycle + 1] = '{frame: -1, position: 4 + i};
+      @(negedge bus.ring_clk);
+    end
+    last_word_edge = frame.first_edge + 3 + longint'(extra);
     drive_idle();
     lock = 1'b0;
   endtask
@@ -211,9 +217,10 @@ module scr_tb_ring (scr_tb_if bus);
   // Status is LOST when a ring reset cut the frame.
   task automatic access(input logic [3:0] command, input logic [15:0] address, input logic [31:0] data,
                         output int status, output logic [31:0] read_data,
-                        input longint at_edge = 0, input logic [7:0] hop = 8'd1, input int kind = WORD_YES);
+                        input longint at_edge = 0, input logic [7:0] hop = 8'd1, input int kind = WORD_YES,
+                        input int extra = 0);
     int id;
-    send_frame(hop, command, 4'd0, address, data, kind, at_edge, id);
+    send_frame(hop, command, 4'd0, address, data, kind, at_edge, id, extra);
     while (!frames[id].complete) @(negedge bus.ring_clk);
     accesses++;
     status    = frames[id].lost ? LOST : int'(frames[id].out[0][3:0]);

@@ -204,6 +204,8 @@ module scr_tb_runs (scr_tb_if bus);
     iasi_scr_tb.u_ring.expect_status(4'd3, REG_ID, 32'h0, int'(ST_ERROR), "check_ring_unknown_command");
     iasi_scr_tb.u_ring.expect_status(4'd0, REG_CONTROL, 32'h0, int'(ST_ERROR), "check_ring_unknown_command");
 
+    run_frame_alignment();
+
     quiesce();
     audit("check_ring_writes_starving_under_flood");
     if (iasi_scr_tb.u_checks.displaced_count != rate_writes) begin
@@ -221,6 +223,29 @@ module scr_tb_runs (scr_tb_if bus);
     run_epoch_window(flood, target);
     quiesce();
     audit("check_ring_final_counters");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Frames inside longer and shorter runs of valid words
+  // ----------------------------------------------------------------------
+
+  task automatic run_frame_alignment();
+    int          status;
+    logic [31:0] data;
+    logic [15:0] short_run[$];
+    bus.section = "frame alignment";
+    iasi_scr_tb.u_ring.access(RING_WRITE, REG_HIGH_WATER, 32'd40, status, data, 0, 8'd1, 1, 3);
+    if (status != int'(ST_DONE)) bus.fail("check_ring_frame_alignment", $sformatf("write status %0d", status));
+    iasi_scr_tb.u_ring.access(RING_READ, REG_HIGH_WATER, 32'h0, status, data, 0, 8'd1, 1, 1);
+    if (status != int'(ST_DONE) || data !== 32'd40) begin
+      bus.fail("check_ring_frame_alignment", $sformatf("read status %0d data %h", status, data));
+    end
+    short_run = '{{8'd1, RING_WRITE, 4'd0}, REG_HIGH_WATER, 16'h0};
+    iasi_scr_tb.u_ring.send_raw(short_run);
+    short_run = '{{8'd1, RING_WRITE, 4'd0}};
+    iasi_scr_tb.u_ring.send_raw(short_run);
+    iasi_scr_tb.u_ring.expect_read(REG_HIGH_WATER, 32'd40, "check_ring_frame_alignment");
+    write_high_water(7'd48);
   endtask
 
   // ----------------------------------------------------------------------

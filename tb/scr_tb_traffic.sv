@@ -180,7 +180,7 @@ module scr_tb_traffic (
       schedule(transfer.edge_index + longint'(cmpl_latency), {2'(pick(4)), transfer.tag});
       if (pick(100) < duplicate_percent) begin
         when = transfer.edge_index + longint'(cmpl_latency);
-        when = when + ((duplicate_delay > 0) ? longint'(duplicate_delay) : longint'(1 + pick(60)));
+        when = when + ((duplicate_delay > 0) ? longint'(duplicate_delay) : longint'(pick(60)) + 64'sd1);
         schedule(when, {2'(pick(4)), transfer.tag});
       end
     end

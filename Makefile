@@ -1,0 +1,174 @@
+# ----------------------------------------------------------------------
+# Makefile
+# Iasi-SCR implementation flow and checks
+# ----------------------------------------------------------------------
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+FLOW_HOME    ?= /opt/orfs/flow
+THREADS      ?= 8
+DESIGN_JSON  ?= design.json
+
+FLOW    := build/flow
+STAMPS  := $(FLOW)/stamps
+LOGS    := $(FLOW)/logs
+OPENROAD = openroad -no_init -threads $(THREADS) -exit
+
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+
+.PHONY: all synth floorplan scan taps pdn spares place_global scan_chains place \
+        ci-flow image check-constraints check-constraints-bad check-floorplan check-floorplan-bad early clean-flow FORCE
+
+all: place
+
+# ----------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------
+
+# A stage's stamp holds the hashes of its inputs and settings, and is
+# rewritten only when they change, so a stage reruns on a change of
+# content and never on a date alone.
+define stamp
+	@mkdir -p $(STAMPS) $(LOGS)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+SYNTH_WORK     = $(CURDIR)/$(FLOW)/orfs
+SYNTH_RESULT   = $(SYNTH_WORK)/results/asap7/iasi_scr/base/1_2_yosys.v
+SYNTH_SETTINGS = DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+$(STAMPS)/1_synth: FORCE
+	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) flow/config.mk,$(SYNTH_SETTINGS))
+
+$(FLOW)/1_synth.v: $(STAMPS)/1_synth
+	rm -rf $(SYNTH_WORK)
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	    WORK_HOME=$(SYNTH_WORK) \
+	    PROJECT_ROOT=$(CURDIR) \
+	    RTL_FILES="$(addprefix $(CURDIR)/,$(RTL_FILES))" \
+	    NUM_CORES=$(THREADS) \
+	    "$(SYNTH_SETTINGS)" \
+	    $(SYNTH_RESULT) > $(LOGS)/1_synth.log 2>&1 || { tail -30 $(LOGS)/1_synth.log; exit 1; }
+	mkdir -p $(FLOW)/reports
+	cp $(SYNTH_RESULT) $@
+	cp $(SYNTH_WORK)/reports/asap7/iasi_scr/base/synth_stat.txt $(FLOW)/reports/1_synth_stat.txt
+
+synth: $(FLOW)/1_synth.v
+
+# ----------------------------------------------------------------------
+# Floorplan, grid and placement
+# ----------------------------------------------------------------------
+
+# Each stage reads the database before it and writes its own.
+# $(1): stage, $(2): script, $(3): inputs besides the script
+define stage
+$(STAMPS)/$(1): $(3) FORCE
+	$$(call stamp,$(2) $(3),)
+
+$(FLOW)/$(1).odb: $(STAMPS)/$(1)
+	@mkdir -p $(FLOW)/reports
+	$(OPENROAD) $(2) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
+endef
+
+TIMING_INPUTS = flow/libraries.tcl flow/layers.tcl flow/dont_use.tcl constraints/iasi_scr_func.sdc
+
+$(eval $(call stage,2_floorplan,flow/floorplan.tcl,$(FLOW)/1_synth.v flow/pins.tcl))
+$(eval $(call stage,3_scan,flow/scan_swap.tcl,$(FLOW)/2_floorplan.odb))
+$(eval $(call stage,4_taps,flow/taps.tcl,$(FLOW)/3_scan.odb))
+$(eval $(call stage,5_pdn,flow/pdn.tcl,$(FLOW)/4_taps.odb))
+$(eval $(call stage,6_spares,flow/spares.tcl,$(FLOW)/5_pdn.odb))
+$(eval $(call stage,7_place_global,flow/place_global.tcl,$(FLOW)/6_spares.odb flow/pins.tcl $(TIMING_INPUTS)))
+$(eval $(call stage,8_scan_chains,flow/scan_chains.tcl,$(FLOW)/7_place_global.odb))
+$(eval $(call stage,9_place,flow/place_detail.tcl,$(FLOW)/8_scan_chains.odb flow/path_split.tcl $(TIMING_INPUTS)))
+
+floorplan:    $(FLOW)/2_floorplan.odb
+scan:         $(FLOW)/3_scan.odb
+taps:         $(FLOW)/4_taps.odb
+pdn:          $(FLOW)/5_pdn.odb
+spares:       $(FLOW)/6_spares.odb
+place_global: $(FLOW)/7_place_global.odb
+scan_chains:  $(FLOW)/8_scan_chains.odb
+place:        $(FLOW)/9_place.odb
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+CHECKED_ODB ?= $(FLOW)/9_place.odb
+
+check-floorplan: $(CHECKED_ODB)
+	ODB=$(CHECKED_ODB) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# A key macro turned away from the band and a header pin moved to the
+# south edge must both be caught.
+check-floorplan-bad: $(CHECKED_ODB)
+	mkdir -p $(FLOW)/bad
+	ODB=$(CHECKED_ODB) BAD_ODB=$(FLOW)/bad/misplaced.odb $(OPENROAD) tests/cases/misplace_floorplan.tcl \
+	    > $(LOGS)/misplace_floorplan.log 2>&1
+	if ODB=$(FLOW)/bad/misplaced.odb $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; then \
+	    echo "check_floorplan passed a misplaced floorplan"; exit 1; fi
+	grep -q "orientation" $(LOGS)/check_floorplan_bad.log
+	grep -q "pin side" $(LOGS)/check_floorplan_bad.log
+	echo "check_floorplan failed on the misplaced floorplan as expected"
+
+early: $(CHECKED_ODB)
+	signoff run signoff/iasi_scr.toml -j $(THREADS) --early $(CHECKED_ODB) --out $(FLOW)/signoff_early
+
+# The flow's own timing view must cover every endpoint in the functional
+# mode, and sign-off's early run then holds both modes to the limits.
+check-constraints: $(CHECKED_ODB)
+	ODB=$(CHECKED_ODB) MODE=func $(OPENROAD) scripts/check_constraints.tcl > $(LOGS)/check_constraints.log 2>&1 \
+	    || { grep -v '^  ' $(LOGS)/check_constraints.log | tail -20; exit 1; }
+	tail -1 $(LOGS)/check_constraints.log
+
+# A constraint that matches nothing must stop the check
+check-constraints-bad: $(CHECKED_ODB)
+	if ODB=$(CHECKED_ODB) MODE=func SDC=tests/cases/unmatched_exception.sdc $(OPENROAD) scripts/check_constraints.tcl \
+	    > $(LOGS)/check_constraints_bad.log 2>&1; then \
+	    echo "check_constraints passed an exception that matches nothing"; exit 1; fi
+	grep -q "matches nothing" $(LOGS)/check_constraints_bad.log
+	echo "check_constraints failed on the unmatched exception as expected"
+
+ci-flow: $(FLOW)/9_place.odb
+	$(MAKE) --no-print-directory check-constraints
+	$(MAKE) --no-print-directory check-constraints-bad
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan-bad
+
+# Picture of the placed layout
+image: $(CHECKED_ODB)
+	echo 'read_db $(CHECKED_ODB); write_def $(FLOW)/layout.def' > $(FLOW)/write_def.tcl
+	$(OPENROAD) $(FLOW)/write_def.tcl > $(LOGS)/write_def.log 2>&1
+	klayout -b -r scripts/layout_image.py -rd def_file=$(FLOW)/layout.def \
+	    -rd png_file=$(FLOW)/layout.png -rd width=2400 -rd height=520
+
+clean-flow:
+	rm -rf $(FLOW)
+
+# ----------------------------------------------------------------------
+# Model, bench and continuous integration
+# ----------------------------------------------------------------------
+
+.PHONY: model model-check function ci
+
+# Regenerates the bench cases in tests/cases from the reference model
+model:
+	python3 model/gen_cases.py
+	python3 -m pytest -q model/test_model.py
+
+# The committed cases must equal the model's output
+model-check:
+	python3 model/gen_cases.py --check
+	python3 -m pytest -q model/test_model.py
+
+function:
+	signoff run signoff/iasi_scr.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+ci: model-check function ci-flow

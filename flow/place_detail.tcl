@@ -1,0 +1,50 @@
+# ----------------------------------------------------------------------
+# place_detail.tcl
+# Legalization and timing repair at the slow and fast corners
+# ----------------------------------------------------------------------
+
+read_db build/flow/8_scan_chains.odb
+source flow/libraries.tcl
+source flow/layers.tcl
+source flow/dont_use.tcl
+read_sdc constraints/iasi_scr_func.sdc
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------
+
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------
+
+# Setup is repaired against both corners. Hold waits for the clock
+# tree, but the fast corner is loaded so that no move makes it worse.
+repair_timing -setup -setup_margin 10 -max_utilization 60
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+set reports build/flow/reports
+report_worst_slack -max -digits 1 > $reports/9_place_setup.rpt
+report_tns         -max -digits 1 >> $reports/9_place_setup.rpt
+report_worst_slack -min -digits 1 >> $reports/9_place_setup.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {input_pin slew cap fanout} \
+    -digits 1 >> $reports/9_place_setup.rpt
+source flow/path_split.tcl
+report_path_split 20 $reports/9_place_paths.rpt
+report_design_area > $reports/9_place_area.rpt
+
+write_db build/flow/9_place.odb

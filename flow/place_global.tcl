@@ -1,0 +1,32 @@
+# ----------------------------------------------------------------------
+# place_global.tcl
+# Timing-driven global placement and pin refinement
+# ----------------------------------------------------------------------
+
+read_db build/flow/6_spares.odb
+source flow/libraries.tcl
+source flow/layers.tcl
+source flow/dont_use.tcl
+read_sdc constraints/iasi_scr_func.sdc
+
+# Each constant input gets its own tie cell next to it
+repair_tie_fanout -separation 0 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 0 TIEHIx1_ASAP7_75t_L/H
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+# The cells fill about a third of the free rows, and a target density
+# near half of it keeps the units along the length rather than packed.
+set density 0.50
+
+global_placement -skip_io -density $density
+
+# Pins move to their loads within their interface's range
+source flow/pins.tcl
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 0.192
+
+global_placement -density $density -timing_driven -routability_driven
+
+write_db build/flow/7_place_global.odb

@@ -1,0 +1,398 @@
+# ----------------------------------------------------------------------
+# check_floorplan.tcl
+# Floorplan, supply and scan targets on a placed database
+# ----------------------------------------------------------------------
+
+read_db $::env(ODB)
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+set failures 0
+
+proc fail {message} {
+    global failures
+    puts "FAIL $message"
+    incr failures
+}
+
+proc um {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+set core  [$block getCoreArea]
+set west  [um [$core xMin]]
+set east  [um [$core xMax]]
+set south [um [$core yMin]]
+set north [um [$core yMax]]
+set along [expr {($east - $west) / 420.0}]
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+set aspect [expr {($east - $west) / ($north - $south)}]
+puts [format "Core %.1f x %.1f um, aspect %.2f" [expr {$east - $west}] [expr {$north - $south}] $aspect]
+if {$aspect < 4.5 || $aspect > 5.5} {
+    fail [format "outline aspect %.2f is not about 5:1" $aspect]
+}
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+# Side of the die that each SRAM's pins face
+proc pin_side {inst} {
+    set box [$inst getBBox]
+    set sums {west 0 east 0 south 0 north 0}
+    foreach term [$inst getITerms] {
+        if {[[$term getMTerm] getSigType] ne "SIGNAL"} continue
+        set pin [$term getBBox]
+        set distances [list \
+            west  [expr {[$pin xMin] - [$box xMin]}] \
+            east  [expr {[$box xMax] - [$pin xMax]}] \
+            south [expr {[$pin yMin] - [$box yMin]}] \
+            north [expr {[$box yMax] - [$pin yMax]}]]
+        set nearest [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+        dict incr sums $nearest
+    }
+    return [lindex [lsort -integer -decreasing -stride 2 -index 1 $sums] 0]
+}
+
+set macros {}
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    lappend macros $inst
+    set box [$inst getBBox]
+    set macro_area [expr {$macro_area + [um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]}]
+    set name [$inst getName]
+
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
+        fail "macro $name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fail "macro $name lies outside the core"
+    }
+
+    # Keys face the centre band, the band and context macros face
+    # east, and the install queue faces west.
+    set centre [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+    switch [$master getName] {
+        fakeram_256x128 {
+            set wanted [expr {$centre > ($south + $north) / 2.0 ? "south" : "north"}]
+            set upright 0
+        }
+        fakeregfile_64x64 { set wanted west; set upright 1 }
+        default           { set wanted east; set upright 1 }
+    }
+    set side [pin_side $inst]
+    if {$side ne $wanted} {
+        fail "macro $name orientation [$inst getOrient] puts its pins $side, not $wanted"
+    }
+    if {$upright && [$inst getOrient] ni {R0 MY MX R180}} {
+        fail "macro $name orientation [$inst getOrient] is not upright"
+    }
+}
+puts "[llength $macros] macros, [format %.1f $macro_area] um2"
+if {[llength $macros] != 16} {
+    fail "[llength $macros] macros where 16 are planned"
+}
+
+foreach a $macros {
+    foreach b $macros {
+        if {[$a getName] >= [$b getName]} continue
+        set p [$a getBBox]
+        set q [$b getBBox]
+        if {[$p xMin] < [$q xMax] && [$q xMin] < [$p xMax] && [$p yMin] < [$q yMax] && [$q yMin] < [$p yMax]} {
+            fail "macros [$a getName] and [$b getName] overlap"
+        }
+    }
+}
+
+# ----------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------
+
+# No cell within 1 um of a macro, and none in a gap between macros that
+# is narrower than a 14 um channel
+set halo   [expr {round(1.0 * $dbu)}]
+set narrow [expr {round(14.0 * $dbu)}]
+set gaps {}
+foreach a $macros {
+    set p [$a getBBox]
+    foreach b $macros {
+        set q [$b getBBox]
+        set overlap_y [expr {min([$p yMax], [$q yMax]) - max([$p yMin], [$q yMin])}]
+        set overlap_x [expr {min([$p xMax], [$q xMax]) - max([$p xMin], [$q xMin])}]
+        set gap_x [expr {[$q xMin] - [$p xMax]}]
+        set gap_y [expr {[$q yMin] - [$p yMax]}]
+        if {$gap_x > 10 && $gap_x < $narrow - 10 && $overlap_y > 0} {
+            lappend gaps [list [$p xMax] [expr {max([$p yMin], [$q yMin])}] [$q xMin] [expr {min([$p yMax], [$q yMax])}]]
+        }
+        if {$gap_y > 10 && $gap_y < $narrow - 10 && $overlap_x > 0} {
+            lappend gaps [list [expr {max([$p xMin], [$q xMin])}] [$p yMax] [expr {min([$p xMax], [$q xMax])}] [$q yMin]]
+        }
+    }
+}
+
+set cell_area 0.0
+set tap_area  0.0
+set sections  {west 0.0 middle 0.0 east 0.0}
+set intruders 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set box [$inst getBBox]
+    set area [expr {[um [expr {[$box xMax] - [$box xMin]}]] * [um [expr {[$box yMax] - [$box yMin]}]]}]
+    if {[string match TAPCELL* [$master getName]]} {
+        set tap_area [expr {$tap_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+        set x [expr {([um [$box xMin]] - $west) / $along}]
+        set section [expr {$x < 175.0 ? "west" : ($x < 290.0 ? "middle" : "east")}]
+        dict set sections $section [expr {[dict get $sections $section] + $area}]
+    }
+    foreach macro $macros {
+        set m [$macro getBBox]
+        if {[$box xMin] < [$m xMax] + $halo && [$m xMin] - $halo < [$box xMax]
+            && [$box yMin] < [$m yMax] + $halo && [$m yMin] - $halo < [$box yMax]} {
+            incr intruders
+            if {$intruders <= 5} { fail "cell [$inst getName] lies within 1 um of macro [$macro getName]" }
+        }
+    }
+    foreach gap $gaps {
+        lassign $gap x0 y0 x1 y1
+        if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+            incr intruders
+            if {$intruders <= 5} { fail "cell [$inst getName] lies in a gap narrower than a channel" }
+        }
+    }
+}
+if {$intruders > 5} {
+    fail "[expr {$intruders - 5}] more cells in keep-outs"
+}
+
+# ----------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------
+
+set core_area [expr {($east - $west) * ($north - $south)}]
+set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
+puts [format "Utilization %.1f%% (cells %.1f, taps %.1f, macros %.1f um2 over %.1f um2)" \
+    $utilization $cell_area $tap_area $macro_area $core_area]
+if {$utilization > 58.0} {
+    fail [format "utilization %.1f%% is far above the planned 48%%" $utilization]
+}
+
+# Density of the free rows in each section of the length
+set row_area {west 0.0 middle 0.0 east 0.0}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x $dbu} {
+        set position [expr {([um $x] - $west) / $along}]
+        set section [expr {$position < 175.0 ? "west" : ($position < 290.0 ? "middle" : "east")}]
+        set width [expr {min($dbu, [$box xMax] - $x)}]
+        dict set row_area $section [expr {[dict get $row_area $section] + [um $width] * [um [expr {[$box yMax] - [$box yMin]}]]}]
+    }
+}
+foreach section {west middle east} {
+    set density [expr {100.0 * [dict get $sections $section] / max(1.0, [dict get $row_area $section])}]
+    puts [format "Section %-6s cell density %.1f%% of its rows" $section $density]
+    if {$density > 70.0} {
+        fail [format "section %s is packed to %.1f%%" $section $density]
+    }
+}
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
+# Edge and range of each interface, as the pin script sets them
+proc expected_side {name} {
+    global west east along
+    set middle [expr {($west + $east) / 2.0}]
+    switch -glob $name {
+        hdr_*     { return [list north $west [expr {$west + 130.0 * $along}]] }
+        clk - rst_n { return [list north [expr {$middle - 2.0}] [expr {$middle + 2.0}]] }
+        res_* - inst_* - cmpl_* {
+            return [list south [expr {$west + 290.0 * $along}] [expr {$west + 410.0 * $along}]]
+        }
+        ring_* - scan_out* { return [list east 0 1e9] }
+        scan_*    { return [list west 0 1e9] }
+        default   { return {} }
+    }
+}
+
+set die [$block getDieArea]
+set pins 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net  [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND}} {
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[[$box getTechLayer] getName] ne "M7"} {
+                    fail "supply pin $name is on [[$box getTechLayer] getName], not M7"
+                }
+            }
+        }
+        continue
+    }
+    incr pins
+    set expected [expected_side $name]
+    if {![llength $expected]} {
+        fail "port $name belongs to no interface"
+        continue
+    }
+    lassign $expected side from to
+    foreach pin [$bterm getBPins] {
+        set box [$pin getBBox]
+        set layer [[lindex [$pin getBoxes] 0] getTechLayer]
+        set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set edges [list \
+            west  [expr {[$box xMin] - [$die xMin]}] \
+            east  [expr {[$die xMax] - [$box xMax]}] \
+            south [expr {[$box yMin] - [$die yMin]}] \
+            north [expr {[$die yMax] - [$box yMax]}]]
+        set found [lindex [lsort -integer -stride 2 -index 1 $edges] 0]
+        set along_edge [expr {$found in {north south} ? $x : $y}]
+        if {$found ne $side || $along_edge < $from || $along_edge > $to} {
+            fail [format "pin side of %s is %s at %.1f um, not %s between %.1f and %.1f" \
+                $name $found $along_edge $side $from $to]
+        }
+        if {[$layer getRoutingLevel] > 7} {
+            fail "pin $name is on [$layer getName], above M7"
+        }
+    }
+}
+puts "$pins signal pins checked"
+
+# ----------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------
+
+set open_supplies 0
+foreach inst [$block getInsts] {
+    foreach term [$inst getITerms] {
+        set type [[$term getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $type} {
+            incr open_supplies
+            if {$open_supplies <= 5} {
+                fail "supply pin [$inst getName]/[[$term getMTerm] getName] is not on a $type net"
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            if {[[$box getTechLayer] getRoutingLevel] > 7} {
+                fail "supply [$net getName] has a wire on [[$box getTechLayer] getName]"
+                break
+            }
+        }
+    }
+}
+
+# ----------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------
+
+# The flow's own setting must stop signal routing at M7
+set handle [open flow/layers.tcl]
+set layers [read $handle]
+close $handle
+if {![regexp -line {^set_routing_layers\s+-signal\s+M(\d+)-M(\d+)} $layers -> bottom top] || $top > 7} {
+    fail "flow/layers.tcl does not keep signal routing at or below M7"
+}
+
+# ----------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend scan_flops $inst }
+}
+set stitched 0
+foreach inst $scan_flops {
+    if {[[$inst findITerm SI] getNet] ne "NULL"} { incr stitched }
+}
+if {$stitched == 0} {
+    puts "Scan chains not stitched yet ([llength $scan_flops] scan flops)"
+} else {
+    # Follow each chain from its scan input to its scan output, through
+    # the buffers that repair may have put on its nets
+    proc chain_step {net} {
+        foreach out [$net getBTerms] {
+            if {[string match scan_out* [$out getName]]} { return [list port [$out getName]] }
+        }
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            if {[[$term getMTerm] getName] eq "SI"} { return [list flop $inst] }
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        set found [chain_step [$output getNet]]
+                        if {[llength $found]} { return $found }
+                    }
+                }
+            }
+        }
+        return {}
+    }
+
+    set on_chain 0
+    set chains 0
+    set lengths {}
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
+        set net [$bterm getNet]
+        set length 0
+        set ended ""
+        while {$length <= [llength $scan_flops]} {
+            lassign [chain_step $net] kind object
+            if {$kind eq "flop"} {
+                incr length
+                set net [[$object findITerm QN] getNet]
+                if {$net eq "NULL"} break
+            } else {
+                if {$kind eq "port"} { set ended $object }
+                break
+            }
+        }
+        if {$ended ne "scan_out\[$index\]"} {
+            fail "chain $index from scan_in\[$index\] ends at [expr {$ended eq {} ? {no port} : $ended}]"
+        }
+        incr chains
+        incr on_chain $length
+        lappend lengths $length
+    }
+    puts "Scan chains: $chains, lengths [lsort -integer $lengths], [llength $scan_flops] scan flops"
+    if {$chains != 17} {
+        fail "$chains scan chains where 17 are planned"
+    }
+    if {$on_chain != [llength $scan_flops]} {
+        fail "[expr {[llength $scan_flops] - $on_chain}] scan flops are on no chain"
+    }
+}
+
+# ----------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------
+
+if {$failures} {
+    puts "check_floorplan: $failures failures"
+    exit 1
+}
+puts "check_floorplan: all targets met"
