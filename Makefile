@@ -16,7 +16,7 @@ OPENROAD = openroad -no_init -threads $(THREADS) -exit
 
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
-.PHONY: all synth floorplan scan taps pdn spares place_global scan_chains place cts route_global route final views signoff \
+.PHONY: all synth floorplan scan taps pdn spares place_global scan_chains place cts route_global route eco final views signoff \
         ci-flow image power-sources check-floorplan-spares-bad scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad check-constraints check-constraints-bad check-floorplan check-floorplan-bad early clean-flow FORCE
 
 all: place
@@ -94,7 +94,8 @@ $(eval $(call stage,9_place,flow/place_detail.tcl,$(FLOW)/8_scan_chains.odb flow
 $(eval $(call stage,10_cts,flow/cts.tcl,$(FLOW)/9_place.odb flow/clock_trunk.tcl flow/scan_reorder.tcl flow/clock_reports.tcl $(TIMING_INPUTS)))
 $(eval $(call stage,11_route_global,flow/route_global.tcl,$(FLOW)/10_cts.odb flow/stage_timing.tcl $(TIMING_INPUTS)))
 $(eval $(call stage,12_route,flow/route_detail.tcl,$(FLOW)/11_route_global.odb))
-$(eval $(call stage,final,flow/finish.tcl,$(FLOW)/12_route.odb flow/stage_timing.tcl $(TIMING_INPUTS)))
+$(eval $(call stage,13_eco,flow/eco.tcl,$(FLOW)/12_route.odb flow/stage_timing.tcl $(TIMING_INPUTS)))
+$(eval $(call stage,final,flow/finish.tcl,$(FLOW)/13_eco.odb flow/stage_timing.tcl $(TIMING_INPUTS)))
 
 floorplan:    $(FLOW)/2_floorplan.odb
 scan:         $(FLOW)/3_scan.odb
@@ -107,6 +108,7 @@ place:        $(FLOW)/9_place.odb
 cts:          $(FLOW)/10_cts.odb
 route_global: $(FLOW)/11_route_global.odb
 route:        $(FLOW)/12_route.odb
+eco:          $(FLOW)/13_eco.odb
 final:        $(FLOW)/final.odb
 
 # ----------------------------------------------------------------------

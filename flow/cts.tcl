@@ -63,10 +63,15 @@ set tree_nets [lmap net [concat $tap_nets $gated_nets [list $ring_net]] { $net g
 
 # The trunk carries its own rule, and a rule on the tree nets stops
 # timing repair (ODB-0445).
+# Leaf clusters are kept to 12 sinks within 30 um: the routed leaves
+# of run r06, at the tree builder's default clusters, reached 76.8 ps
+# of clock slew at TT against sign-off's 60 ps.
 clock_tree_synthesis -clk_nets [join $tree_nets " "] \
     -root_buf BUFx12_ASAP7_75t_L \
     -buf_list BUFx12_ASAP7_75t_L \
     -sink_clustering_enable \
+    -sink_clustering_size 12 \
+    -sink_clustering_max_diameter 30 \
     -repair_clock_nets \
     -dont_use_dummy_load \
     -apply_ndr none
@@ -198,19 +203,23 @@ lappend cell_counts balance [llength [$block getInsts]]
 # Trunk wiring
 # ----------------------------------------------------------------------
 
-# Double width and spacing on the clock layers
+# Double spacing on the clock layers, at the layers' own width. Run
+# r06 routed this rule with double width as well, and the detailed
+# router left 207 "Rect Only" violations on M4 and M5 of the trunk and
+# tap nets, where a wide wire meets a via or a narrow branch; the
+# spacing alone keeps the trunk's coupling low.
 set tech [ord::get_db_tech]
 set rule_widths   {}
 set rule_spacings {}
 foreach name {M4 M5 M6 M7} {
     set layer [$tech findLayer $name]
-    lappend rule_widths   $name [expr {2.0 * [$layer getWidth] / $dbu}]
+    lappend rule_widths   $name [expr {1.0 * [$layer getWidth] / $dbu}]
     lappend rule_spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
-create_ndr -name clk_trunk_2w2s -width $rule_widths -spacing $rule_spacings
+create_ndr -name clk_trunk_2s -width $rule_widths -spacing $rule_spacings
 set ndr_nets [concat [list $root_net] [lmap inst $trunk_insts { [$inst findITerm Y] getNet }]]
 foreach net $ndr_nets {
-    assign_ndr -ndr clk_trunk_2w2s -net [$net getName]
+    assign_ndr -ndr clk_trunk_2s -net [$net getName]
 }
 
 # Supplies go on before the trunk is frozen, because global_connect
@@ -254,10 +263,16 @@ report_worst_slack -min -digits 1
 repair_design -slew_margin 10 -cap_margin 10
 lappend cell_counts design [llength [$block getInsts]]
 
-repair_timing -setup -setup_margin 10 -max_utilization 60
+# The setup margin covers what global-route parasitics take from the
+# tree stage's estimate: on the same database setup fell from +10.3 to
+# -17.4 ps at global route.
+repair_timing -setup -setup_margin 25 -max_utilization 60
 lappend cell_counts setup [llength [$block getInsts]]
 
-# Hold is repaired with both corners loaded, so the fast corner binds
+# Hold is repaired with both corners loaded, so the fast corner binds.
+# The hold margin stays small: at 20 ps every scan hop wanted a buffer
+# (11,435 cells, 9,608 of them on SI pins), so the hold that the routed
+# parasitics show is repaired by the ECO stage instead.
 repair_timing -hold -hold_margin 5 -max_utilization 60
 lappend cell_counts hold [llength [$block getInsts]]
 

@@ -3,7 +3,7 @@
 # Fill, final views, extraction and GDS
 # ----------------------------------------------------------------------
 
-read_db build/flow/12_route.odb
+read_db build/flow/13_eco.odb
 source flow/libraries.tcl
 source flow/layers.tcl
 source flow/stage_timing.tcl

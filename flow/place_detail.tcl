@@ -15,7 +15,14 @@ estimate_parasitics -placement
 # Electrical repair
 # ----------------------------------------------------------------------
 
+# Every port meets a buffer of its own, as the block's port rules ask.
+# buffer_ports and repair_design skip nets held by case analysis, so
+# scan_en (13,000 loads) and scan_mode are freed while the ports are
+# buffered and the buffer trees are built, and held again for timing.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+buffer_ports -inputs -outputs
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 estimate_parasitics -placement
 

@@ -1,0 +1,131 @@
+# ----------------------------------------------------------------------
+# eco.tcl
+# Timing ECO on the routed database: repair on extracted parasitics,
+# then legalize and route only what changed
+# ----------------------------------------------------------------------
+
+read_db build/flow/12_route.odb
+source flow/libraries.tcl
+source flow/layers.tcl
+source flow/dont_use.tcl
+source flow/stage_timing.tcl
+set clock_tree_built 1
+read_sdc constraints/iasi_scr_func.sdc
+
+set reports build/flow/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------
+# Timing of the routed database
+# ----------------------------------------------------------------------
+
+# The kit has one set of extraction rules, so both corners get the same
+# parasitics and differ only in their Liberty views
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef build/flow/12_route.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner build/flow/12_route.spef
+}
+report_stage_timing 12_route
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+# What each instance is and where it stands before the repair, so that
+# the nets of new, resized and moved cells can be found afterwards
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+set_global_routing_layer_adjustment M2    0.50
+set_global_routing_layer_adjustment M3    0.40
+set_global_routing_layer_adjustment M4    0.30
+set_global_routing_layer_adjustment M5-M7 0.20
+global_route -start_incremental
+
+# Small margins: the extracted parasitics of the nets that repair does
+# not touch are the final ones. Hold repair runs last and may not
+# break setup.
+repair_timing -setup -setup_margin 5 -max_passes 200 -verbose
+repair_timing -hold  -hold_margin 3 -verbose
+
+# Shift mode differs from the functional SDC at the scan inputs only:
+# there the tester drives them at the mean register arrival with no
+# minimum delay, while the functional SDC holds them and has no hold
+# relation. The first hop of each chain is repaired here against the
+# shift mode's input delays. The register-to-register hops end on the
+# same SI pins, whose hold the functional SDC already times.
+set core_scan_inputs {}
+for {set index 0} {$index < 16} {incr index} {
+    lappend core_scan_inputs [get_ports "scan_in\[$index\]"]
+}
+set ring_scan_inputs [get_ports {scan_in[16]}]
+unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+set_input_delay {*}[at_mean_arrival clk]      -min 0 $core_scan_inputs
+set_input_delay {*}[at_mean_arrival ring_clk] -min 0 $ring_scan_inputs
+repair_timing -hold -hold_margin 3 -verbose
+
+# Only new and resized cells move: every other cell is locked while the
+# rows are legalized, and placed again after.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} { continue }
+    if {[dict exists $before $name] &&
+        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose -report_file_name $reports/13_eco_placement.rpt
+
+# The wires of every net on a new, resized or moved cell are destroyed,
+# so that the router draws them again to the cells' new pins
+set changed_insts 0
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} { continue }
+    incr changed_insts
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { continue }
+        if {[$net getSigType] in {POWER GROUND}} { continue }
+        dict set changed_nets [$net getName] $net
+    }
+}
+set destroyed 0
+dict for {name net} $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "ECO: $changed_insts new, resized or moved cells; wires of $destroyed nets destroyed"
+
+global_route -end_incremental -congestion_report_file $reports/13_eco_overflow.rpt
+
+# ----------------------------------------------------------------------
+# Detailed routing of the changed nets
+# ----------------------------------------------------------------------
+
+detailed_route \
+    -output_drc $reports/13_eco_drc.rpt \
+    -droute_end_iter 25 \
+    -verbose    1
+
+if {![design_is_routed]} {
+    error "unrouted nets remain after the ECO's detailed routing"
+}
+
+write_db build/flow/13_eco.odb
