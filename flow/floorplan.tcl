@@ -74,10 +74,14 @@ foreach unit [lsort [dict keys $units]] {
 puts $report [format "%-18s %8d %8d %10.1f" total {*}$totals]
 close $report
 
-set utilization  0.48
-set aspect_ratio 5.0
-set spare_share  0.02
-set core_area    [expr {($cell_area * (1.0 + $spare_share) + $macro_area) / $utilization}]
+# Taps, port buffers, the scan_en tree and placement repair add about
+# 5% to the synthesized cell area: with none of it allowed for, the
+# placed database of run r09 stood at 49.2% against the planned 48%.
+set utilization      0.48
+set aspect_ratio     5.0
+set spare_share      0.02
+set placement_growth 0.05
+set core_area [expr {($cell_area * (1.0 + $spare_share) * (1.0 + $placement_growth) + $macro_area) / $utilization}]
 
 # The key macros stand upright, since the router reaches their M4 pins
 # only along M4, so the core is at least as tall as they are. Height in
