@@ -682,34 +682,39 @@ times as long as it is high. Data flows from west to east along the length.
 The outline is fixed at RTL freeze at 48% utilization including spares, and
 the floorplan script derives it from the synthesized netlist. It counts every
 flop at the area of its scan flop (``SDFHx1``), since the flops are swapped
-after the floorplan, adds 2% of that area for the spare cells and adds the
-macros. The sum divided by 0.48 is the core area. The core length is the
-height is the larger of the height at five to one and the height of the key
-macros, rounded up to whole row pairs (0.54 um), and the length is the area
-over the height, rounded to whole 0.216 um steps (four sites). A margin of
-2.16 um surrounds the core.
+after the floorplan, adds 2% of that area for the spare cells and 5% of the
+sum for the taps, port buffers, ``scan_en`` tree and placement repair that
+the later stages add (run r09 measured 4.9%), and adds the macros. The sum
+divided by 0.48 is the core area. The height is the larger of the height at
+five to one and the height of the key macros, rounded to whole row pairs
+(0.54 um), and the length is the area over the height, rounded to whole
+0.216 um steps (four sites). A margin of 2.16 um surrounds the core.
 
-Table 12 gives the derivation for the netlist of run r01 (trial synthesis).
+The RTL is frozen at commit 2cad036, the last change to ``rtl/``. Table 12
+gives the derivation for its synthesized netlist, which is the outline of
+the block.
 
-Table 12. Outline.
+Table 12. Outline at RTL freeze.
 
 ==================================  ========================
 Quantity                            Value
 ==================================  ========================
-cell area, flops as scan flops      8,250.2 um2
-spare allowance, 2%                 165.0 um2
+cell area, flops as scan flops      8,452.6 um2
+spare allowance, 2%                 169.1 um2
+placement growth, 5%                431.1 um2
 macro area                          8,452.4 um2
-core area needed at 48%             35,140.9 um2
-core                                417.096 x 84.240 um
-core area                           35,136.2 um2 (48.0%)
-die                                 421.416 x 88.560 um
-core aspect ratio                   4.95
+core area needed at 48%             36,469.0 um2
+core                                427.464 x 85.320 um
+core area                           36,471.2 um2 (48.0%)
+die                                 431.784 x 89.640 um
+die area                            38,705.1 um2
+core aspect ratio                   5.01
 ==================================  ========================
 
-The key macros (``fakeram_256x128``) are 84 um tall, a little more than the
-core at five to one (83.7 um), and they stand upright, so the core is made
-84.24 um tall for them. Rotated, their M4 pins lie under the macro's M4
-obstruction and the router finds no access point on any of them.
+The key macros (``fakeram_256x128``) are 84 um tall. They stand upright, and
+the core is never made lower than they are. Rotated, their M4 pins lie under
+the macro's M4 obstruction and the router finds no access point on any of
+them.
 
 15.2 Macro placement
 --------------------
@@ -719,7 +724,8 @@ position computed from the core edges. Positions along the length are given
 for a 420 um core and scale with the core length. Every SRAM stands upright
 and has its pins on one edge. The orientation turns that edge toward the
 logic that the macro serves. Table 13 lists the regions from west to east,
-in die coordinates.
+in die coordinates of run r07's 421.4 um die; at the frozen outline every
+position along the length is 2.5% larger.
 
 Table 13. Regions from west to east.
 
@@ -764,8 +770,9 @@ partner, each group within a range along its edge. Pins on the north and
 south edges are on M5, pins on the east and west edges on M4, at least
 0.192 um apart and at least 2 um from a corner. The flow places the pins
 within their ranges at the floorplan and again after global placement, next
-to their loads. Table 14 gives the ranges, in die coordinates for the core of
-Table 12.
+to their loads. Table 14 gives the ranges, in die coordinates of run r07's
+417.1 um core; at the frozen outline every position along the length is
+2.5% larger.
 
 Table 14. Pin ranges.
 

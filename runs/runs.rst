@@ -15,6 +15,8 @@ on the typical-only SRAM views, so it is an estimate until sign-off derates
 the macros. Cell area excludes the macros (8,452.4 um2) and the taps. The DRC column
 counts the router's own violations. Run r06 used a routing view of the key
 macros that sign-off does not accept, so it only measures the later stages.
+Run r09 (``*``) ran commit 22a7f79 with the spacing-only trunk rule of
+commit 68e8d5f; its overflow and cell count were not kept.
 
 Table 1. Runs.
 
@@ -29,4 +31,5 @@ r05   6c90095  global route        -94.7      -3,074.6   -16.7     0         -- 
 r06   4202f24  GDS, routing view   +9.3       0.0        -26.6     0         341    --         --      routing
 r07   62dcb7d  global route        -49.5      -228.5     -12.0     0         --     9,101.8    52,113  upright_keys
 r08   2bdd718  global route        -68.6      -2,510     -22.7     0         --     --         53,983  meter_loop
+r09   22a7f79* global route        -17.4      -210.5     -15.2     --        --     --         --      flow_trials
 ====  =======  ==================  =========  =========  ========  ========  =====  =========  ======  ===================
