@@ -20,16 +20,16 @@ commit 68e8d5f; its overflow and cell count were not kept.
 
 Table 1. Runs.
 
-====  =======  ==================  =========  =========  ========  ========  =====  =========  ======  ===================
-run   commit   stage reached       setup ps   TNS ps     hold ps   overflow  DRC    cell um2   cells   record
-====  =======  ==================  =========  =========  ========  ========  =====  =========  ======  ===================
-r01   8a83ea3  synthesis           --         --         --        --        --     7,305.6    45,149  trial_synthesis
-r02   8a83ea3  detailed placement  +11.1      0.0        -13.2     --        --     8,578.3    48,101  placed_timing
-r03   535aa16  clock tree          +12.2      0.0        -0.4      --        --     9,488      57,052  clock_tree
-r04   c83d6c2  clock tree          +11.9      0.0        +0.7      --        --     9,115.5    51,944  clock_tree
-r05   6c90095  global route        -94.7      -3,074.6   -16.7     0         --     9,120.2    52,045  routing
-r06   4202f24  GDS, routing view   +9.3       0.0        -26.6     0         341    --         --      routing
-r07   62dcb7d  global route        -49.5      -228.5     -12.0     0         --     9,101.8    52,113  upright_keys
-r08   2bdd718  global route        -68.6      -2,510     -22.7     0         --     --         53,983  meter_loop
-r09   22a7f79* global route        -17.4      -210.5     -15.2     --        --     --         --      flow_trials
-====  =======  ==================  =========  =========  ========  ========  =====  =========  ======  ===================
+====  ========  ==================  =========  =========  ========  ========  =====  =========  ======  ===================
+run   commit    stage reached       setup ps   TNS ps     hold ps   overflow  DRC    cell um2   cells   record
+====  ========  ==================  =========  =========  ========  ========  =====  =========  ======  ===================
+r01   8a83ea3   synthesis           --         --         --        --        --     7,305.6    45,149  trial_synthesis
+r02   8a83ea3   detailed placement  +11.1      0.0        -13.2     --        --     8,578.3    48,101  placed_timing
+r03   535aa16   clock tree          +12.2      0.0        -0.4      --        --     9,488      57,052  clock_tree
+r04   c83d6c2   clock tree          +11.9      0.0        +0.7      --        --     9,115.5    51,944  clock_tree
+r05   6c90095   global route        -94.7      -3,074.6   -16.7     0         --     9,120.2    52,045  routing
+r06   4202f24   GDS, routing view   +9.3       0.0        -26.6     0         341    --         --      routing
+r07   62dcb7d   global route        -49.5      -228.5     -12.0     0         --     9,101.8    52,113  upright_keys
+r08   2bdd718   global route        -68.6      -2,510     -22.7     0         --     --         53,983  meter_loop
+r09   22a7f79*  global route        -17.4      -210.5     -15.2     --        --     --         --      flow_trials
+====  ========  ==================  =========  =========  ========  ========  =====  =========  ======  ===================
