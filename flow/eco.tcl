@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------
 # eco.tcl
 # Timing ECO on the routed database: repair on extracted parasitics,
-# then legalize and route only what changed
+# legalize the new and resized cells, and route the block again
 # ----------------------------------------------------------------------
 
 read_db build/flow/12_route.odb
@@ -41,15 +41,9 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-set_global_routing_layer_adjustment M2    0.50
-set_global_routing_layer_adjustment M3    0.40
-set_global_routing_layer_adjustment M4    0.30
-set_global_routing_layer_adjustment M5-M7 0.20
-global_route -start_incremental
-
-# Small margins: the extracted parasitics of the nets that repair does
-# not touch are the final ones. Hold repair runs last and may not
-# break setup.
+# Small margins: the block is routed again on the same placement, with
+# only the repaired cells added or changed, so its parasitics stay close
+# to these. Hold repair runs last and may not break setup.
 repair_timing -setup -setup_margin 5 -max_passes 200 -verbose
 repair_timing -hold  -hold_margin 3 -verbose
 
@@ -87,24 +81,21 @@ foreach inst $locked {
 }
 check_placement -verbose -report_file_name $reports/13_eco_placement.rpt
 
-# The wires of every net on a new, resized or moved cell are destroyed,
-# so that the router draws them again to the cells' new pins
+# Every signal wire is destroyed and the block is routed again from new
+# guides. Destroying only the wires of the changed cells' nets left other
+# nets with stale guides and broken wires in run r10 (the router reported
+# "pin not visited" and stopped with a segmentation fault after
+# "checkConnectivity break, net hdr_data[23]"), and a full detailed route
+# of this block takes about 15 minutes at eight threads.
 set changed_insts 0
-set changed_nets [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} { continue }
-    incr changed_insts
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} { continue }
-        if {[$net getSigType] in {POWER GROUND}} { continue }
-        dict set changed_nets [$net getName] $net
-    }
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} { incr changed_insts }
 }
 set destroyed 0
-dict for {name net} $changed_nets {
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} { continue }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -113,10 +104,15 @@ dict for {name net} $changed_nets {
 }
 puts "ECO: $changed_insts new, resized or moved cells; wires of $destroyed nets destroyed"
 
-global_route -end_incremental -congestion_report_file $reports/13_eco_overflow.rpt
+set_global_routing_layer_adjustment M2    0.50
+set_global_routing_layer_adjustment M3    0.40
+set_global_routing_layer_adjustment M4    0.30
+set_global_routing_layer_adjustment M5-M7 0.20
+global_route -congestion_iterations 50 \
+    -congestion_report_file $reports/13_eco_overflow.rpt
 
 # ----------------------------------------------------------------------
-# Detailed routing of the changed nets
+# Detailed routing
 # ----------------------------------------------------------------------
 
 detailed_route \
