@@ -41,6 +41,15 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# The router's callbacks follow every change that repair makes, so its
+# incremental mode must be open (without it, the first resize stopped
+# with a segmentation fault in GlobalRouter::addDirtyNet)
+set_global_routing_layer_adjustment M2    0.50
+set_global_routing_layer_adjustment M3    0.40
+set_global_routing_layer_adjustment M4    0.30
+set_global_routing_layer_adjustment M5-M7 0.20
+global_route -start_incremental
+
 # Small margins: the block is routed again on the same placement, with
 # only the repaired cells added or changed, so its parasitics stay close
 # to these. Hold repair runs last and may not break setup.
@@ -104,10 +113,9 @@ foreach net [$block getNets] {
 }
 puts "ECO: $changed_insts new, resized or moved cells; wires of $destroyed nets destroyed"
 
-set_global_routing_layer_adjustment M2    0.50
-set_global_routing_layer_adjustment M3    0.40
-set_global_routing_layer_adjustment M4    0.30
-set_global_routing_layer_adjustment M5-M7 0.20
+# The incremental mode is closed, and the guides of every net are drawn
+# again by a full global route
+global_route -end_incremental
 global_route -congestion_iterations 50 \
     -congestion_report_file $reports/13_eco_overflow.rpt
 
