@@ -10,18 +10,18 @@ Iasi-SCR integration notes
 1 Design
 ========
 
-Iasi-SCR is one flat ASAP7 hard block, ``iasi_scr``, with a die of 421.416 by
-88.560 um. One instance serves each 800G ingress pipe. It lies in the channel
+Iasi-SCR is one flat ASAP7 hard block, ``iasi_scr``, with a die of 431.784 by
+89.640 um, the outline of the frozen RTL. One instance serves each 800G ingress pipe. It lies in the channel
 between the parser to the north and the match-action stages to the south, and
 its register ring node is at its east end. The block uses M1 to M7 for
 signals, clocks and supply, and its supply pins are M7 straps. The parent
 routes on M8 and M9 across it and feeds it from M8 straps. Every data port is
 registered at the block boundary.
 
-Positions and figures below are those of the placed database of run r07
-(upright key macros), unless a section says otherwise. The pins can still move
-within their ranges until the layout is frozen, and the hand-off LEF then
-gives them exactly.
+Pin positions below are those of the placed database of run r07 (upright
+key macros, a 421.416 um die); at the frozen outline every position along
+the length is about 2.5% larger. The hand-off LEF of the final database
+gives them exactly. Other figures name their run.
 
 2 Pin map
 =========
@@ -134,12 +134,12 @@ Table 4. Supply pins.
 =====  =====  =========  ========  ======  ========================  ===================
 Net    Layer  Width um   Pitch um  Straps  Centres, x (um)           Extent, y (um)
 =====  =====  =========  ========  ======  ========================  ===================
-VSS    M7     0.544      21.6      20      7.560 + 21.6 k            2.151 to 86.409
-VDD    M7     0.544      21.6      20      8.648 + 21.6 k            2.151 to 86.409
+VSS    M7     0.544      21.6      20      7.560 + 21.6 k            2.151 to 87.489
+VDD    M7     0.544      21.6      20      8.648 + 21.6 k            2.151 to 87.489
 =====  =====  =========  ========  ======  ========================  ===================
 
 Here k runs from 0 to 19, so the last straps are centred at x = 417.960 (VSS)
-and 419.048 (VDD). A VSS strap and its VDD neighbour are 0.544 um apart. The
+and 419.048 (VDD), and the east 12.7 um of the die have no M7 strap. A VSS strap and its VDD neighbour are 0.544 um apart. The
 block draws nothing from M8 and needs no supply ring.
 
 5.2 Parent grid and static drop

@@ -89,14 +89,28 @@ foreach chain $chains {
         set previous [output_net $inst]
     }
 
-    # The scan output leaves its tie cell for the last flop of the chain
+    # The scan output leaves its tie cell for the last flop of the chain.
+    # Synthesis may have put a buffer between the tie and the port: the
+    # cells left without a load are removed back to the tie, since a
+    # buffer left driving a net named like the port gives that port a
+    # second driver in the written netlist.
     set tied [$scan_output getNet]
     $scan_output connect $previous
-    set terms [$tied getITerms]
-    if {[$tied getBTermCount] == 0 && [llength $terms] == 1
-        && [string match TIE* [[[[lindex $terms 0] getInst] getMaster] getName]]} {
-        odb::dbInst_destroy [[lindex $terms 0] getInst]
-        odb::dbNet_destroy $tied
+    while {$tied ne "" && [$tied getBTermCount] == 0 && [llength [$tied getITerms]] == 1} {
+        set driver [[lindex [$tied getITerms] 0] getInst]
+        set master [[$driver getMaster] getName]
+        if {[string match TIE* $master]} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $tied
+            set tied ""
+        } elseif {[regexp {^(BUF|INV)} $master]} {
+            set input [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $tied
+            set tied $input
+        } else {
+            break
+        }
     }
     puts [format "Chain %2d: %5d flops" $index [llength $chain]]
     incr index
