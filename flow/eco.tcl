@@ -50,11 +50,16 @@ set_global_routing_layer_adjustment M4    0.30
 set_global_routing_layer_adjustment M5-M7 0.20
 global_route -start_incremental
 
-# Small margins: the block is routed again on the same placement, with
-# only the repaired cells added or changed, so its parasitics stay close
-# to these. Hold repair runs last and may not break setup.
-repair_timing -setup -setup_margin 5 -max_passes 200 -verbose
-repair_timing -hold  -hold_margin 3 -verbose
+# Slew: sign-off found five pins over the 320 ps limit at SS on long
+# wires of run r10, which the flow's repair had left at the limit
+repair_design -slew_margin 20 -cap_margin 10
+
+# The signal nets are routed again on the same placement, with only the
+# repaired cells added or changed, and the clock nets keep their wires,
+# so the parasitics stay close to these. The margins cover that reroute.
+# Hold repair runs last and may not break setup.
+repair_timing -setup -setup_margin 10 -max_passes 200 -verbose
+repair_timing -hold  -hold_margin 8 -verbose
 
 # Shift mode differs from the functional SDC at the scan inputs only:
 # there the tester drives them at the mean register arrival with no
@@ -70,7 +75,7 @@ set ring_scan_inputs [get_ports {scan_in[16]}]
 unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
 set_input_delay {*}[at_mean_arrival clk]      -min 0 $core_scan_inputs
 set_input_delay {*}[at_mean_arrival ring_clk] -min 0 $ring_scan_inputs
-repair_timing -hold -hold_margin 3 -verbose
+repair_timing -hold -hold_margin 8 -verbose
 
 # Only new and resized cells move: every other cell is locked while the
 # rows are legalized, and placed again after.
@@ -90,12 +95,16 @@ foreach inst $locked {
 }
 check_placement -verbose -report_file_name $reports/13_eco_placement.rpt
 
-# Every signal wire is destroyed and the block is routed again from new
-# guides. Destroying only the wires of the changed cells' nets left other
-# nets with stale guides and broken wires in run r10 (the router reported
-# "pin not visited" and stopped with a segmentation fault after
-# "checkConnectivity break, net hdr_data[23]"), and a full detailed route
-# of this block takes about 15 minutes at eight threads.
+# Every wire of a signal net that is not a clock is destroyed, and those
+# nets are routed again from new guides. Destroying only the wires of the
+# changed cells' nets left other nets with stale guides and broken wires
+# in run r10 (the router reported "pin not visited" and stopped with a
+# segmentation fault after "checkConnectivity break, net hdr_data[23]"),
+# and a full detailed route of this block takes about 15 minutes at eight
+# threads. With the clock nets rerouted as well, hold that repair had
+# brought to +3 ps everywhere stood at -12 ps after the reroute, on a hop
+# whose two clock leaves were 46 ps apart; the clock nets, which repair
+# does not touch, now keep their wires.
 set changed_insts 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -104,7 +113,7 @@ foreach inst [$block getInsts] {
 }
 set destroyed 0
 foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} { continue }
+    if {[$net getSigType] in {POWER GROUND CLOCK}} { continue }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
