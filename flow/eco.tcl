@@ -106,14 +106,25 @@ check_placement -verbose -report_file_name $reports/13_eco_placement.rpt
 # whose two clock leaves were 46 ps apart; the clock nets, which repair
 # does not touch, now keep their wires.
 set changed_insts 0
+set changed_nets [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {![dict exists $before $name] || [dict get $before $name] ne $now} { incr changed_insts }
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} { continue }
+    incr changed_insts
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} { dict set changed_nets [$net getName] 1 }
+    }
 }
 set destroyed 0
 foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK}} { continue }
+    set type [$net getSigType]
+    if {$type in {POWER GROUND}} { continue }
+    # A clock net keeps its wire unless one of its cells changed (in run
+    # r11 repair resized a delay buffer of the tree, and the kept wire
+    # failed the router's connectivity check, DRT-0206)
+    if {$type eq "CLOCK" && ![dict exists $changed_nets [$net getName]]} { continue }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
