@@ -54,10 +54,10 @@ global_route -start_incremental
 # wires of run r10, which the flow's repair had left at the limit
 repair_design -slew_margin 20 -cap_margin 10
 
-# The signal nets are routed again on the same placement, with only the
-# repaired cells added or changed, and the clock nets keep their wires,
-# so the parasitics stay close to these. The margins cover that reroute.
-# Hold repair runs last and may not break setup.
+# The block is routed again on the same placement, with only the
+# repaired cells added or changed, so the parasitics stay close to these.
+# The margins cover part of that reroute. Hold repair runs last and may
+# not break setup.
 repair_timing -setup -setup_margin 10 -max_passes 200 -verbose
 repair_timing -hold  -hold_margin 8 -verbose
 
@@ -95,36 +95,26 @@ foreach inst $locked {
 }
 check_placement -verbose -report_file_name $reports/13_eco_placement.rpt
 
-# Every wire of a signal net that is not a clock is destroyed, and those
-# nets are routed again from new guides. Destroying only the wires of the
-# changed cells' nets left other nets with stale guides and broken wires
-# in run r10 (the router reported "pin not visited" and stopped with a
-# segmentation fault after "checkConnectivity break, net hdr_data[23]"),
-# and a full detailed route of this block takes about 15 minutes at eight
-# threads. With the clock nets rerouted as well, hold that repair had
-# brought to +3 ps everywhere stood at -12 ps after the reroute, on a hop
-# whose two clock leaves were 46 ps apart; the clock nets, which repair
-# does not touch, now keep their wires.
+# Every signal wire, clocks included, is destroyed and the block is
+# routed again from new guides. Destroying only the wires of the changed
+# cells' nets left other nets with stale guides and broken wires in run
+# r10 (the router reported "pin not visited" and stopped with a
+# segmentation fault after "checkConnectivity break, net hdr_data[23]").
+# Keeping the clock nets' wires failed the router's connectivity check
+# on clock nets in run r11 (DRT-0206), also on nets that had no changed
+# cell. A full detailed route of this block takes about 15 minutes at
+# eight threads. The reroute moves the clock skew: in run r10 hold that
+# repair had brought to +3 ps stood at -12 ps afterwards, which the hold
+# margin above now covers in part.
 set changed_insts 0
-set changed_nets [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} { continue }
-    incr changed_insts
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL"} { dict set changed_nets [$net getName] 1 }
-    }
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} { incr changed_insts }
 }
 set destroyed 0
 foreach net [$block getNets] {
-    set type [$net getSigType]
-    if {$type in {POWER GROUND}} { continue }
-    # A clock net keeps its wire unless one of its cells changed (in run
-    # r11 repair resized a delay buffer of the tree, and the kept wire
-    # failed the router's connectivity check, DRT-0206)
-    if {$type eq "CLOCK" && ![dict exists $changed_nets [$net getName]]} { continue }
+    if {[$net getSigType] in {POWER GROUND}} { continue }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
