@@ -10,8 +10,9 @@ Iasi-SCR integration notes
 1 Design
 ========
 
-Iasi-SCR is one flat ASAP7 hard block, ``iasi_scr``, with a die of 431.784 by
-89.640 um, the outline of the frozen RTL. One instance serves each 800G ingress pipe. It lies in the channel
+Iasi-SCR is one flat ASAP7 hard block, ``iasi_scr``, with a die of 436.752 by
+91.260 um at RTL freeze (Iasi-SCR block specification, section 15.1). The
+layout of run r11 still has the smaller die of 431.784 by 89.640 um. One instance serves each 800G ingress pipe. It lies in the channel
 between the parser to the north and the match-action stages to the south, and
 its register ring node is at its east end. The block uses M1 to M7 for
 signals, clocks and supply, and its supply pins are M7 straps. The parent

@@ -691,10 +691,10 @@ five to one and the height of the key macros, rounded to whole row pairs
 0.216 um steps (four sites). A margin of 2.16 um surrounds the core.
 
 The RTL is frozen at commit 2cad036, the last change to ``rtl/``. Table 12
-gives the derivation for its synthesized netlist, which is the outline of
-the block.
+gives the floorplan's derivation for its synthesized netlist, which the
+layout of run r11 uses.
 
-Table 12. Outline at RTL freeze.
+Table 12. Floorplan derivation of run r11.
 
 ==================================  ========================
 Quantity                            Value
@@ -709,6 +709,27 @@ core area                           36,471.2 um2 (48.0%)
 die                                 431.784 x 89.640 um
 die area                            38,705.1 um2
 core aspect ratio                   5.01
+==================================  ========================
+
+The final database of run r11 holds 9,422.8 um2 of cells including spares,
+169.8 um2 of taps and the macros, 18,045.0 um2 in all, which is 49.5% of
+that core: the tree, hold repair and the ECO added more than the 5% that
+the floorplan allows. The outline at RTL freeze is the one that 48% gives
+on the final area, in Table 12a. The floorplan does not give it yet.
+
+Table 12a. Outline at RTL freeze.
+
+==================================  ========================
+Quantity                            Value
+==================================  ========================
+final area, cells, spares, taps     9,592.6 um2
+macro area                          8,452.4 um2
+core area needed at 48%             37,593.8 um2
+core                                432.432 x 86.940 um
+core area                           37,595.6 um2 (48.0%)
+die                                 436.752 x 91.260 um
+die area                            39,858.0 um2
+core aspect ratio                   4.97
 ==================================  ========================
 
 The key macros (``fakeram_256x128``) are 84 um tall. They stand upright, and

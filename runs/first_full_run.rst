@@ -100,3 +100,81 @@ Diagnosis and fixes:
   pitch is the next step.
 - ``rtl``: the eight differences lie on the write data of one install-queue
   SRAM in cycle 0. Not diagnosed yet.
+
+Run r11
+=======
+
+Run r11 is ``make signoff THREADS=8`` on a fresh clone of commit 806db6e
+in an empty build folder, with the fixes above. Its stages through
+detailed routing ran once from that checkout. The ECO stage stopped once
+on the router's connectivity check and was changed twice; the clone was
+brought to each new commit, which changed only ``flow/eco.tcl`` and
+documents, and the make was started again, which redid the ECO stage and
+what follows:
+
+.. code-block:: text
+
+   3571d9c  keep the clock nets' wires:
+            Error: checkConnectivity break, net u_filter/g_entry\[2\].u_tuple_gate/clk_delay_1065828
+            [ERROR DRT-0206] checkConnectivity error.
+   eac82b6  reroute also the clock nets with a changed cell:
+            Error: checkConnectivity break, net clknet_leaf_40_clk_tap_6
+            [ERROR DRT-0206] checkConnectivity error.
+   f1f6112  reroute every signal net, clocks included:
+            ECO: 815 new, resized or moved cells; wires of 53722 nets destroyed
+            [INFO DRT-0199]   Number of violations = 0.
+
+The whole make, from the last start, took 40.6 minutes, 16 of them in
+``signoff run``.
+
+Table 2. Run r11.
+
+=====================================  ============================
+figure                                 r11
+=====================================  ============================
+tap to tap skew after the tree, SS     6.9 ps
+port registers from the mean, SS       within 13.1 ps
+global route, setup SS / hold FF       -39.1 ps / -9.2 ps, overflow 0
+detailed route                         0 violations, 13.6 minutes
+routed, setup SS / hold FF             -7.0 ps / -12.5 ps
+ECO repair                             25 buffers for slew, 2 resized,
+                                       785 hold buffers
+after the ECO's reroute (flow)         setup -2.6 ps, hold -4.8 ps
+sign-off, setup SS / hold FF           -2.6 ps / -9.7 ps
+cell area with spares, taps            9,422.8 um2, 169.8 um2
+utilization, final                     49.5%
+placed cells, SLVT                     54,560, 12.4%
+power on the bench workload            146.6 mW
+=====================================  ============================
+
+``signoff run`` ended ``SIGNOFF FAIL``. Passed: lock, size, design, bench,
+coverage, mutants, sdc, constrained, exceptions and goals. Failed only on
+pending rows that named nothing that failed, so the checks themselves
+passed: structure, crossings, equiv, grid, placement, lvs, power,
+parasitics, corners, gatesim, macros, drc, routing and clocks. Failed:
+
+.. code-block:: text
+
+   fail slew/func/SS: 1 pins over; worst u_intake/s1_seq[13]$_DFF_P_/D 0.35 ns (at most 0.32)
+   fail setup/func/SS: -0.002608 ns (at least 0), u_filter/s16_match[23]$_DFF_P_/QN to u_filter/g_entry[7].u_tuple_gate/u_icg/ENA
+   fail hold/func/FF: -0.009695 ns (at least 0), hdr_data[227] to u_intake/s1_flags[7]$_DFF_P_/D; 22 of 27467 endpoints miss
+   fail drop/VDD: 7.5021 % (at most 3), 52.5 mV at u_context_ring/u_ram_context2/u_macro (335.448, 79.2)
+   fail drop/VSS: 7.5597 % (at most 3), 52.9 mV at u_context_ring/u_ram_context2/u_macro (335.448, 78.432)
+   fail random: 8 differences from the RTL in 64 random runs of 20000 cycles: u_install_queue.g_slice[2].u_ram_queue.u_macro/wdata_in[41] in cycle 0, ...
+   error run: runs/signoff.csv has no row for iasi_scr: run once with --record, and commit it
+
+The project's own checks on the final database:
+
+.. code-block:: text
+
+   SCAN SHIFT PASS: 17 chains, 13097 flops, 1598 edges at 10 ns
+   RESET XCHECK PASS: 20 control outputs known in 1087 samples after reset
+   FAIL utilization 49.5% is not the planned 48%
+   Placed cells 54560, SLVT 6777 (12.4%)
+   Spares: 49 clusters of 33 cells, 0 incomplete, 195.8 um2 (2.08% of the cell area)
+   Spare coverage: farthest row point (327.0, 87.3) is 23.5 um from a set
+
+The remaining setup and hold misses come from the ECO's full reroute, which
+moves the wires that the repair was measured on. The outline that 48% gives
+on the final area (die 436.752 x 91.260 um) is larger than the floorplan's,
+since the tree, hold repair and ECO added more than the 5% allowed.

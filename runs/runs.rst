@@ -16,7 +16,10 @@ the macros. Cell area excludes the macros (8,452.4 um2) and the taps. The DRC co
 counts the router's own violations. Run r06 used a routing view of the key
 macros that sign-off does not accept, so it only measures the later stages.
 Run r09 (``*``) ran commit 22a7f79 with the spacing-only trunk rule of
-commit 68e8d5f; its overflow and cell count were not kept.
+commit 68e8d5f; its overflow and cell count were not kept. For runs r10 and
+r11, setup and hold are sign-off's at SS and FF (r10: the flow's own final
+report for setup and TNS), overflow is global route's and DRC the router's
+count after the ECO; sign-off's DRC and LVS passed on both.
 
 Table 1. Runs.
 
@@ -32,4 +35,6 @@ r06   4202f24   GDS, routing view   +9.3       0.0        -26.6     0         34
 r07   62dcb7d   global route        -49.5      -228.5     -12.0     0         --     9,101.8    52,113  upright_keys
 r08   2bdd718   global route        -68.6      -2,510     -22.7     0         --     --         53,983  meter_loop
 r09   22a7f79*  global route        -17.4      -210.5     -15.2     --        --     --         --      flow_trials
+r10   c1c4fad   sign-off            -0.0       -0.0       -12.0     0         0      9,376.3    --      first_full_run
+r11   f1f6112   sign-off            -2.6       -2.6       -9.7      0         0      9,422.8    54,560  first_full_run
 ====  ========  ==================  =========  =========  ========  ========  =====  =========  ======  ===================
