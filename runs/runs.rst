@@ -21,6 +21,10 @@ r11, setup and hold are sign-off's at SS and FF (r10: the flow's own final
 report for setup and TNS), overflow is global route's and DRC the router's
 count after the ECO; sign-off's DRC and LVS passed on both.
 
+runs/signoff.csv is generated: ``signoff run signoff/iasi_scr.toml --record``
+wrote it from the final database of run r11, with the same figures as the
+run of ``make signoff``. The record check compares later runs with it.
+
 Table 1. Runs.
 
 ====  ========  ==================  =========  =========  ========  ========  =====  =========  ======  ===================
