@@ -52,21 +52,32 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Nearest free spare of one kind to a point, in DBU
+proc cluster_of {inst} {
+    if {![regexp {^(spare_c\d+_r\d+)_} [$inst getName] -> cluster]} { return "" }
+    return $cluster
+}
+
+# Nearest free spare of one kind to a point, in DBU, from the clusters
+# in spare_clusters when that is set
+set spare_clusters {}
 proc take_spare {kind x y} {
-    global spares_by_kind
+    global spares_by_kind spare_clusters
     if {![dict exists $spares_by_kind $kind] || [llength [dict get $spares_by_kind $kind]] == 0} {
         error "no free spare of kind $kind is left"
     }
     set best ""
     set best_distance 1e18
     foreach inst [dict get $spares_by_kind $kind] {
+        if {[llength $spare_clusters] && [cluster_of $inst] ni $spare_clusters} continue
         lassign [centre_of $inst] cx cy
         set distance [expr {hypot($cx - $x, $cy - $y)}]
         if {$distance < $best_distance} {
             set best $inst
             set best_distance $distance
         }
+    }
+    if {$best eq ""} {
+        error "no free spare of kind $kind is left in $spare_clusters"
     }
     dict set spares_by_kind $kind [lsearch -all -inline -not -exact [dict get $spares_by_kind $kind] $best]
     return $best
@@ -187,6 +198,71 @@ proc pin_net {inst pin} {
     return [$net getName]
 }
 
+# ----------------------------------------------------------------------
+# M1 as A0 has it
+# ----------------------------------------------------------------------
+
+# M1 is a base layer, and with the cells' pins on it the only M1 that the
+# routing draws is the lower enclosure of each VIA12 (the routing layers
+# start at M2). Where the change takes a VIA12 away, its enclosure is
+# drawn again as an M1 rectangle of the pin's net, so that A0's M1
+# stays. The router's via-in-pin rule on M1 would hold new VIA12 inside
+# their pins too, but it leaves pins of rerouted neighbours without an
+# access point (DRT-1231 on seven nets in run b0-6a), so it is not set.
+# These procedures list every VIA12 before the change and after the
+# routing.
+set m1_layer [[[ord::get_db] getTech] findLayer M1]
+
+proc m1_vias {} {
+    global block
+    set vias [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        set point {}
+        while {1} {
+            set op [$decoder next]
+            if {$op == $odb::dbWireDecoder_END_DECODE} break
+            if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+                set point [lrange [$decoder getPoint] 0 1]
+            } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+                set via [$decoder getTechVia]
+                if {[[$via getBottomLayer] getName] ne "M1"} continue
+                set boxes {}
+                foreach box [$via getBoxes] {
+                    if {[[$box getTechLayer] getName] eq "M1"} {
+                        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    }
+                }
+                dict set vias [list {*}$point [$via getName]] [list [$net getName] $boxes]
+            }
+        }
+    }
+    return $vias
+}
+
+# Pins of each net, as instance and pin names
+proc net_pins {} {
+    global block
+    set pins [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set list {}
+        foreach term [$net getITerms] {
+            lappend list [list [[$term getInst] getName] [[$term getMTerm] getName]]
+        }
+        dict set pins [$net getName] $list
+    }
+    return $pins
+}
+
+set a0_vias [m1_vias]
+set a0_pins [net_pins]
+puts "A0: [dict size $a0_vias] VIA12"
+
 # The router follows the edits from here on
 global_route -start_incremental
 
@@ -195,9 +271,7 @@ global_route -start_incremental
 # ----------------------------------------------------------------------
 
 # The filter's admission reads admit_open at one pin, through repair
-# buffers from the guard register. That pin gets admit_open & ~alarm, so
-# that admission, the punt verdict, the insert lines and the occupancy
-# all follow the mark.
+# buffers from the guard register
 set admit_joins {}
 foreach term [loads_through_buffers [find_net admit_open]] {
     if {[string match u_filter/* [[$term getInst] getName]]} { lappend admit_joins $term }
@@ -205,32 +279,67 @@ foreach term [loads_through_buffers [find_net admit_open]] {
 if {[llength $admit_joins] != 1} {
     error "expected one filter pin on admit_open, found [llength $admit_joins]"
 }
+set admit_pin [lindex $admit_joins 0]
 
-# The term joins where the buffers begin to serve that pin alone, so
-# that A0's buffering carries it across the filter
-set admit_entry [lindex $admit_joins 0]
+# That gate must pass admit_open as a factor of an AND, so that its
+# output with admit_open & ~alarm in place of admit_open is its output
+# & ~alarm. The gate is then left as A0 has it, and the mark joins after
+# it and after the buffers that repeat its output, where the signal
+# fans out: the join sits 300 ps further down the admission path than
+# at admit_open, which the comparator needs (runs b0-2 and b0-5).
+set admit_gate [$admit_pin getInst]
+set admit_kind [[$admit_gate getMaster] getName]
+set admit_pin_name [[$admit_pin getMTerm] getName]
+if {!([string match AND* $admit_kind] || ([string match OA21* $admit_kind] && $admit_pin_name eq "B")
+      || ([string match OA211* $admit_kind] && $admit_pin_name in {B C}))} {
+    error "admit_open enters [$admit_gate getName] ($admit_kind) at $admit_pin_name, not as a factor of an AND"
+}
+set fanout_net [[$admit_gate findITerm Y] getNet]
 while {1} {
-    set net [$admit_entry getNet]
-    set driver ""
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} { set driver [$term getInst] }
+    set loads {}
+    foreach term [$fanout_net getITerms] {
+        if {![$term isOutputSignal]} { lappend loads $term }
     }
-    if {$driver eq "" || ![string match BUFx* [[$driver getMaster] getName]]} break
-    if {[llength [$net getITerms]] != 2} break
-    set admit_entry [$driver findITerm A]
+    if {[llength [$fanout_net getBTerms]] || [llength $loads] != 1} break
+    set load_inst [[lindex $loads 0] getInst]
+    if {![string match BUFx* [[$load_inst getMaster] getName]]} break
+    set fanout_net [[$load_inst findITerm Y] getNet]
 }
-if {[[$admit_entry getNet] getName] ne "admit_open"} {
-    error "the buffers from admit_open to the filter's pin were not found"
+if {[llength [$fanout_net getBTerms]]} {
+    error "the admission signal [$fanout_net getName] reaches a port"
 }
 
-# A0's own alarm is timed only into a status bit, and ahead of the
-# cycle-16 decision it missed setup by 380 ps (run b0-2). Change 1
-# therefore builds its own occupancy >= mark from spares beside the two
-# registers, as a carry-lookahead comparator of four gate levels. With a
+# The loads are joined in groups that stand apart along x, one spare
+# AND beside each group
+set loads [lsort -real -index 1 [lmap term $loads {list $term [lindex [pin_centre $term] 0]}]]
+set load_groups {}
+set group {}
+set last_x ""
+foreach entry $loads {
+    lassign $entry term x
+    if {$last_x ne "" && $x - $last_x > 20 * $dbu} {
+        lappend load_groups $group
+        set group {}
+    }
+    lappend group $term
+    set last_x $x
+}
+lappend load_groups $group
+if {[llength $load_groups] > 2} {
+    error "the admission signal [$fanout_net getName] has [llength $load_groups] groups of loads, more than the two ANDs that the budget holds"
+}
+
+# Change 1 builds its own occupancy >= mark from spares beside the two
+# registers, as a carry-lookahead comparator of four gate levels. Its
+# gates come from the two clusters nearest the registers, which hold
+# exactly the kinds that it needs; left to the nearest spare of each
+# kind, run b0-6 spread it over four clusters and lost 120 ps on one
+# wire. With a
 # the occupancy and b the mark, bit i generates on a & ~b and
 # propagates unless ~a & b. The occupancy comes inverted from its flops
-# (QN), and the mark true from the inverter that A0 puts on each of its
-# flops.
+# (QN). The mark's bits 0 to 5 are inverted back by a spare beside each
+# flop, since A0's inverters there carry other loads (72 ps at SS on bit
+# 3 in run b0-5); bit 6 enters two levels later and keeps A0's.
 proc inverted_net {net} {
     foreach term [$net getITerms] {
         set inst [$term getInst]
@@ -240,11 +349,68 @@ proc inverted_net {net} {
     }
     error "no inverter reads [$net getName]"
 }
+set register_flops {}
+for {set bit 0} {$bit < 7} {incr bit} {
+    lappend register_flops [flop_named "u_filter/occupancy\[$bit\]"] [flop_named "u_regs/high_water\[$bit\]"]
+}
+set sum_x 0.0
+set sum_y 0.0
+foreach inst $register_flops {
+    lassign [centre_of $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+}
+set register_x [expr {$sum_x / [llength $register_flops]}]
+set register_y [expr {$sum_y / [llength $register_flops]}]
+
+set cluster_points [dict create]
+foreach inst [concat {*}[dict values $spares_by_kind]] {
+    set cluster [cluster_of $inst]
+    if {$cluster eq ""} continue
+    dict lappend cluster_points $cluster [centre_of $inst]
+}
+set cluster_distances {}
+dict for {cluster points} $cluster_points {
+    set cx [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    lappend cluster_distances [list $cluster [expr {hypot($cx - $register_x, $cy - $register_y)}]]
+}
+set spare_clusters [lmap entry [lrange [lsort -real -index 1 $cluster_distances] 0 1] {lindex $entry 0}]
+puts "B0 change 1 comparator in $spare_clusters"
+
 for {set bit 0} {$bit < 7} {incr bit} {
     set occupancy_n($bit) [pin_net [flop_named "u_filter/occupancy\[$bit\]"] QN]
-    set mark_n [[[flop_named "u_regs/high_water\[$bit\]"] findITerm QN] getNet]
-    set mark($bit) [[inverted_net $mark_n] getName]
+    set mark_flop [flop_named "u_regs/high_water\[$bit\]"]
+    set mark_n [pin_net $mark_flop QN]
+    if {$bit < 6} {
+        spare_gate 1 INVx1_ASAP7_75t_L [centre_of $mark_flop] [list A $mark_n Y b0_mark_$bit]
+        set mark($bit) b0_mark_$bit
+    } else {
+        set mark($bit) [[inverted_net [find_net $mark_n]] getName]
+    }
 }
+
+# The last two levels go first, into the cluster nearer the admission
+# loads, so that no late net crosses between the clusters twice (run b0-7
+# lost 74 ps so on one NOR2)
+set sum_x 0.0
+foreach term $loads { set sum_x [expr {$sum_x + [lindex $term 1]}] }
+set loads_x [expr {$sum_x / [llength $loads]}]
+set tail_cluster ""
+foreach cluster $spare_clusters {
+    set points [dict get $cluster_points $cluster]
+    set cx [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    if {$tail_cluster eq "" || abs($cx - $loads_x) < $tail_distance} {
+        set tail_cluster $cluster
+        set tail_distance [expr {abs($cx - $loads_x)}]
+        set tail_point [list $cx $cy]
+    }
+}
+spare_gate 1 AOI21x1_ASAP7_75t_L $tail_point [list A1 b0_propagate_6_4 A2 b0_generate_3_0 B b0_generate_6_4 Y b0_alarm_n]
+spare_gate 1 OAI21x1_ASAP7_75t_L $tail_point [list A1 b0_propagate_3_2_n A2 b0_generate_1_0_n B b0_generate_3_2_n Y b0_generate_3_0]
+spare_gate 1 OAI21x1_ASAP7_75t_L $tail_point [list A1 b0_kill_6 A2 b0_generate_5_4_n B b0_generate_n_6 Y b0_generate_6_4]
+spare_gate 1 NOR2x1_ASAP7_75t_L  $tail_point [list A b0_kill_6 B b0_propagate_5_4_n Y b0_propagate_6_4]
 
 # Bit level: generate g, propagate p, and for bit 6 their inverses
 spare_gate 1 NAND2x1_ASAP7_75t_L {} [list A $occupancy_n(0) B $mark(0) Y b0_propagate_0]
@@ -262,15 +428,31 @@ spare_gate 1 NAND2x1_ASAP7_75t_L {} [list A b0_propagate_3 B b0_propagate_2 Y b0
 spare_gate 1 AOI21x1_ASAP7_75t_L {} [list A1 b0_propagate_5 A2 b0_generate_4 B b0_generate_5 Y b0_generate_5_4_n]
 spare_gate 1 NAND2x1_ASAP7_75t_L {} [list A b0_propagate_5 B b0_propagate_4 Y b0_propagate_5_4_n]
 
-# Bits 3 to 0 and 6 to 4
-spare_gate 1 OAI21x1_ASAP7_75t_L {} [list A1 b0_propagate_3_2_n A2 b0_generate_1_0_n B b0_generate_3_2_n Y b0_generate_3_0]
-spare_gate 1 OAI21x1_ASAP7_75t_L {} [list A1 b0_kill_6 A2 b0_generate_5_4_n B b0_generate_n_6 Y b0_generate_6_4]
-spare_gate 1 NOR2x1_ASAP7_75t_L  {} [list A b0_kill_6 B b0_propagate_5_4_n Y b0_propagate_6_4]
 
-# Occupancy below the mark opens admission
-spare_gate 1 AOI21x1_ASAP7_75t_L {} [list A1 b0_propagate_6_4 A2 b0_generate_3_0 B b0_generate_6_4 Y b0_alarm_n]
-spare_gate 1 AND2x2_ASAP7_75t_L  [pin_centre $admit_entry] [list A admit_open B b0_alarm_n Y b0_admit_open]
-reconnect $admit_entry [net_named b0_admit_open]
+# Each AND stands between its loads and the comparator's last gate
+set spare_clusters {}
+foreach term [[find_net b0_alarm_n] getITerms] {
+    if {[$term isOutputSignal]} { set alarm_point [pin_centre $term] }
+}
+set index 0
+foreach group $load_groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach term $group {
+        lassign [pin_centre $term] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $group]
+    set open_net b0_admit_open_$index
+    lassign $alarm_point alarm_x alarm_y
+    spare_gate 1 AND2x2_ASAP7_75t_L [list [expr {($sum_x / $count + $alarm_x) / 2}] [expr {($sum_y / $count + $alarm_y) / 2}]] \
+        [list A [$fanout_net getName] B b0_alarm_n Y $open_net]
+    foreach term $group {
+        reconnect $term [net_named $open_net]
+    }
+    incr index
+}
 
 # ----------------------------------------------------------------------
 # Change 2: sticky high-water punt flag in FILTER_STATUS bit 9
@@ -340,16 +522,6 @@ set punt        [pin_net $punted_flop D]
 set status_next [pin_net $status_flop D]
 set rdata_next  [pin_net $rdata_flop D]
 
-set sum_x 0.0
-set sum_y 0.0
-set anchors [list [capture_flop ring_write] $status_flop $rdata_flop]
-foreach inst $anchors {
-    lassign [centre_of $inst] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-}
-set regs_point [list [expr {$sum_x / [llength $anchors]}] [expr {$sum_y / [llength $anchors]}]]
-
 # FILTER_STATUS is address 3
 spare_gate 2 NAND3x1_ASAP7_75t_L  {} [list A $address_n(15) B $address_n(14) C $address_n(13) Y b0_address_high]
 spare_gate 2 NAND3x1_ASAP7_75t_L  {} [list A $address_n(12) B $address_n(11) C $address_n(10) Y b0_address_upper]
@@ -370,8 +542,12 @@ spare_gate 2 AND2x2_ASAP7_75t_L   {} [list A $status_next B b0_write_filter_stat
 reconnect [$status_flop findITerm D] [net_named b0_status_next]
 
 # Flag: set by a punt at the mark, cleared by writing 1 to bit 9. A set
-# and a clear in one cycle leave it set.
-set flag [take_spare SDFHx1_ASAP7_75t_L {*}$regs_point]
+# and a clear in one cycle leave it set. The punt arrives late, so the
+# flop and its one gate stand beside the punt's register, and the reset
+# joins the gate's two other terms ahead of it (run b0-7 missed by 54 ps
+# with two more levels after it).
+set punt_point [centre_of $punted_flop]
+set flag [take_spare SDFHx1_ASAP7_75t_L {*}$punt_point]
 $flag setDoNotTouch 0
 set flag_net [[$flag findITerm QN] getNet]
 $flag_net rename u_regs/mark_punted
@@ -380,9 +556,9 @@ lassign [centre_of $flag] x y
 lappend used_gates [list 2 [$flag getName] SDFHx1_ASAP7_75t_L [expr {$x / $dbu}] [expr {$y / $dbu}]]
 
 spare_gate 2 OR2x2_ASAP7_75t_L    {} [list A b0_write_filter_status_n B $data9_n Y b0_clear_n]
-spare_gate 2 AOI22x1_ASAP7_75t_L  {} [list A1 $punt A2 alarm B1 u_regs/mark_punted B2 b0_clear_n Y b0_flag_hold_n]
-spare_gate 2 INVx1_ASAP7_75t_L    {} [list A b0_flag_hold_n Y b0_flag_hold]
-spare_gate 2 NAND2x1_ASAP7_75t_L  {} [list A $reset_n B b0_flag_hold Y b0_flag_next_n]
+spare_gate 2 AND2x2_ASAP7_75t_L   {} [list A b0_clear_n B $reset_n Y b0_flag_keep]
+spare_gate 2 AND2x2_ASAP7_75t_L   {} [list A alarm B $reset_n Y b0_alarm_live]
+spare_gate 2 AOI22x1_ASAP7_75t_L  $punt_point [list A1 $punt A2 b0_alarm_live B1 u_regs/mark_punted B2 b0_flag_keep Y b0_flag_next_n]
 reconnect [$flag findITerm D] [net_named b0_flag_next_n]
 $flag setDoNotTouch 1
 
@@ -449,8 +625,12 @@ for {set round 1} {$round <= 4} {incr round} {
 
     # Reconnecting the pin marks the net for the global router
     global_route -start_incremental
+    set inst [$term getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $term disconnect
     $term connect $net
+    $inst setDoNotTouch $held
     mark_changed $net
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -467,6 +647,105 @@ foreach name [lsort [dict keys $changed_nets]] {
     puts $out $name
 }
 close $out
+
+# ----------------------------------------------------------------------
+# M1 enclosures of removed VIA12
+# ----------------------------------------------------------------------
+
+# Each VIA12 that A0 has and B0 lacks stood on one pin of its net; its
+# M1 enclosure is drawn again on the net that holds that pin now. Each
+# VIA12 that B0 adds is listed; the layer comparison judges their M1.
+set b0_vias [m1_vias]
+set m1_spacing [$m1_layer getSpacing]
+puts "M1 spacing [expr {double($m1_spacing) / $dbu}] um"
+set added_enclosures {}
+dict for {key value} $b0_vias {
+    if {[dict exists $a0_vias $key]} continue
+    lassign $key x y
+    lassign $value net_name boxes
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        lappend added_enclosures [list $net_name [expr {$x + $bx0}] [expr {$y + $by0}] [expr {$x + $bx1}] [expr {$y + $by1}]]
+    }
+}
+set restored 0
+set kept_out 0
+set out [open $reports/b0_m1_vias.rpt w]
+puts $out "# VIA12 of A0 missing in B0 (restored: M1 enclosure drawn again), and VIA12 new in B0"
+puts $out [format "%-8s  %-10s  %-10s  %-8s  %-40s  %s" change x y via net pin]
+dict for {key value} $a0_vias {
+    if {[dict exists $b0_vias $key]} continue
+    lassign $key x y via_name
+    lassign $value a0_net boxes
+
+    # The pin whose box holds the via's centre, the smallest if several
+    set pin ""
+    set pin_area 0
+    foreach candidate [dict get $a0_pins $a0_net] {
+        lassign $candidate inst_name pin_name
+        set term [[$block findInst $inst_name] findITerm $pin_name]
+        set box [$term getBBox]
+        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+        set area [expr {double([$box dx]) * [$box dy]}]
+        if {$pin eq "" || $area < $pin_area} {
+            set pin $term
+            set pin_area $area
+        }
+    }
+    if {$pin eq ""} {
+        error "removed VIA12 of $a0_net at $x $y stands on none of its pins"
+    }
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        error "the pin [[$pin getInst] getName]/[[$pin getMTerm] getName] under a removed VIA12 has no routed net"
+    }
+
+    # An enclosure is drawn again unless a VIA12 that B0 adds, of any net,
+    # would stand closer to it than M1's spacing without touching it
+    # (five such pads failed the routing check in run b0-6)
+    set crowded 0
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        set pad [list [expr {$x + $bx0}] [expr {$y + $by0}] [expr {$x + $bx1}] [expr {$y + $by1}]]
+        foreach enclosure $added_enclosures {
+            lassign $enclosure enclosure_net ex0 ey0 ex1 ey1
+            set gap_x [expr {max([lindex $pad 0] - $ex1, $ex0 - [lindex $pad 2])}]
+            set gap_y [expr {max([lindex $pad 1] - $ey1, $ey0 - [lindex $pad 3])}]
+            set gap [expr {max($gap_x, $gap_y)}]
+            if {$gap >= $m1_spacing} continue
+            if {$gap <= 0 && $enclosure_net eq [$net getName]} continue
+            set crowded 1
+        }
+    }
+    if {$crowded} {
+        incr kept_out
+        puts $out [format "%-8s  %-10d  %-10d  %-8s  %-40s  %s" removed $x $y $via_name [$net getName] \
+            "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+        continue
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder append [$net getWire]
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        $encoder newPath $m1_layer ROUTED
+        $encoder addPoint $x $y
+        $encoder addRect $bx0 $by0 $bx1 $by1
+    }
+    $encoder end
+    incr restored
+    puts $out [format "%-8s  %-10d  %-10d  %-8s  %-40s  %s" restored $x $y $via_name [$net getName] \
+        "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+}
+set added 0
+dict for {key value} $b0_vias {
+    if {[dict exists $a0_vias $key]} continue
+    lassign $key x y via_name
+    lassign $value net_name boxes
+    incr added
+    puts $out [format "%-8s  %-10d  %-10d  %-8s  %-40s  %s" added $x $y $via_name $net_name ""]
+}
+close $out
+puts "B0 M1: [expr {$restored + $kept_out}] VIA12 of A0 removed, $restored enclosures drawn again, $kept_out left out beside a new VIA12; $added VIA12 added"
 
 write_db build/b0/eco.odb
 write_def build/b0/eco.def

@@ -57,9 +57,9 @@ report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 >> $rep
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $reports/final_timing.rpt
 
 # Paths through the changed logic
-report_checks -path_delay max -corner slow -through [get_nets {b0_admit_open u_regs/mark_punted}] \
+report_checks -path_delay max -corner slow -through [get_nets {b0_admit_open_* u_regs/mark_punted}] \
     -digits 1 > $reports/final_changed_paths.rpt
-report_checks -path_delay min -corner fast -through [get_nets {b0_admit_open u_regs/mark_punted}] \
+report_checks -path_delay min -corner fast -through [get_nets {b0_admit_open_* u_regs/mark_punted}] \
     -digits 1 >> $reports/final_changed_paths.rpt
 
 # ----------------------------------------------------------------------
