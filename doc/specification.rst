@@ -1408,19 +1408,17 @@ The outcome at the ports of every request that meets the new logic is given
 in the Iasi-SCR interface, section 7.
 
 The change is made on A0's routed database from its spare clusters. The
-admission term takes 23 spare cells: a carry-lookahead comparison of the
-occupancy with the mark, four gate levels built beside the two registers,
-and one AND2 that joins it to ``admit_open`` ahead of A0's repair buffers
-to the filter. The flag takes 21 gates and one spare scan flop. Run b0-5
-routed 90 nets again. Its timing does not close. The admission path
-misses setup by 195.5 ps at SS, because the entry clock gates are clocked
-about 150 ps ahead of the registers and A0 left about 96 ps on that path,
-while the comparison takes 300 ps in x1 spares. Taking A0's own
-comparator, which stands 110 um from the filter, missed by 379.9 ps (runs
-b0-2 and b0-3). A rule exact to the cycle with the comparison registered a
-cycle early needs it for the occupancy less one, unchanged and plus one,
-which is more than 30 gates. A rule on the previous cycle's occupancy
-fits in one spare flop and a few gates, but lets a back-to-back insert
-pass the mark by one entry, so it would change the rule above and needs
-the customer's approval with the policy itself. B0 is therefore not
-signed off.
+admission term takes 30 spare cells: a carry-lookahead comparison of the
+occupancy with the mark in four gate levels, built in the two clusters
+beside the registers from the flops' QN outputs, six inverters that turn
+the mark's low bits true again, and two AND2s. ``admit_open`` reaches the
+filter at one gate that passes it as a factor of an AND, and every use of
+it in the filter follows that gate's output and the buffer after it. The
+AND2s join the comparison there, one beside each of the output's two groups
+of loads, which gives exactly ``admit_open & ~alarm`` to the whole filter
+and leaves the comparison the 207 ps that A0's path takes to reach that
+point. The flag takes 21 gates and one spare scan flop beside the punt's
+register. Run b0-10 closes setup and hold at every corner with this
+change. Joining ahead of A0's repair buffers had missed setup by 195.5 ps
+(run b0-5), and taking A0's own comparator, which stands 110 um from the
+filter, by 379.9 ps (runs b0-2 and b0-3).

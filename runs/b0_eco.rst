@@ -1,6 +1,6 @@
 .. ----------------------------------------------------------------------
 .. b0_eco.rst
-.. B0 metal-only change from spare cells, runs b0-1 to b0-5
+.. B0 metal-only change from spare cells, runs b0-1 to b0-10
 .. ----------------------------------------------------------------------
 
 ==============================================
@@ -311,16 +311,119 @@ b0-4   own comparator, V1 blockages  --          --          --         --      
 b0-5   own comparator, 23 cells      90          -195.5 ps   +0.45 ps   pass       90
 =====  ============================  ==========  ==========  =========  =========  =========
 
-7 Open
+8 Runs b0-6 to b0-10: the join after the admission gate
+=======================================================
+
+Run b0-5's path report showed where the time went. ``admit_open`` enters
+the filter at one pin, the B input of an OA21 whose output is
+``(A1 | A2) & admit_open``. A BUFx3 repeats that output to six loads, and
+every use of ``admit_open`` in the filter passes through it. Replacing
+``admit_open`` by ``admit_open & ~alarm`` therefore gives that net
+``& ~alarm`` and changes nothing else, so the mark can join after the
+gate and its buffer, where the signal fans out, instead of ahead of A0's
+repair buffers. A0's path reaches the BUFx3's output 207 ps after
+``admit_open`` leaves its flop, which the comparison can use. The script
+now finds that point by query: the gate that ``admit_open`` reaches must
+pass it as a factor of an AND, and the single-load buffers after it are
+followed to the first net with several loads. Its loads stand in two
+groups 50 um apart, and one spare AND2 beside each group drives it. The
+mark's bits 0 to 5 are inverted by a spare beside each flop, because A0's
+inverters there carry other loads (71.5 ps on bit 3 in run b0-5). Change 1
+takes 30 spare cells, the limit, and change 2 stays at 22.
+
+Where the change takes a VIA12 away, the script now draws its M1
+enclosure again as an M1 rectangle of the pin's net, so that A0's M1
+stays. It lists every VIA12 before the change and after the routing, and
+writes both lists' differences to ``b0_m1_vias.rpt``.
+
+Run b0-6a (``*``) also set the router's via-in-pin rule on M1, which keeps
+each new VIA12's enclosure inside its pin. The router then found no access
+point on pins of neighbouring nets that it rerouted, clock buffers among
+them, and the run was stopped:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin clkbuf_3_2__f_u_filter\/entry_clk\[45\]/Y does not have access point
+   [ERROR DRT-1231] Pin u_filter/_13796_/Y does not have access point
+   B0 routing round 1: no access point on spare_c01_r2_oai21x1_8/A1, net spare_c01_r2_tie_lo is rerouted as well
+
+The rule was taken out, and the retry now lifts a spare's do-not-touch
+while it reconnects the pin. Runs b0-6 to b0-9 (``*``) are trials of the
+script before commit 9999cd3, all on run r15's final database at eight threads:
+
+- b0-6: sign-off setup -65.0 ps at SS on 49 endpoints. The comparator's
+  gates, each taken from the nearest cluster with a free spare of its
+  kind, spread over four clusters, and its last AOI21 drove 20.9 fF over
+  50 um (121.4 ps). The routing check failed on five restored enclosures,
+  each 14 nm from a new VIA12 of the same tie net on the same pin. M1
+  differed in 89 shapes, against 165 in run b0-5.
+- b0-7: the comparator is taken from the two clusters nearest the
+  registers, which hold exactly the kinds that it needs. Change 1's worst
+  path came to -1.4 ps, and the worst path of the block moved to the flag
+  of change 2 (-54.2 ps): the punt, which arrives late, passed its AOI22,
+  an inverter 30 um away and a NAND2 in another row before the flop.
+- b0-8: the comparator's last two levels go into the cluster nearer the
+  admission loads. The flag's flop and its one gate stand beside the
+  punt's register, and the reset joins the gate's two other terms ahead of
+  it, in the same four gates. Setup passed at every corner in sign-off
+  (+12.5 ps at SS, the same path as A0's). M1 differed in 103 shapes, and
+  four restored enclosures failed the routing check, each within M1
+  spacing of a new VIA12 of another net or of its own net.
+- b0-9: enclosures were left out on every pin that its net reaches
+  through a new VIA12. Only 6 of 261 were drawn again, so the run was
+  stopped before sign-off.
+
+Run b0-10 is the script of commit 9999cd3. It draws an enclosure again unless a
+new VIA12 of another net, or of its own net without touching it, stands
+closer than M1's spacing.
+
+.. code-block:: text
+
+   B0 change 1 comparator in spare_c07_r2 spare_c08_r2
+   B0 change 1: 30 spare cells
+   B0 change 2: 22 spare cells
+   B0 routing: 98 nets rerouted
+   B0 M1: 261 VIA12 of A0 removed, 137 enclosures drawn again, 124 left out beside a new VIA12; 315 VIA12 added
+   B0 final  setup WNS    12.5 ps  TNS       0.0 ps  hold WNS     0.7 ps  TNS       0.0 ps
+
+Sign-off of run b0-10, which wrote B0's rows of runs/signoff.csv
+(``signoff run --record``). Its copy of the project stood outside the
+checkout's folder, so the lock check had nothing to compare:
+
+.. code-block:: text
+
+   SIGNOFF OPEN iasi_scr_b0 (not signed off): 27 passed; open: frozen; not applicable: lock, antenna, rebuilt, levels, faults, record
+   fail layer/M1: 96 changes: _0775_ (VIA12 new at 176.391 74.673), alarm (VIA12 new at 203.499 74.673), ...
+
+Setup, hold, slew, routing, DRC, LVS, equivalence and the goals pass. M1
+differs from A0 in 118 merged shapes (runs/b0_layers.rst), and the scan
+shift passed through the 17 chains of b0-10's database.
+
+Table 5. B0 runs b0-5 to b0-10 on the database of run r15.
+
+=======  ====================================  ==========  =========  ======  =========
+run      change                                setup SS    hold FF    M1      routing
+=======  ====================================  ==========  =========  ======  =========
+b0-5     join ahead of A0's buffers            -195.5 ps   +0.45 ps   165     pass
+b0-6     join after the gate, enclosures       -65.0 ps    +0.43 ps   89      5 M1 faults
+b0-7     comparator in two clusters            -54.2 ps    +0.51 ps   115     8 M1 faults
+b0-8     last levels and flag placed           +12.5 ps    +0.7 ps    103     4 M1 faults
+b0-10    enclosures kept clear of new vias     +12.5 ps    +0.7 ps    118     pass
+=======  ====================================  ==========  =========  ======  =========
+
+9 Open
 ======
 
-- B0 setup: -195.5 ps at SS (run b0-5), after three designs of change 1
-  (runs b0-1 and b0-2, b0-5). It needs either the registered rule, beyond
-  30 gates, or a change of the rule that the specification states.
-- B0 M1: 90 VIA12 changes, and the M1 shapes of the layer comparison.
-  Every new connection to an ASAP7 cell pin lands a VIA12 on M1. Holding
-  M1's geometry needs every such via on a vertical part of its pin, which
-  blockages could not force (run b0-4).
+- B0 M1: 118 merged shapes differ from A0 in run b0-10 (b0-5: 165), and
+  sign-off's frozen check counts VIA12 changes on 96 nets. Every new
+  connection to an ASAP7 cell pin lands a VIA12 on M1, and the router puts
+  some at a pin's end or on a horizontal segment, where the enclosure
+  reaches past the pin. Three ways were run: plain routing (b0-5), V1
+  blockages (b0-4) and the via-in-pin rule (b0-6a), and the enclosures of
+  removed vias are now drawn again where they clear the new ones. Holding
+  M1 entirely needs the held-wire method, in which every untouched net is
+  routed as special wiring so that only the changed nets need an in-pin
+  access point; it was not built.
 - The flop of the DECODE state is found from Yosys's report on the RTL of
   the register block alone, and rests on synthesis giving the same one-hot
   order in the full run. The equivalence pass confirms it for the

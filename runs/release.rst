@@ -41,23 +41,29 @@ B0
 The make went on to B0 with the change of runs b0-1 and b0-2 (run b0-3),
 which repeated b0-2: ``SIGNOFF OPEN iasi_scr_b0 (not signed off): 27
 passed; open: frozen, slack, electrical``, setup -379.9 ps at SS. Commit
-e147966 then rebuilt change 1 as its own comparator beside the registers,
-and run b0-5 ran it on run r15's final database (runs/b0_eco.rst, section
-6). The release carries that change. Its sign-off, with the pending list
-of this release, and the record run that wrote B0's row of
-runs/signoff.csv:
+e147966 then rebuilt change 1 as its own comparator beside the registers
+(run b0-5, setup -195.5 ps), and commit 9999cd3 joined it after A0's
+admission gate and placed the flag beside the punt's register (runs/b0_eco.rst,
+section 8). The release carries that change, run as b0-10 on run r15's
+final database in a build folder of its own. Its sign-off, with the
+pending list of this release, is also the record run that wrote B0's rows
+of runs/signoff.csv (``signoff run --record``). The copy of the project it
+ran in stood outside the checkout's folder, so its lock check had no lock
+to compare (N/A); the lock check of A0 in run r15 passed.
 
 .. code-block:: text
 
-   SIGNOFF OPEN iasi_scr_b0 (not signed off): 27 passed; open: frozen, slack; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN iasi_scr_b0 (not signed off): 27 passed; open: frozen; not applicable: lock, antenna, rebuilt, levels, faults, record
+   fail layer/M1: 96 changes: _0775_ (VIA12 new at 176.391 74.673), alarm (VIA12 new at 203.499 74.673), ...
 
-Setup at SS misses by 195.5 ps and M1 differs in 90 VIA12 landings (165
-merged shapes in the layer comparison). Slew, hold (+0.45 ps at FF),
+Setup passes at every corner (+12.5 ps at SS, on the same path as A0's
+worst) and hold at +0.7 ps at FF. M1 differs from A0 in 118 merged shapes,
+the open item, and every other layer below V1 is the same. Slew,
 equivalence, bench, DRC, LVS and the goals pass. No cell was added,
-removed, moved or resized, and change 1 takes 23 spares and change 2
-22, at most 30 each. 45 of 1,568 spare cells are used, and 1,523 are left.
-The scan shift passed through the 17 chains of both B0 databases, b0-3's
-in run r15 and b0-5's by ``scripts/scan_shift.sh`` on its final database:
+removed, moved or resized. Change 1 takes 30 spares and change 2 22, at
+most 30 each, and 52 of 1,568 spare cells are used, 1,516 left. The scan
+shift passed through the 17 chains of b0-10's final database
+(``scripts/scan_shift.sh``), as it had for b0-3 and b0-5:
 
 .. code-block:: text
 
@@ -80,10 +86,11 @@ list of commit e147966, in which the slew row still stood:
 
    SIGNOFF FAIL iasi_scr_b0 (not signed off): 26 passed; failed: frozen, slack, electrical, record; not applicable: antenna, rebuilt, levels, faults
 
-Under the release bars an open item fails. frozen and slack are B0's two
-misses. electrical failed only because its pending row had no miss left
-under it, and record because runs/signoff.csv still held b0-2's setup;
-both were corrected afterwards for this release.
+Under the release bars an open item fails. frozen and slack were B0's two
+misses then. electrical failed only because its pending row had no miss
+left under it, and record because runs/signoff.csv still held b0-2's
+setup. ``signoff run --release`` was not run again on run b0-10, whose
+frozen item is still open.
 
 Hand-off
 ========

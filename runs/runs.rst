@@ -42,7 +42,11 @@ its B0 part, with the change of runs b0-1 and b0-2, and repeated b0-2 to
 the figure. b0-4 (``*``) and b0-5 ran the change of commit e147966 on the
 final database of run r15 at four threads: b0-4 with V1 blockages over
 the horizontal parts of the connected pins (a trial of the script before
-that commit, stopped at 57 router violations), b0-5 without them.
+that commit, stopped at 57 router violations), b0-5 without them. Runs
+b0-6a to b0-10 ran B0's change on the same database at eight threads, each
+in a build folder of its own: b0-6a to b0-9 (``*``) were trials of the
+script before commit 9999cd3 (b0-6a and b0-9 were stopped before
+sign-off), and b0-10 ran that commit's script.
 
 runs/signoff.csv is generated: ``signoff run signoff/iasi_scr.toml --record``
 wrote it from the final database of run r13 (configuration of commit
@@ -83,4 +87,10 @@ r15         6e0f22e*  sign-off            +12.6      0.0        +0.45     0     
 b0-3        6e0f22e   B0 sign-off         -379.9     -49,350    +0.56     --        0      --         --      b0_eco
 b0-4        e147966*  B0 routing          --         --         --        --        57     --         --      b0_eco
 b0-5        e147966   B0 sign-off         -195.5     -18,633    +0.45     --        0      --         --      b0_eco
+b0-6a       9999cd3*  B0 routing          --         --         --        --        --     --         --      b0_eco
+b0-6        9999cd3*  B0 sign-off         -65.0      -1,308     +0.43     --        0      --         --      b0_eco
+b0-7        9999cd3*  B0 sign-off         -54.2      -56        +0.51     --        0      --         --      b0_eco
+b0-8        9999cd3*  B0 sign-off         +12.5      0.0        +0.70     --        0      --         --      b0_eco
+b0-9        9999cd3*  B0 routing          --         --         --        --        0      --         --      b0_eco
+b0-10       9999cd3   B0 sign-off         +12.5      0.0        +0.70     --        0      --         --      b0_eco
 ==========  ========  ==================  =========  =========  ========  ========  =====  =========  ======  ===================
