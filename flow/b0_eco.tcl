@@ -269,6 +269,10 @@ set a0_vias [m1_vias]
 set a0_pins [net_pins]
 puts "A0: [dict size $a0_vias] VIA12"
 
+# The global router follows the edits from here on, so that the changed
+# nets have guides for the repair in this database
+global_route -start_incremental
+
 # ----------------------------------------------------------------------
 # Change 1: admission stops at the high-water mark
 # ----------------------------------------------------------------------
@@ -778,9 +782,7 @@ foreach name [lsort [dict keys $changed_nets]] {
 puts "B0 routing: $pruned_nets nets pruned by $pruned_paths paths, [llength $route_nets] nets to route"
 
 # A routed pin that the router cannot reach on its shrunk shape keeps
-# its full shape in the next round. A held net that the router leaves a
-# violation against is routed too in the next round (in the first trials
-# a pruned tie net ran over the only access of a spare's output).
+# its full shape in the next round
 proc write_route_inputs {route_nets} {
     global block
     foreach name $route_nets {
@@ -845,71 +847,15 @@ for {set round 1} {$round <= 5} {incr round} {
         error "the routing session returned $routed of [llength $route_nets] wires"
     }
 
-    # Violations against held nets: the router's own, and those of its
-    # check here, where every net is a net again. The routing session
-    # does not hold its special wiring to the corner spacing rules (24
-    # such faults against held nets in the trials).
-    set x0 1e12
-    set y0 1e12
-    set x1 -1e12
-    set y1 -1e12
-    foreach name $route_nets {
-        foreach term [[$block findNet $name] getITerms] {
-            set box [[$term getInst] getBBox]
-            set x0 [expr {min($x0, [$box xMin])}]
-            set y0 [expr {min($y0, [$box yMin])}]
-            set x1 [expr {max($x1, [$box xMax])}]
-            set y1 [expr {max($y1, [$box yMax])}]
-        }
-    }
-    set margin [expr {2 * $dbu}]
-    drt::check_drc -box [list [expr {int($x0) - $margin}] [expr {int($y0) - $margin}] \
-        [expr {int($x1) + $margin}] [expr {int($y1) + $margin}]] \
-        -output_file $reports/b0_eco_check_$round.rpt
-    set text ""
-    foreach file [list $reports/b0_eco_drc.rpt $reports/b0_eco_check_$round.rpt] {
-        if {![file exists $file]} continue
-        set input [open $file]
-        append text [read $input]
-        close $input
-    }
-    set held {}
-    foreach {line sources} [regexp -all -inline -line {srcs:(.*)$} $text] {
-        set names {}
-        foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} { set net [$block findNet [string map {\\/ /} $name]] }
-            if {$net eq "NULL"} { error "a routing check names net $name, which is not in the database" }
-            lappend names [$net getName]
-        }
-        set routed_here 0
-        foreach name $names { if {$name in $route_nets} { set routed_here 1 } }
-        if {!$routed_here} continue
-        foreach name $names {
-            set net [$block findNet $name]
-            if {[$net isSpecial] || $name in $route_nets || $name in $held} continue
-            lappend held $name
-        }
-    }
-    if {![llength $held]} {
-        set ready 1
-        break
-    }
-    puts "B0 routing round $round: violations against held nets [join $held {, }], which are routed as well"
-    foreach name $held { mark_changed [$block findNet $name] }
-    lappend route_nets {*}$held
+    set ready 1
+    break
 }
 if {!$ready} {
     error "the routing session did not settle in [expr {$round - 1}] rounds"
 }
 
-puts "B0 routing: [dict size $changed_nets] nets changed, [llength $route_nets] rerouted"
-
-set out [open $reports/b0_eco_nets.rpt w]
-foreach name [lsort [dict keys $changed_nets]] {
-    puts $out $name
-}
-close $out
+global_route -end_incremental
+puts "B0 routing: [dict size $changed_nets] nets changed, [llength $route_nets] routed with the rest held"
 
 # ----------------------------------------------------------------------
 # New VIA12 off a bar's axis
@@ -919,9 +865,10 @@ close $out
 # the bar's edge, and the via's enclosure then reaches 9 nm past the pin
 # (3 of 239 new VIA12 in the second trial of the routing session; a
 # narrower pin shape there leaves the router without access points).
-# Such a via is moved onto the bar's axis, along its M2 wire, and kept
-# there only if the router's own check finds no violation of its net
-# around it.
+# Such a via is moved onto the bar's axis, along its M2 wire, ahead of
+# the repair below, which mends any fault that the move makes (a move
+# kept on the router's check alone left faults that sign-off found in
+# trial b0-19).
 proc bar_axis {term x y} {
     global via_half_x via_half_y
     foreach box [pin_boxes $term] {
@@ -964,47 +911,72 @@ dict for {key value} $routed_vias {
     foreach term [$net getITerms] {
         set axis [bar_axis $term $x $y]
         if {$axis eq "" || $axis == $x} continue
-        set original [wire_paths [$net getWire]]
         if {[move_via $net $x $y $axis]} {
-            lappend moves [list $net $x $y $axis $original "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+            lappend moves [list $net $x $y $axis]
         }
         break
     }
 }
 
-# The router's check around each moved via, before and after the move
-proc violations_near {net x y label} {
-    global dbu reports
-    set margin [expr {$dbu / 2}]
-    set file $reports/b0_via_move_$label.rpt
-    drt::check_drc -box [list [expr {$x - $margin}] [expr {$y - $margin}] [expr {$x + $margin}] [expr {$y + $margin}]] \
-        -output_file $file
-    set input [open $file]
-    set text [read $input]
-    close $input
-    set found {}
-    foreach violation [lrange [split $text \n] 0 end] {
-        if {[string first "net:[$net getName]" $violation] >= 0} { lappend found $violation }
+puts "B0 M1: [llength $moves] new VIA12 off their bar's axis moved onto it"
+
+# ----------------------------------------------------------------------
+# Repair in this database
+# ----------------------------------------------------------------------
+
+# The routing session does not hold its routed wires to the corner
+# spacing rules against special wiring (24 such faults against held
+# nets in trial b0-17, 48 once those nets were routed again as well in
+# b0-19). The router therefore runs once more here, where every net is
+# a net, from the routed wires, and mends what is left.
+# With every other wire in place, the router can find a pin of an
+# untouched net without an access point and stop (DRT-1231; in the first
+# trials the scan-enable pin of one SipHash flop). That net is then
+# rerouted too and the router runs again.
+set route_log build/b0/logs/eco_route.log
+for {set round 1} {$round <= 4} {incr round} {
+    set failed [catch {
+        tee -file $route_log [list detailed_route \
+            -output_drc $reports/b0_eco_repair_drc.rpt \
+            -droute_end_iter 25 \
+            -verbose 1]
+    } message]
+    if {!$failed} break
+
+    set log [open $route_log]
+    set text [read $log]
+    close $log
+    if {![regexp {Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
+        error "detailed routing failed: $message"
     }
-    return [lsort $found]
+    set term [[$block findInst $inst_name] findITerm $pin_name]
+    set net [$term getNet]
+    puts "B0 routing round $round: no access point on $inst_name/$pin_name, net [$net getName] is rerouted as well"
+
+    # Reconnecting the pin marks the net for the global router
+    global_route -start_incremental
+    set inst [$term getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $term disconnect
+    $term connect $net
+    $inst setDoNotTouch $held
+    mark_changed $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    global_route -end_incremental
+}
+if {$failed} {
+    error "detailed routing failed after [expr {$round - 1}] rounds: $message"
 }
 
-set kept_moves 0
-foreach move $moves {
-    lassign $move net x y axis original pin_name
-    set after [violations_near $net $x $y after]
-    set moved_paths [wire_paths [$net getWire]]
-    encode_paths $net $original
-    set before [violations_near $net $x $y before]
-    if {[llength $after] > [llength $before]} {
-        puts "B0 M1: VIA12 of [$net getName] on $pin_name stays at $x $y, moving it adds a violation"
-    } else {
-        encode_paths $net $moved_paths
-        incr kept_moves
-        puts "B0 M1: VIA12 of [$net getName] on $pin_name moved from $x to the pin's axis at $axis"
-    }
+
+
+set out [open $reports/b0_eco_nets.rpt w]
+foreach name [lsort [dict keys $changed_nets]] {
+    puts $out $name
 }
-puts "B0 M1: [llength $moves] new VIA12 off their bar's axis, $kept_moves moved onto it"
+close $out
 
 # ----------------------------------------------------------------------
 # M1 enclosures of removed VIA12
