@@ -260,11 +260,11 @@ block specification, section 15.6). Each cluster holds 30 gates, two scan
 flops on the ungated ``clk`` and one tie cell. The gates and tie cells are
 marked do not touch, and the flops are stitched into the core scan chains.
 A metal-only change can use any of them, and the tables below show what is
-left for a later respin. B0 (run b0-10) uses 52 of the 1,568 spare cells, in
+left for a later respin. B0 (run b0-23) uses 52 of the 1,568 spare cells, in
 seven clusters, and leaves 1,516.
 
-Figure 1 shows the clusters of run b0-10 (B0 on the final database of run
-r15) in the core, with the SRAM macros in
+Figure 1 shows the clusters of run b0-23 (B0 on the final database of run
+r16) in the core, with the SRAM macros in
 grey. A cluster is drawn green while every cell in it is free and red once
 the database uses one of its cells. The cells are drawn 1.5 um larger on each
 side than they are, so that they show at this scale.
@@ -272,7 +272,7 @@ side than they are, so that they show at this scale.
 .. figure:: ../runs/spare_map.png
    :width: 100%
 
-   Figure 1. Spare clusters in the core, run b0-10.
+   Figure 1. Spare clusters in the core, run b0-23.
 
 .. include:: spare_map.inc
 
@@ -315,7 +315,7 @@ files layer by layer, flattened from the top cell, and fails when a layer
 below V1 differs or a layout cannot be read. The SRAMs are empty cells in
 both files, so their placements are compared instead of their shapes. Its table for the run that
 makes B0 is kept with the run records, copied there by
-``make compare-layers-record RUN=<run>``. In run b0-10 every layer below V1
+``make compare-layers-record RUN=<run>``. In run b0-23 every layer below V1
 but M1 is the same, and M1 differs in 118 merged shapes, the VIA12
 enclosures described above. Where the change removes a VIA12, the ECO draws
 its M1 enclosure again, unless a new via stands within M1 spacing of it.
@@ -381,8 +381,5 @@ view, so the parent times the scan ports flat, from the netlist, the SPEF and
 so the timing it gives is an estimate.
 
 ``make views`` and ``make views-b0`` write the views of both steppings from
-their final databases. In the release run r15 both ran, B0's on the change
-of run b0-3, which an earlier design of the admission term made. The views
-of runs b0-5 and b0-10 were not written, so B0's views of the release come
-from ``make views-b0`` on the database of the B0 change that integration
-takes.
+their final databases. In the release run r16 both ran, B0's on the
+database of run b0-23, which integration takes.

@@ -1,6 +1,6 @@
 .. ----------------------------------------------------------------------
 .. b0_eco.rst
-.. B0 metal-only change from spare cells, runs b0-1 to b0-10
+.. B0 metal-only change from spare cells, runs b0-1 to b0-23
 .. ----------------------------------------------------------------------
 
 ==============================================
@@ -411,19 +411,111 @@ b0-8     last levels and flag placed           +12.5 ps    +0.7 ps    103     4 
 b0-10    enclosures kept clear of new vias     +12.5 ps    +0.7 ps    118     pass
 =======  ====================================  ==========  =========  ======  =========
 
-9 Open
-======
+9 Runs b0-11 to b0-23: held wires
+=================================
 
-- B0 M1: 118 merged shapes differ from A0 in run b0-10 (b0-5: 165), and
-  sign-off's frozen check counts VIA12 changes on 96 nets. Every new
-  connection to an ASAP7 cell pin lands a VIA12 on M1, and the router puts
-  some at a pin's end or on a horizontal segment, where the enclosure
-  reaches past the pin. Three ways were run: plain routing (b0-5), V1
-  blockages (b0-4) and the via-in-pin rule (b0-6a), and the enclosures of
-  removed vias are now drawn again where they clear the new ones. Holding
-  M1 entirely needs the held-wire method, in which every untouched net is
-  routed as special wiring so that only the changed nets need an in-pin
-  access point; it was not built.
+Run r16 rebuilt A0 from a fresh clone (runs/release.rst). Run b0-11 ran
+the script of commit 9999cd3 on its final database and repeated run b0-10:
+setup +12.5 ps at SS, hold +0.7 ps at FF, and 96 items under sign-off's
+frozen layer/M1. The first item it lists, a VIA12 of ``_0775_`` at
+(176.391, 74.673) on ``spare_c06_r2_and2x2_16/B``, lies with its whole
+enclosure inside the pin's vertical bar (176.382 to 176.400 by 74.554 to
+74.756 um). The frozen check therefore counts every VIA12 that the change
+adds on an M1 pin, also where the M1 mask does not change, and the layer
+comparison is the measure of whether it does.
+
+Commits 5e0d876 and e50384c rebuilt the routing on the held-wire method
+of ``signoff help closing``. The ECO script made the edits and wrote a
+DEF, and a routing session of its own read it, turned every net that it
+did not route into a special net with its wire as special wiring, routed
+the changed nets and wrote their wires back path by path. A tie net that
+only lost spare inputs kept its wire, pruned of the branches to the freed
+pins. Where the ECO took a VIA12 away, its enclosure was drawn again.
+The trials ran on run r16's databases at four to eight threads:
+
+- b0-12 (``*``, on the routed database ahead of A0's ECO round): the
+  router's via-in-pin rule on M1 held no enclosure inside its pin. 30 of
+  210 new VIA12 stood on the 18 nm horizontal parts of pins.
+- b0-13 to b0-16 (``*``): the routing session read copies of the cell
+  masters whose pins were shrunk to where a VIA12 fits inside one of their
+  rectangles. Shrinking every cell's pins left untouched pins without an
+  access point (``DRT-0073``), and shrinking a bar as wide as the via to
+  2 nm, or to 2 nm squares on the M2 tracks, left 123 of 340 routed pins
+  without one. Bars that kept their width (b0-15) gave every pin an access
+  point, and 3 of 239 new VIA12 stood on an M1 track at a bar's edge: M1
+  differed in 3 shapes.
+- b0-17 (``*``): those 3 vias were moved along their M2 wire onto the
+  bar's axis. No new VIA12 stood outside its pin, and the layer comparison
+  found every layer below V1, M1 included, equal to A0's. Sign-off's
+  routing check failed. The pruning had cut two tie nets open and left two
+  vias with one layer bare, and the routing session had not held its
+  wires to the corner spacing rule against special wiring (24 faults
+  against held nets, on M2 and M3). With two shorts and one
+  minimum-area fault, 29 items failed.
+- b0-18 (``*``): as b0-17 with DRC patches no longer taken as live
+  metal by the pruning. It was not taken to sign-off.
+- b0-19 (``*``, commit 5e0d876): the pruning was mended, and every held
+  net that the router's check in B0's database found a violation against
+  was routed too in a further round. The third round ended clean with 121
+  nets rerouted, and one via stayed off its axis (M1: 1 shape). Sign-off's
+  routing check then found 48 corner spacing faults and 8 more around one
+  moved via.
+- b0-21 (commit e50384c, the B0 part of run r16): the routing session ran
+  once and the router mended the rest in B0's own database. The global
+  router's guides made it route the changed nets afresh (334 faults in
+  its first pass), so 98 new VIA12 stood outside their pins and M1
+  differed in 102 shapes. The routing check failed on six enclosures drawn
+  again on tie nets within M1 spacing of a new via of the same net, which
+  the script's test passed over.
+- b0-20 and b0-22 (``*``): b0-20 was b0-19's script in run r16's build,
+  stopped when its sign-off began. In b0-22 the routing of B0's own
+  database took guides made from the new wires, and the router stopped on
+  a spare's output pin without an access point (``DRT-1231``); rerouting
+  that net made it take every net as its own work (5,705 faults at 80%
+  of its first pass), and skipping pin access crashed it. Both were
+  stopped.
+
+.. code-block:: text
+
+   b0-15  B0 M1: 239 VIA12 added, 3 with an enclosure outside its pin
+   b0-17  B0 M1: 3 new VIA12 off their bar's axis, 3 moved onto it
+          B0 M1: 188 VIA12 of A0 removed, 111 inside their pins, 77 enclosures drawn again, 0 left out
+          BASE LAYERS MATCH
+   b0-21  B0 M1: 333 VIA12 added, 98 with an enclosure outside its pin
+          fail rules/Metal_Spacing/M1: 6 in .../routing/violations.txt: spare_c05_r2_tie_lo at 151.668 74.385 um, ...
+
+Commit 27b1fe0 took B0's ECO back to the routing of commit 9999cd3, which
+passes every check but the frozen M1, and the release carries it (run
+b0-23, runs/release.rst). The held-wire scripts stand in commit e50384c.
+
+Table 6. B0 runs b0-11 to b0-23 on run r16's databases.
+
+=======  ==========================================  =========  ===========  ============
+run      routing                                     M1 shapes  new VIA12    routing check
+                                                                off pin
+=======  ==========================================  =========  ===========  ============
+b0-11    9999cd3, changed nets in B0's database      --         --           --
+b0-12    held wires, via-in-pin rule                 --         30 of 210    --
+b0-15    held wires, routed pins shrunk              3          3 of 239     --
+b0-17    as b0-15, vias moved onto the bar's axis    0          0 of 239     fail (29)
+b0-19    held nets with faults routed as well        1          1 of 432     fail (56)
+b0-21    held wires, then repair in B0's database    102        98 of 333    fail (6)
+b0-23    9999cd3 again (release)                     118     --           pass
+=======  ==========================================  =========  ===========  ============
+
+10 Open
+=======
+
+- B0 M1: 118 merged shapes differ from A0 in run b0-23 (the release,
+  with the routing of commit 9999cd3), and sign-off's frozen check lists
+  96 nets. Every new connection to an ASAP7 cell pin lands a VIA12 on
+  M1, and that check lists each such via, also one whose enclosure lies
+  inside the pin. The held-wire routing (b0-17) gave the same M1 as A0,
+  but the routing session does not hold its wires to the corner spacing
+  rule against special wiring, and every repair tried so far routed the
+  changed nets afresh or failed. A repair that keeps the new wires, or a
+  routing session that checks corner spacing against held wires, is the
+  next step.
 - The flop of the DECODE state is found from Yosys's report on the RTL of
   the register block alone, and rests on synthesis giving the same one-hot
   order in the full run. The equivalence pass confirms it for the

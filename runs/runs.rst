@@ -48,6 +48,20 @@ in a build folder of its own: b0-6a to b0-9 (``*``) were trials of the
 script before commit 9999cd3 (b0-6a and b0-9 were stopped before
 sign-off), and b0-10 ran that commit's script.
 
+Run r16 (``*``) is ``make signoff THREADS=8`` on a fresh clone of commit
+e40a8fc. Its A0 part repeated run r15 to the figure. Runs b0-11 to b0-23
+ran B0's change on its final database (b0-12 on its routed database
+ahead of the ECO round), b0-20, b0-21 and b0-23 in r16's build and the
+others each in a build folder of its own, at eight threads but b0-11 and
+b0-12 (four) and b0-22 (six). b0-11 ran the script of 9999cd3, and
+b0-12 to b0-19 (``*``) were trials of the held-wire routing of commits
+5e0d876 and e50384c before each commit. The DRC column of b0-12 and b0-15
+is the routing session's own count, and that of b0-19 its last round's. b0-21 is r16's B0 part with the
+script of e50384c, run in r16's build after the clone was brought to that
+commit, and b0-23 the same with commit 27b1fe0, which the release
+carries. The trials of b0-13, b0-14, b0-16, b0-18, b0-20 and b0-22 were
+stopped or not taken to sign-off (runs/b0_eco.rst, section 9).
+
 runs/signoff.csv is generated: ``signoff run signoff/iasi_scr.toml --record``
 wrote it from the final database of run r13 (configuration of commit
 bccaa12, ``SIGNOFF PASS``), and ``signoff run signoff/iasi_scr_b0.toml
@@ -93,4 +107,13 @@ b0-7        9999cd3*  B0 sign-off         -54.2      -56        +0.51     --    
 b0-8        9999cd3*  B0 sign-off         +12.5      0.0        +0.70     --        0      --         --      b0_eco
 b0-9        9999cd3*  B0 routing          --         --         --        --        0      --         --      b0_eco
 b0-10       9999cd3   B0 sign-off         +12.5      0.0        +0.70     --        0      --         --      b0_eco
+r16         e40a8fc*  sign-off            +12.6      0.0        +0.45     0         0      9,486.6    55,328  release
+b0-11       9999cd3*  B0 final timing     +12.5      0.0        +0.70     --        --     --         --      b0_eco
+b0-12       5e0d876*  B0 routing          --         --         --        --        1      --         --      b0_eco
+b0-15       5e0d876*  B0 final timing     +12.6      0.0        +0.6      --        1      --         --      b0_eco
+b0-17       5e0d876*  B0 sign-off checks  +12.6      0.0        +0.5      --        --     --         --      b0_eco
+b0-19       5e0d876*  B0 sign-off checks  +12.7      0.0        +0.7      --        0      --         --      b0_eco
+b0-21       e50384c   B0 sign-off         +12.5      0.0        +0.50     --        0      --         --      b0_eco
+b0-22       e50384c*  B0 routing          --         --         --        --        --     --         --      b0_eco
+b0-23       27b1fe0   B0 sign-off         +12.5      0.0        +0.70     --        0      --         --      release
 ==========  ========  ==================  =========  =========  ========  ========  =====  =========  ======  ===================
