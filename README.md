@@ -53,7 +53,7 @@ There is one level, so flat timing across a hierarchy does not apply.
 
 ## Release
 
-Release 1.0 is the commit that carries runs/release.rst, with B0's change of commit 27b1fe0. Run r16 built A0 from a clean checkout and signed it off (`SIGNOFF PASS`), and `signoff run --release` on A0 also passed. B0 is not signed off, for the M1 difference above, and goes out from its routed database of run b0-23 (B0's ECO on run r16's final database, in the same build folder) with its pending rows. runs/release.rst gives each verdict, B0's release bars among them.
+Release 1.0 is commit c86487c, which carries runs/release.rst, with B0's change of commit 27b1fe0. Run r16 built A0 from a clean checkout and signed it off (`SIGNOFF PASS`), and `signoff run --release` on A0 also passed. B0 is not signed off, for the M1 difference above, and goes out from its routed database of run b0-23 (B0's ECO on run r16's final database, in the same build folder) with its pending rows. runs/release.rst gives each verdict, B0's release bars among them.
 
 The hand-off views of each stepping (`make views`, `make views-b0`): GDS, LEF, the netlist, SPEF of the slow and fast corners, the SDC of modes `func` and `shift`, and one Liberty view a corner. doc/integration.rst says what the parent does with each, and holds the pin map, clocks, port budgets, supply pins and IR assumptions, the spare-cell map and B0's differences.
 
