@@ -554,9 +554,9 @@ $(B0_DIR)/access_fsm.log: $(B0_STAMPS)/access_fsm
 	    fsm_detect; fsm_extract; fsm_opt; fsm_recode; fsm_info" > /dev/null
 
 # Spare cells wired on A0's final database and the changed nets routed
-$(B0_STAMPS)/eco: $(FLOW)/final.odb $(B0_DIR)/access_fsm.log flow/b0_eco.tcl flow/libraries.tcl flow/layers.tcl FORCE
+$(B0_STAMPS)/eco: $(FLOW)/final.odb $(B0_DIR)/access_fsm.log flow/b0_eco.tcl flow/b0_route.tcl flow/b0_wires.tcl flow/b0_patch.tcl flow/b0_check.tcl flow/libraries.tcl flow/layers.tcl FORCE
 	@mkdir -p $(B0_STAMPS) $(B0_LOGS)
-	$(call stamp,$(FLOW)/final.odb $(B0_DIR)/access_fsm.log flow/b0_eco.tcl flow/libraries.tcl flow/layers.tcl,)
+	$(call stamp,$(FLOW)/final.odb $(B0_DIR)/access_fsm.log flow/b0_eco.tcl flow/b0_route.tcl flow/b0_wires.tcl flow/b0_patch.tcl flow/b0_check.tcl flow/libraries.tcl flow/layers.tcl,)
 
 $(B0_DIR)/eco.odb: $(B0_STAMPS)/eco
 	$(OPENROAD) flow/b0_eco.tcl > $(B0_LOGS)/eco.log 2>&1 || { tail -30 $(B0_LOGS)/eco.log; exit 1; }

@@ -102,16 +102,22 @@ proc mark_changed {net} {
     dict set changed_nets [$net getName] $net
 }
 
-# Moves one pin onto another net
+# Moves one pin onto another net. Each net keeps the pins that it
+# gained and lost, since a net that only loses pins keeps its wire.
+set gained_pins [dict create]
+set lost_pins   [dict create]
 proc reconnect {term net} {
+    global gained_pins lost_pins
     set old [$term getNet]
     if {$old ne "NULL"} {
         mark_changed $old
         $old setDoNotTouch 0
         $term disconnect
+        dict lappend lost_pins [$old getName] $term
     }
     $term connect $net
     mark_changed $net
+    dict lappend gained_pins [$net getName] $term
 }
 
 # Puts one gate of the change on the nearest free spare of its kind to
@@ -262,9 +268,6 @@ proc net_pins {} {
 set a0_vias [m1_vias]
 set a0_pins [net_pins]
 puts "A0: [dict size $a0_vias] VIA12"
-
-# The router follows the edits from here on
-global_route -start_incremental
 
 # ----------------------------------------------------------------------
 # Change 1: admission stops at the high-water mark
@@ -587,60 +590,340 @@ foreach change {1 2} {
 }
 
 # ----------------------------------------------------------------------
+# Wires of the changed nets
+# ----------------------------------------------------------------------
+
+source flow/b0_wires.tcl
+
+proc boxes_touch {a b} {
+    lassign $a la ax0 ay0 ax1 ay1
+    lassign $b lb bx0 by0 bx1 by1
+    return [expr {$la eq $lb && $ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}]
+}
+
+# M1 boxes of a pin in the layout
+proc pin_boxes {term} {
+    set boxes {}
+    foreach geometry [$term getGeometries] {
+        lassign $geometry layer rect
+        if {[$layer getName] ne "M1"} continue
+        lappend boxes [list M1 [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+    return $boxes
+}
+
+# Boxes of a pin on every routing layer: a flop's D pin also has an M2
+# shape, on which A0's tie nets land a VIA23 (spare_c09_r2_sdfhx1_11/D
+# in trial b0-24, where a tie net kept that via as a short)
+proc pin_shapes {term} {
+    set boxes {}
+    foreach geometry [$term getGeometries] {
+        lassign $geometry layer rect
+        if {[$layer getType] ne "ROUTING"} continue
+        lappend boxes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+    return $boxes
+}
+
+# Ends of one path that must meet other metal: both ends of a segment
+# and both metal layers of a via. A path that is only a patch has none.
+proc path_ports {path} {
+    global tech
+    lassign $path ops shapes
+    set kinds [lmap op $ops {lindex $op 0}]
+    if {$kinds eq {path point point} || $kinds eq {path point point rect}} {
+        lassign [lindex $shapes 0] layer x0 y0 x1 y1
+        if {$x1 - $x0 >= $y1 - $y0} {
+            set size [expr {$y1 - $y0}]
+            return [list [list $layer $x0 $y0 [expr {$x0 + $size}] $y1] [list $layer [expr {$x1 - $size}] $y0 $x1 $y1]]
+        }
+        set size [expr {$x1 - $x0}]
+        return [list [list $layer $x0 $y0 $x1 [expr {$y0 + $size}]] [list $layer $x0 [expr {$y1 - $size}] $x1 $y1]]
+    }
+    if {$kinds eq {path point via}} {
+        set ports {}
+        foreach shape $shapes {
+            if {[[$tech findLayer [lindex $shape 0]] getType] eq "ROUTING"} { lappend ports $shape }
+        }
+        return $ports
+    }
+    if {[lsearch -exact $kinds via] < 0 && [llength [lsearch -all -exact $kinds point]] == 1} { return {} }
+    return "fixed"
+}
+
+# Whether one of a path's ends meets neither a live path nor a pin
+proc free_end {ends alive} {
+    foreach end $ends {
+        lassign $end pin others
+        if {$pin} continue
+        set live 0
+        foreach j $others { incr live [lindex $alive $j] }
+        if {!$live} { return 1 }
+    }
+    return 0
+}
+
+# A segment goes when it meets one live segment or via at most, a via
+# when one of its layers meets none, a patch when it meets none
+proc path_dead {i paths ports touches meets alive} {
+    set live 0
+    foreach j [lindex $touches $i] {
+        if {[llength [lindex $ports $j]] == 0} continue
+        incr live [lindex $alive $j]
+    }
+    if {[llength [lindex $ports $i]] == 0} { return [expr {$live == 0}] }
+    if {[lindex $paths $i 0 end 0] eq "via"} { return [free_end [lindex $meets $i] $alive] }
+    return [expr {$live <= 1}]
+}
+
+# A net that only loses pins keeps its wire but for the branches that
+# led to them. The via on a lost pin goes, and then every path that
+# path_dead finds, until none is left. A path that was already so in A0
+# stays. (Counting the paths that each path touches alone left a via on
+# a trunk with its other layer bare; judging segments by their ends cut
+# a trunk that ran on past a kept pin to a lost one, in the trials.)
+proc prune_wire {net lost} {
+    set paths [wire_paths [$net getWire]]
+    set lost_boxes {}
+    foreach term $lost { lappend lost_boxes {*}[pin_shapes $term] }
+    set kept_boxes {}
+    foreach term [$net getITerms] { lappend kept_boxes {*}[pin_shapes $term] }
+
+    set count [llength $paths]
+    set alive {}
+    set ports {}
+    for {set i 0} {$i < $count} {incr i} {
+        set on_lost 0
+        foreach shape [lindex $paths $i 1] {
+            foreach box $lost_boxes { if {[boxes_touch $shape $box]} { set on_lost 1 } }
+        }
+        lappend alive [expr {!$on_lost}]
+        lappend ports [path_ports [lindex $paths $i]]
+    }
+
+    # For each end, the paths and pins that it meets
+    set meets {}
+    set touches {}
+    for {set i 0} {$i < $count} {incr i} {
+        set list {}
+        for {set j 0} {$j < $count} {incr j} {
+            if {$i == $j} continue
+            foreach a [lindex $paths $i 1] {
+                set hit 0
+                foreach b [lindex $paths $j 1] {
+                    if {[boxes_touch $a $b]} { set hit 1; break }
+                }
+                if {$hit} { lappend list $j; break }
+            }
+        }
+        lappend touches $list
+        set entry {}
+        if {[lindex $ports $i] ne "fixed"} {
+            foreach port [lindex $ports $i] {
+                set pin 0
+                foreach box $kept_boxes { if {[boxes_touch $port $box]} { set pin 1 } }
+                set others {}
+                foreach j $list {
+                    if {[llength [lindex $ports $j]] == 0} continue
+                    foreach b [lindex $paths $j 1] {
+                        if {[boxes_touch $port $b]} { lappend others $j; break }
+                    }
+                }
+                lappend entry [list $pin $others]
+            }
+        }
+        lappend meets $entry
+    }
+
+    set all [lrepeat $count 1]
+    set dead_in_a0 {}
+    for {set i 0} {$i < $count} {incr i} {
+        lappend dead_in_a0 [expr {[lindex $ports $i] ne "fixed" && [path_dead $i $paths $ports $touches $meets $all]}]
+    }
+
+    set removed 1
+    while {$removed} {
+        set removed 0
+        for {set i 0} {$i < $count} {incr i} {
+            if {![lindex $alive $i] || [lindex $ports $i] eq "fixed" || [lindex $dead_in_a0 $i]} continue
+            if {[path_dead $i $paths $ports $touches $meets $alive]} {
+                lset alive $i 0
+                set removed 1
+            }
+        }
+    }
+    set kept {}
+    for {set i 0} {$i < $count} {incr i} {
+        if {[lindex $alive $i]} { lappend kept [lindex $paths $i] }
+    }
+    encode_paths $net $kept
+    return [expr {$count - [llength $kept]}]
+}
+
+# ----------------------------------------------------------------------
 # Routing of the changed nets
 # ----------------------------------------------------------------------
 
-# Only the nets whose pins changed lose their wires. The detailed router
-# writes back every net that it holds, and a net without a guide comes
-# back without a wire, so every guide is kept.
-foreach net [dict values $changed_nets] {
+# A net that lost pins and gained none keeps its wire, pruned. Every
+# other changed net is routed again in a session of its own from the
+# DEF, where every other wire is held as special wiring, and its new
+# wire is written back here. With the rest held, the router's via-in-pin
+# rule on M1 needs an access point only on the routed nets' pins (on
+# A0's database it left rerouted neighbours without one, run b0-6a).
+set tech [[ord::get_db] getTech]
+set route_nets {}
+set pruned_paths 0
+set pruned_nets 0
+foreach name [lsort [dict keys $changed_nets]] {
+    set net [dict get $changed_nets $name]
     set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-global_route -end_incremental
-
-# With every other wire in place, the router can find a pin of an
-# untouched net without an access point and stop (DRT-1231; in the first
-# trials the scan-enable pin of one SipHash flop). That net is then
-# rerouted too and the router runs again.
-set route_log build/b0/logs/eco_route.log
-for {set round 1} {$round <= 4} {incr round} {
-    set failed [catch {
-        tee -file $route_log [list detailed_route \
-            -output_drc $reports/b0_eco_drc.rpt \
-            -droute_end_iter 25 \
-            -verbose 1]
-    } message]
-    if {!$failed} break
-
-    set log [open $route_log]
-    set text [read $log]
-    close $log
-    if {![regexp {Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
-        error "detailed routing failed: $message"
+    if {$wire ne "NULL" && ![dict exists $gained_pins $name]} {
+        incr pruned_paths [prune_wire $net [dict get $lost_pins $name]]
+        incr pruned_nets
+        continue
     }
-    set term [[$block findInst $inst_name] findITerm $pin_name]
-    set net [$term getNet]
-    puts "B0 routing round $round: no access point on $inst_name/$pin_name, net [$net getName] is rerouted as well"
-
-    # Reconnecting the pin marks the net for the global router
-    global_route -start_incremental
-    set inst [$term getInst]
-    set held [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $term disconnect
-    $term connect $net
-    $inst setDoNotTouch $held
-    mark_changed $net
-    set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    global_route -end_incremental
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { lappend route_nets $name }
 }
-if {$failed} {
-    error "detailed routing failed after [expr {$round - 1}] rounds: $message"
-}
-puts "B0 routing: [dict size $changed_nets] nets rerouted"
+puts "B0 routing: $pruned_nets nets pruned by $pruned_paths paths, [llength $route_nets] nets to route"
 
+# A routed pin that the router cannot reach on its shrunk shape keeps
+# its full shape in the next round
+proc write_route_inputs {route_nets} {
+    global block
+    foreach name $route_nets {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    write_def build/b0/eco_pre.def
+    set out [open build/b0/eco_route_nets.txt w]
+    puts $out [join $route_nets \n]
+    close $out
+    set out [open build/b0/eco_route_pins.txt w]
+    foreach name $route_nets {
+        foreach term [[$block findNet $name] getITerms] {
+            puts $out [list [[$term getInst] getName] [[[$term getInst] getMaster] getName] [[$term getMTerm] getName]]
+        }
+    }
+    close $out
+}
+
+file delete build/b0/eco_full_pins.txt
+set ready 0
+for {set round 1} {$round <= 5} {incr round} {
+    write_route_inputs $route_nets
+    file delete build/b0/eco_unreached.txt $reports/b0_eco_drc.rpt
+    set failed [catch {
+        exec openroad -no_init -threads [thread_count] -exit flow/b0_route.tcl > build/b0/logs/eco_route_$round.log 2>@1
+    } message]
+    if {$failed} {
+        if {![file exists build/b0/eco_unreached.txt] || [file size build/b0/eco_unreached.txt] <= 1} {
+            error "the routing session failed (build/b0/logs/eco_route_$round.log): $message"
+        }
+        set input [open build/b0/eco_unreached.txt]
+        set unreached [split [string trim [read $input]] \n]
+        close $input
+        set out [open build/b0/eco_full_pins.txt a]
+        puts $out [join $unreached \n]
+        close $out
+        puts "B0 routing round $round: [llength $unreached] pins keep their full shape: $unreached"
+        continue
+    }
+
+    # The routed wires come into this database
+    set input [open build/b0/eco_wires.txt]
+    set routed 0
+    while {[gets $input line] >= 0} {
+        lassign $line name ops
+        set paths {}
+        set path {}
+        foreach op $ops {
+            if {[lindex $op 0] eq "path" && [llength $path]} {
+                lappend paths [list $path {}]
+                set path {}
+            }
+            lappend path $op
+        }
+        if {[llength $path]} { lappend paths [list $path {}] }
+        encode_paths [$block findNet $name] $paths
+        incr routed
+    }
+    close $input
+    if {$routed != [llength $route_nets]} {
+        error "the routing session returned $routed of [llength $route_nets] wires"
+    }
+
+    set ready 1
+    break
+}
+if {!$ready} {
+    error "the routing session did not settle in [expr {$round - 1}] rounds"
+}
+
+# The global router is not run in this database: after its incremental
+# end the changed nets stood without their wires (trial b0-24)
+puts "B0 routing: [dict size $changed_nets] nets changed, [llength $route_nets] routed with the rest held"
+
+# ----------------------------------------------------------------------
+# New VIA12 off a bar's axis
+# ----------------------------------------------------------------------
+
+# On a bar exactly as wide as the via the router may take an M1 track at
+# the bar's edge, and the via's enclosure then reaches 9 nm past the pin
+# (3 of 239 new VIA12 in the second trial of the routing session; a
+# narrower pin shape there leaves the router without access points).
+# Such a via is moved onto the bar's axis, along its M2 wire; the
+# router's check below judges the move with the rest of the routing.
+proc bar_axis {term x y} {
+    global via_half_x via_half_y
+    foreach box [pin_boxes $term] {
+        lassign $box layer x0 y0 x1 y1
+        if {$x1 - $x0 != 2 * $via_half_x} continue
+        if {$x < $x0 || $x > $x1 || $y - $via_half_y < $y0 || $y + $via_half_y > $y1} continue
+        return [expr {($x0 + $x1) / 2}]
+    }
+    return ""
+}
+
+proc move_via {net x y new_x} {
+    set paths [wire_paths [$net getWire]]
+    set moved 0
+    set result {}
+    foreach path $paths {
+        set ops [lindex $path 0]
+        set index [lsearch -exact $ops [list point $x $y]]
+        if {$index >= 0 && [lindex $ops 0 1] eq "M1" && [lindex $ops [expr {$index + 1}]] eq {via VIA12}} {
+            lset ops $index [list point $new_x $y]
+            incr moved
+        }
+        lappend result [list $ops {}]
+    }
+    if {$moved != 1} { return 0 }
+    encode_paths $net $result
+    return 1
+}
+
+set via_half_x 9
+set via_half_y 11
+set routed_vias [m1_vias]
+set moves {}
+dict for {key value} $routed_vias {
+    if {[dict exists $a0_vias $key]} continue
+    lassign $key x y via_name
+    lassign $value net_name boxes
+    if {$via_name ne "VIA12"} continue
+    set net [$block findNet $net_name]
+    foreach term [$net getITerms] {
+        set axis [bar_axis $term $x $y]
+        if {$axis eq "" || $axis == $x} continue
+        if {[move_via $net $x $y $axis]} {
+            lappend moves [list $net $x $y $axis]
+        }
+        break
+    }
+}
+
+puts "B0 M1: [llength $moves] new VIA12 off their bar's axis moved onto it"
 
 set out [open $reports/b0_eco_nets.rpt w]
 foreach name [lsort [dict keys $changed_nets]] {
@@ -652,46 +935,91 @@ close $out
 # M1 enclosures of removed VIA12
 # ----------------------------------------------------------------------
 
-# Each VIA12 that A0 has and B0 lacks stood on one pin of its net; its
-# M1 enclosure is drawn again on the net that holds that pin now. Each
-# VIA12 that B0 adds is listed; the layer comparison judges their M1.
+# Each VIA12 that A0 has and B0 lacks stood on one pin of its net.
+# Where its M1 enclosure reached past that pin, the enclosure is drawn
+# again on the net that holds the pin now, so that A0's M1 stays. It is
+# left out where it would come closer than M1's spacing to a pin that
+# shared A0's net and is now on another, or to a new VIA12 or another
+# drawn enclosure of another net (such pads failed the routing check in
+# runs b0-6 to b0-8). Each VIA12 that B0 adds is listed with whether its
+# enclosure lies inside its pin.
+proc box_gap {a b} {
+    lassign $a la ax0 ay0 ax1 ay1
+    lassign $b lb bx0 by0 bx1 by1
+    return [expr {max(max($ax0 - $bx1, $bx0 - $ax1), max($ay0 - $by1, $by0 - $ay1))}]
+}
+
+# Whether a box is covered by a set of boxes, tested at its corners,
+# edge middles and centre (pins are unions of a few rectangles)
+proc box_covered {box boxes} {
+    lassign $box layer x0 y0 x1 y1
+    set xm [expr {($x0 + $x1) / 2}]
+    set ym [expr {($y0 + $y1) / 2}]
+    foreach x [list $x0 $xm $x1] {
+        foreach y [list $y0 $ym $y1] {
+            set hit 0
+            foreach other $boxes {
+                lassign $other ol ox0 oy0 ox1 oy1
+                if {$x >= $ox0 && $x <= $ox1 && $y >= $oy0 && $y <= $oy1} { set hit 1; break }
+            }
+            if {!$hit} { return 0 }
+        }
+    }
+    return 1
+}
+
+proc pin_under {net_name pins x y} {
+    global block
+    set found ""
+    set found_area 0
+    foreach candidate [dict get $pins $net_name] {
+        lassign $candidate inst_name pin_name
+        set term [[$block findInst $inst_name] findITerm $pin_name]
+        foreach box [pin_boxes $term] {
+            lassign $box layer x0 y0 x1 y1
+            if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
+            set area [expr {double($x1 - $x0) * ($y1 - $y0)}]
+            if {$found eq "" || $area < $found_area} {
+                set found $term
+                set found_area $area
+            }
+        }
+    }
+    return $found
+}
+
 set b0_vias [m1_vias]
+set b0_pins [net_pins]
 set m1_spacing [$m1_layer getSpacing]
-puts "M1 spacing [expr {double($m1_spacing) / $dbu}] um"
+
 set added_enclosures {}
+set added_rows {}
 dict for {key value} $b0_vias {
     if {[dict exists $a0_vias $key]} continue
-    lassign $key x y
+    lassign $key x y via_name
     lassign $value net_name boxes
+    set pin [pin_under $net_name $b0_pins $x $y]
+    set inside 0
     foreach box $boxes {
         lassign $box bx0 by0 bx1 by1
-        lappend added_enclosures [list $net_name [expr {$x + $bx0}] [expr {$y + $by0}] [expr {$x + $bx1}] [expr {$y + $by1}]]
+        set enclosure [list M1 [expr {$x + $bx0}] [expr {$y + $by0}] [expr {$x + $bx1}] [expr {$y + $by1}]]
+        lappend added_enclosures [list $net_name $enclosure]
+        if {$pin ne "" && [box_covered $enclosure [pin_boxes $pin]]} { set inside 1 }
     }
+    set pin_name [expr {$pin eq "" ? "-" : "[[$pin getInst] getName]/[[$pin getMTerm] getName]"}]
+    lappend added_rows [list $x $y $via_name $net_name $pin_name [expr {$inside ? "inside" : "outside"}]]
 }
+
 set restored 0
+set inside_pin 0
 set kept_out 0
-set out [open $reports/b0_m1_vias.rpt w]
-puts $out "# VIA12 of A0 missing in B0 (restored: M1 enclosure drawn again), and VIA12 new in B0"
-puts $out [format "%-8s  %-10s  %-10s  %-8s  %-40s  %s" change x y via net pin]
+set drawn {}
+set removed_rows {}
 dict for {key value} $a0_vias {
     if {[dict exists $b0_vias $key]} continue
     lassign $key x y via_name
     lassign $value a0_net boxes
-
-    # The pin whose box holds the via's centre, the smallest if several
-    set pin ""
-    set pin_area 0
-    foreach candidate [dict get $a0_pins $a0_net] {
-        lassign $candidate inst_name pin_name
-        set term [[$block findInst $inst_name] findITerm $pin_name]
-        set box [$term getBBox]
-        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
-        set area [expr {double([$box dx]) * [$box dy]}]
-        if {$pin eq "" || $area < $pin_area} {
-            set pin $term
-            set pin_area $area
-        }
-    }
+    set pin [pin_under $a0_net $a0_pins $x $y]
     if {$pin eq ""} {
         error "removed VIA12 of $a0_net at $x $y stands on none of its pins"
     }
@@ -699,53 +1027,103 @@ dict for {key value} $a0_vias {
     if {$net eq "NULL" || [$net getWire] eq "NULL"} {
         error "the pin [[$pin getInst] getName]/[[$pin getMTerm] getName] under a removed VIA12 has no routed net"
     }
-
-    # An enclosure is drawn again unless a VIA12 that B0 adds, of any net,
-    # would stand closer to it than M1's spacing without touching it
-    # (five such pads failed the routing check in run b0-6)
-    set crowded 0
+    set pin_name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    set pads {}
     foreach box $boxes {
         lassign $box bx0 by0 bx1 by1
-        set pad [list [expr {$x + $bx0}] [expr {$y + $by0}] [expr {$x + $bx1}] [expr {$y + $by1}]]
-        foreach enclosure $added_enclosures {
-            lassign $enclosure enclosure_net ex0 ey0 ex1 ey1
-            set gap_x [expr {max([lindex $pad 0] - $ex1, $ex0 - [lindex $pad 2])}]
-            set gap_y [expr {max([lindex $pad 1] - $ey1, $ey0 - [lindex $pad 3])}]
-            set gap [expr {max($gap_x, $gap_y)}]
-            if {$gap >= $m1_spacing} continue
-            if {$gap <= 0 && $enclosure_net eq [$net getName]} continue
-            set crowded 1
+        lappend pads [list M1 [expr {$x + $bx0}] [expr {$y + $by0}] [expr {$x + $bx1}] [expr {$y + $by1}]]
+    }
+    set covered 1
+    foreach pad $pads {
+        if {![box_covered $pad [pin_boxes $pin]]} { set covered 0 }
+    }
+    if {$covered} {
+        incr inside_pin
+        lappend removed_rows [list $x $y $via_name [$net getName] $pin_name inside]
+        continue
+    }
+
+    # Pins that shared A0's net and stand on another net now
+    set others {}
+    foreach candidate [dict get $a0_pins $a0_net] {
+        lassign $candidate inst_name other_pin
+        set term [[$block findInst $inst_name] findITerm $other_pin]
+        if {[$term getNet] eq $net} continue
+        foreach box [pin_boxes $term] { lappend others [list "" $box] }
+    }
+    foreach enclosure $added_enclosures {
+        if {[lindex $enclosure 0] ne [$net getName]} { lappend others $enclosure }
+    }
+    foreach pad $drawn {
+        if {[lindex $pad 0] ne [$net getName]} { lappend others $pad }
+    }
+    set crowded 0
+    foreach pad $pads {
+        foreach other $others {
+            if {[box_gap $pad [lindex $other 1]] < $m1_spacing} { set crowded 1 }
         }
     }
     if {$crowded} {
         incr kept_out
-        puts $out [format "%-8s  %-10d  %-10d  %-8s  %-40s  %s" removed $x $y $via_name [$net getName] \
-            "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+        lappend removed_rows [list $x $y $via_name [$net getName] $pin_name "left out"]
         continue
     }
     set encoder [odb::dbWireEncoder]
     $encoder append [$net getWire]
-    foreach box $boxes {
+    foreach box $boxes pad $pads {
         lassign $box bx0 by0 bx1 by1
         $encoder newPath $m1_layer ROUTED
         $encoder addPoint $x $y
         $encoder addRect $bx0 $by0 $bx1 $by1
+        lappend drawn [list [$net getName] $pad]
     }
     $encoder end
     incr restored
-    puts $out [format "%-8s  %-10d  %-10d  %-8s  %-40s  %s" restored $x $y $via_name [$net getName] \
-        "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+    lappend removed_rows [list $x $y $via_name [$net getName] $pin_name "drawn again"]
 }
-set added 0
-dict for {key value} $b0_vias {
-    if {[dict exists $a0_vias $key]} continue
-    lassign $key x y via_name
-    lassign $value net_name boxes
-    incr added
-    puts $out [format "%-8s  %-10d  %-10d  %-8s  %-40s  %s" added $x $y $via_name $net_name ""]
+
+set out [open $reports/b0_m1_vias.rpt w]
+puts $out "# VIA12 of A0 missing in B0 and VIA12 new in B0, with their M1 enclosure against the pin"
+puts $out [format "%-8s  %-10s  %-10s  %-8s  %-36s  %-44s  %s" change x y via net pin enclosure]
+foreach row $removed_rows {
+    puts $out [format "%-8s  %-10d  %-10d  %-8s  %-36s  %-44s  %s" removed {*}$row]
+}
+set outside 0
+foreach row $added_rows {
+    puts $out [format "%-8s  %-10d  %-10d  %-8s  %-36s  %-44s  %s" added {*}$row]
+    if {[lindex $row end] ne "inside"} { incr outside }
 }
 close $out
-puts "B0 M1: [expr {$restored + $kept_out}] VIA12 of A0 removed, $restored enclosures drawn again, $kept_out left out beside a new VIA12; $added VIA12 added"
+puts "B0 M1: [llength $removed_rows] VIA12 of A0 removed, $inside_pin inside their pins, $restored enclosures drawn again, $kept_out left out"
+puts "B0 M1: [llength $added_rows] VIA12 added, $outside with an enclosure outside its pin"
+
+# ----------------------------------------------------------------------
+# Corner spacing against held wires
+# ----------------------------------------------------------------------
+
+# The router's check runs over the changed nets' region, and line ends
+# of changed nets closer than the corner spacing rule to a held wire
+# are drawn on (flow/b0_patch.tcl); what is left stays for sign-off's
+# routing check to judge.
+source flow/b0_patch.tcl
+set region {}
+foreach net [dict values $changed_nets] {
+    if {[$net getWire] eq "NULL"} continue
+    foreach path [wire_paths [$net getWire]] {
+        foreach shape [lindex $path 1] {
+            lassign $shape layer x0 y0 x1 y1
+            if {![llength $region]} { set region [list $x0 $y0 $x1 $y1]; continue }
+            lassign $region rx0 ry0 rx1 ry1
+            set region [list [expr {min($rx0, $x0)}] [expr {min($ry0, $y0)}] [expr {max($rx1, $x1)}] [expr {max($ry1, $y1)}]]
+        }
+    }
+}
+set region [bloated $region 1000]
+lassign [mend_corners $region $reports/b0_patches.rpt] found mended left
+puts "B0 patches: router's check over [lmap value $region {expr {double($value) / $dbu}}] um found $found faults of changed nets, $mended corner spacing faults mended, [llength $left] left"
+foreach marker $left {
+    puts "B0 patches: left [lindex $marker 0] on [lindex $marker 1] at [lmap value [lindex $marker 2] {expr {double($value) / $dbu}}] um: [lindex $marker 3]"
+}
 
 write_db build/b0/eco.odb
 write_def build/b0/eco.def
