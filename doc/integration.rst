@@ -260,11 +260,11 @@ block specification, section 15.6). Each cluster holds 30 gates, two scan
 flops on the ungated ``clk`` and one tie cell. The gates and tie cells are
 marked do not touch, and the flops are stitched into the core scan chains.
 A metal-only change can use any of them, and the tables below show what is
-left for a later respin. B0 (run b0-23) uses 52 of the 1,568 spare cells, in
+left for a later respin. B0 (run b0-27) uses 52 of the 1,568 spare cells, in
 seven clusters, and leaves 1,516.
 
-Figure 1 shows the clusters of run b0-23 (B0 on the final database of run
-r16) in the core, with the SRAM macros in
+Figure 1 shows the clusters of run b0-27 (B0 on the final database of run
+r17) in the core, with the SRAM macros in
 grey. A cluster is drawn green while every cell in it is free and red once
 the database uses one of its cells. The cells are drawn 1.5 um larger on each
 side than they are, so that they show at this scale.
@@ -272,7 +272,7 @@ side than they are, so that they show at this scale.
 .. figure:: ../runs/spare_map.png
    :width: 100%
 
-   Figure 1. Spare clusters in the core, run b0-23.
+   Figure 1. Spare clusters in the core, run b0-27.
 
 .. include:: spare_map.inc
 
@@ -303,22 +303,23 @@ alarm alone.
 B0 is built from A0's final database with placed spare cells alone. No cell
 is added, moved or resized, and the die, pins, supply pins, rows, taps and
 fill stay as A0 has them, so every layer below V1 must be the same in both
-GDS files. The change is in the wiring and vias from V1 to M7. Note that
-every V1 via carries its own M1 enclosure, so a via added or removed on a
-spare cell's pin changes M1 wherever the enclosure reaches beyond the pin,
-and the comparison counts that as a difference of a base layer. The block's
-footprint for the parent is the same, and a parent laid out with A0 takes B0
-without a change to its floorplan or grid.
+GDS files. The change is in the wiring and vias from V1 to M6. Every V1 via
+carries its own M1 enclosure, so the ECO routes the changed nets with every
+other wire held and lands each new VIA12 where its enclosure lies inside
+the cell's pin, and where it takes a VIA12 away it draws that via's M1
+enclosure again. The block's footprint for the parent is the same, and a
+parent laid out with A0 takes B0 without a change to its floorplan or grid.
 
 The comparison is made by ``make compare-layers``, which XORs the two GDS
 files layer by layer, flattened from the top cell, and fails when a layer
 below V1 differs or a layout cannot be read. The SRAMs are empty cells in
 both files, so their placements are compared instead of their shapes. Its table for the run that
 makes B0 is kept with the run records, copied there by
-``make compare-layers-record RUN=<run>``. In run b0-23 every layer below V1
-but M1 is the same, and M1 differs in 118 merged shapes, the VIA12
-enclosures described above. Where the change removes a VIA12, the ECO draws
-its M1 enclosure again, unless a new via stands within M1 spacing of it.
+``make compare-layers-record RUN=<run>``. In run b0-27 every layer below V1,
+M1 included, is the same in both files. Sign-off's frozen check, which
+compares each net's vias and M1 wires as objects, still lists the 99 nets
+whose VIA12 changed; that item is open in B0's sign-off, and the layer
+comparison is the measure of the masks.
 
 Table 12 lists what changes in the hand-off between the steppings.
 
@@ -381,5 +382,5 @@ view, so the parent times the scan ports flat, from the netlist, the SPEF and
 so the timing it gives is an estimate.
 
 ``make views`` and ``make views-b0`` write the views of both steppings from
-their final databases. In the release run r16 both ran, B0's on the
-database of run b0-23, which integration takes.
+their final databases. In the release run r17 both ran, B0's on the
+database of run b0-27, which integration takes.

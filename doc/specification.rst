@@ -1418,7 +1418,7 @@ AND2s join the comparison there, one beside each of the output's two groups
 of loads, which gives exactly ``admit_open & ~alarm`` to the whole filter
 and leaves the comparison the 207 ps that A0's path takes to reach that
 point. The flag takes 21 gates and one spare scan flop beside the punt's
-register. Runs b0-10 and b0-23 close setup and hold at every corner with this
-change. Joining ahead of A0's repair buffers had missed setup by 195.5 ps
+register. Runs b0-10, b0-23 and b0-27 close setup and hold at every corner
+with this change. Joining ahead of A0's repair buffers had missed setup by 195.5 ps
 (run b0-5), and taking A0's own comparator, which stands 110 um from the
 filter, by 379.9 ps (runs b0-2 and b0-3).

@@ -6,8 +6,8 @@
 # The routing session holds every other net as special wiring, and its
 # router keeps regular spacing to that wiring but not the corner
 # spacing rule of M2 and M3 (20 nm between convex corners, against 18 nm
-# between tracks): in trial b0-17 a line end of a routed net stood 8 to
-# 13 nm along the track from the end of a held wire on the next track,
+# between tracks): in trial b0-17 a line end of a routed net stood 2 or
+# 8 nm along the track from the end of a held wire on the next track,
 # 24 times. A held wire may not change, so the routed net's line end is
 # drawn on across the gap until the two ends overlap along the track,
 # where the rule between them is the 18 nm of two neighbouring tracks.

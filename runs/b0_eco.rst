@@ -1,6 +1,6 @@
 .. ----------------------------------------------------------------------
 .. b0_eco.rst
-.. B0 metal-only change from spare cells, runs b0-1 to b0-23
+.. B0 metal-only change from spare cells, runs b0-1 to b0-27
 .. ----------------------------------------------------------------------
 
 ==============================================
@@ -500,22 +500,138 @@ b0-15    held wires, routed pins shrunk              3          3 of 239     --
 b0-17    as b0-15, vias moved onto the bar's axis    0          0 of 239     fail (29)
 b0-19    held nets with faults routed as well        1          1 of 432     fail (56)
 b0-21    held wires, then repair in B0's database    102        98 of 333    fail (6)
-b0-23    9999cd3 again (release)                     118     --           pass
+b0-23    9999cd3 again (release)                     118        --           pass
 =======  ==========================================  =========  ===========  ============
 
-10 Open
+10 Runs b0-24 to b0-27: held wires, mended in place
+===================================================
+
+Commit 49aaeed goes back to the held-wire routing of section 9 and mends
+what it leaves in B0's own database, without routing again. The routing
+session runs once, as in trial b0-17, and its wires come back by path.
+Then, in this order: vias off a bar's axis are moved onto it, the M1
+enclosures of removed VIA12 are drawn again, and ``flow/b0_patch.tcl``
+runs the router's check over the changed nets' region (their wires'
+bounding box and 1 um around it) and mends the faults that name a changed
+net.
+
+A corner spacing fault between a changed net and a held wire is two line
+ends on neighbouring tracks, 18 nm apart across the tracks and 2 or 8 nm
+apart along them, where M2 and M3 want 20 nm between convex corners. A
+held wire may not change, so the changed net's shape at the fault is
+drawn on along the track until it overlaps the other end by 9 nm, where
+the two stand at the 18 nm of neighbouring tracks. If that leaves the
+fault or a new fault of a changed net within 0.5 um, the patch is taken
+off and one of 18 nm and then one of 1 nm is tried, and then the same on
+the other changed net that the fault names. An M1 fault at an enclosure
+drawn again is mended by leaving that enclosure out. The router keeps the
+layout that its first check in a session read, so each check runs in a
+session of its own on a copy of the database (``flow/b0_check.tcl``).
+
+On the database of trial b0-17 (section 9), one round of patches mended
+all 23 corner spacing faults that the router's check found there. The
+shorts and the minimum-area fault of that trial's pruning were left, as
+no patch applies to them.
+
+The trials ran on run r16's final database at eight threads:
+
+- b0-24 (``*``): commit e50384c's routing with its repair in B0's
+  database replaced by the patches. The script stopped before them, on an
+  enclosure to be drawn again on ``_0775_``, which had no wire: after the
+  incremental global route's end, called after the routed wires were
+  written back, the changed nets stood without their wires, and no via was
+  found off a bar's axis. That global route (whose guides the repair had
+  used) was taken out.
+- b0-25 (``*``): with a new VIA12 of the same net beside it counted too,
+  18 enclosures were left out. The patches mended 25 corner spacing
+  faults and left a short and a minimum-area fault on M2 at
+  ``spare_c09_r2_sdfhx1_11/D``: the flop's D pin has an M2 shape, on which
+  A0's tie net landed a VIA23 that the pruning, which looked at M1 alone,
+  kept. The pruning now takes every routing layer of a pin, and the
+  same-net rule was taken out again, leaving the router's check to judge
+  each enclosure.
+- b0-26 (``*``, the script of commit 49aaeed): see below.
+
+.. code-block:: text
+
+   B0 routing: 7 nets pruned by 155 paths, 91 nets to route
+   B0 routing: 98 nets changed, 91 routed with the rest held
+   B0 M1: 3 new VIA12 off their bar's axis moved onto it
+   B0 M1: 186 VIA12 of A0 removed, 109 inside their pins, 77 enclosures drawn again, 0 left out
+   B0 M1: 237 VIA12 added, 0 with an enclosure outside its pin
+   B0 patches: router's check over 147.189 44.427 274.659 76.437 um found 25 faults of changed nets, 25 corner spacing faults mended, 0 left
+   B0 final  setup WNS    12.6 ps  TNS       0.0 ps  hold WNS     0.6 ps  TNS       0.0 ps
+
+The 25 patches are each 9 nm past the corner, on 19 changed nets, two of
+them tie nets (``build/b0/reports/b0_patches.rpt``; run b0-27's, the same,
+is kept as runs/b0_patches_b0-27.txt). Sign-off's routing and
+DRC checks of b0-26 (``signoff run ... --only routing,drc,frozen``):
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 415 s
+   PASS  drc          3 of 3 items passed, 661 s
+   OPEN  frozen       8 of 9 items passed, 191 s
+         fail layer/M1: 99 changes: _0775_ (VIA12 new at 176.391 74.673), alarm (VIA12 new at 203.499 74.601), ...
+
+and the layer comparison:
+
+.. code-block:: text
+
+   Layers that differ: 20/0 M2 drawing (836 shapes, 0 texts), 21/0 V1 drawing (401 shapes, 0 texts), ...
+   BASE LAYERS MATCH
+
+So B0's M1 is A0's, and sign-off's frozen check still lists the 99 nets
+whose VIA12 or M1 wires changed as objects: it counts a via whose
+enclosure lies inside its pin, and an enclosure drawn again where A0 had
+a via, although neither changes the M1 mask. That item now stands in
+signoff/pending as a ``tool:`` row, with the layer comparison in its place.
+
+Run b0-27 is the B0 part of the release run r17 (``make signoff`` on a
+fresh clone of commit 49aaeed, runs/release.rst), whose A0 database is
+the same file as run r16's. Its ECO log gave every figure of b0-26. Its sign-off in the make:
+
+.. code-block:: text
+
+   SIGNOFF OPEN iasi_scr_b0 (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults
+   fail layer/M1: 99 changes: _0775_ (VIA12 new at 176.391 74.673), alarm (VIA12 new at 203.499 74.601), ...
+
+Setup is +12.6 ps at SS, hold +0.63 ps at FF, and routing, DRC, LVS,
+equivalence, the RTL comparison, gate-level simulation, bench, coverage,
+mutants, IR drop, the lock and the goals pass. No cell was added, removed,
+moved or resized, and sign-off counts 99 nets rerouted. The layer
+comparison finds no layer below V1 differing (runs/b0_layers.rst), the
+scan shift passes through the 17 chains, and 52 of 1,568 spare cells are
+used, as in run b0-23.
+
+Table 7. B0 runs b0-24 to b0-27 on run r16's final database (r17's is the
+same file).
+
+=======  ===========================================  =========  ===========  =============
+run      routing                                      M1 shapes  faults left  routing check
+=======  ===========================================  =========  ===========  =============
+b0-24    held wires, then the global route's end      --         --           --
+b0-25    as b0-26, same-net rule, M1 pruning only     --         2            --
+b0-26    held wires, patches                          0          0            pass
+b0-27    as b0-26 (release run r17)                   0          0            pass
+=======  ===========================================  =========  ===========  =============
+
+11 Open
 =======
 
-- B0 M1: 118 merged shapes differ from A0 in run b0-23 (the release,
-  with the routing of commit 9999cd3), and sign-off's frozen check lists
-  96 nets. Every new connection to an ASAP7 cell pin lands a VIA12 on
-  M1, and that check lists each such via, also one whose enclosure lies
-  inside the pin. The held-wire routing (b0-17) gave the same M1 as A0,
-  but the routing session does not hold its wires to the corner spacing
-  rule against special wiring, and every repair tried so far routed the
-  changed nets afresh or failed. A repair that keeps the new wires, or a
-  routing session that checks corner spacing against held wires, is the
-  next step.
+- B0's sign-off stops on the frozen check's layer/M1 item alone (run
+  b0-27: 99 nets), which lists each net's new or removed VIA12 and M1
+  wires as objects. Every new connection to an ASAP7 cell pin lands a
+  VIA12 on M1, so no metal-only change that connects a spare can pass it,
+  even with the M1 mask unchanged, as here. The item stands in
+  signoff/pending as a ``tool:`` row, and the layer comparison stands in
+  for it.
+- The patches rest on the router's own check, which sign-off's routing
+  and DRC checks confirmed in runs b0-26 and b0-27. Sign-off's DRC deck
+  ran on 88 of the die's 440 windows in each run (another ``--seed`` draws
+  others), and which of them hold changed wires was not looked at; the
+  router's check covered the whole changed region, and sign-off's routing
+  check the whole die.
 - The flop of the DECODE state is found from Yosys's report on the RTL of
   the register block alone, and rests on synthesis giving the same one-hot
   order in the full run. The equivalence pass confirms it for the

@@ -62,6 +62,16 @@ commit, and b0-23 the same with commit 27b1fe0, which the release
 carries. The trials of b0-13, b0-14, b0-16, b0-18, b0-20 and b0-22 were
 stopped or not taken to sign-off (runs/b0_eco.rst, section 9).
 
+Runs b0-24 to b0-26 (``*``) ran the script of commit 49aaeed, and trials of
+it before that commit, on run r16's final database at eight threads, each
+in a build folder of its own (runs/b0_eco.rst, section 10); the DRC column
+of b0-25 and b0-26 counts the faults of changed nets that the router's check
+found after the patches, and the figures of b0-25 and b0-26 are those of
+B0's own final timing report, with sign-off's routing, DRC and frozen checks run
+alone. Run r17 (``*``) is ``make signoff THREADS=8`` on a fresh clone of
+commit 49aaeed in an empty build folder, with the locked limits beside it;
+its A0 database is the same file as run r16's, and b0-27 is its B0 part.
+
 runs/signoff.csv is generated: ``signoff run signoff/iasi_scr.toml --record``
 wrote it from the final database of run r13 (configuration of commit
 bccaa12, ``SIGNOFF PASS``), and ``signoff run signoff/iasi_scr_b0.toml
@@ -116,4 +126,9 @@ b0-19       5e0d876*  B0 sign-off checks  +12.7      0.0        +0.7      --    
 b0-21       e50384c   B0 sign-off         +12.5      0.0        +0.50     --        0      --         --      b0_eco
 b0-22       e50384c*  B0 routing          --         --         --        --        --     --         --      b0_eco
 b0-23       27b1fe0   B0 sign-off         +12.5      0.0        +0.70     --        0      --         --      release
+b0-24       49aaeed*  B0 ECO              --         --         --        --        --     --         --      b0_eco
+b0-25       49aaeed*  B0 final timing     +12.6      0.0        +0.6      --        2      --         --      b0_eco
+b0-26       49aaeed*  B0 sign-off checks  +12.6      0.0        +0.6      --        0      --         --      b0_eco
+r17         49aaeed*  sign-off            +12.6      0.0        +0.45     0         0      9,486.6    55,328  release
+b0-27       49aaeed   B0 sign-off         +12.6      0.0        +0.63     --        0      --         --      release
 ==========  ========  ==================  =========  =========  ========  ========  =====  =========  ======  ===================

@@ -4,7 +4,7 @@ Iasi-SCR is a per-VIP SYN-cookie responder for one 800G ingress pipe of a load-b
 
 ![routed layout of A0, run r13](runs/layout_r13.png)
 
-A0 passes sign-off. Run r16 is `make signoff` on a fresh clone in an empty build folder, and its `signoff run` ends `SIGNOFF PASS` for `iasi_scr` in modes `func` and `shift` at every corner, and so does `signoff run --release` with the locked limits (runs/release.rst). Runs r13 to r15 made the same layout from earlier clones. The project's own floorplan check fails on one target, 55,328 placed cells against about 50,000. B0 is not signed off: its timing, routing, DRC, LVS and equivalence pass (run b0-23), but its M1 differs from A0's where the change's vias land on cell pins (see below).
+A0 passes sign-off. Run r17 is `make signoff` on a fresh clone of commit 49aaeed in an empty build folder, and its `signoff run` ends `SIGNOFF PASS` for `iasi_scr` in modes `func` and `shift` at every corner, with the locked limits compared, and so does `signoff run --release` (runs/release.rst). Runs r13 to r16 made the same layout from earlier clones. The project's own floorplan check fails on one target, 55,328 placed cells against about 50,000. B0 is not signed off: every layer below V1, M1 included, is the same as A0's, and its timing, routing, DRC, LVS and equivalence pass (run b0-27), but sign-off's frozen check counts each new via on a cell's M1 pin as a change of M1 even where the mask is A0's. That item stays open as a `tool:` row, and the project's layer comparison stands in for it (see below).
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -29,31 +29,30 @@ A0 passes sign-off. Run r16 is `make signoff` on a fresh clone in an empty build
 | spare area, spare distance | about 2%, 25 um | 2.06%, 23.5 um | r15, 6e0f22e |
 | scan chains shift | 17 chains | 13,054 flops pass | r15, 6e0f22e |
 | ECO nets rerouted | changed nets only | 1,147 of 54,711 | r15, 6e0f22e |
-| B0 gates per change | at most 30 | 30, and 21 gates with one spare flop | b0-23, 27b1fe0 |
-| B0 base layers unchanged | 0 shapes | M1: 118 shapes differ, every other base layer 0 | b0-23, 27b1fe0 |
-| B0 setup at SS | 0 ps | +12.5 ps (TT passes) | b0-23, 27b1fe0 |
-| B0 hold at FF | 0 ps | +0.7 ps | b0-23, 27b1fe0 |
-| B0 slew at SS | 320 ps | pass | b0-23, 27b1fe0 |
-| B0 equivalence to its RTL, bench, DRC, LVS, routing | pass | pass | b0-23, 27b1fe0 |
-| B0 cells added, removed, moved, resized | 0 | 0 (99 nets rerouted) | b0-23, 27b1fe0 |
+| B0 gates per change | at most 30 | 30, and 21 gates with one spare flop | b0-27, 49aaeed |
+| B0 base layers unchanged | 0 shapes | 0 on every layer below V1, M1 included (layer comparison); sign-off's frozen M1 item lists 99 nets (`tool:` row) | b0-27, 49aaeed |
+| B0 setup at SS | 0 ps | +12.6 ps (TT passes) | b0-27, 49aaeed |
+| B0 hold at FF | 0 ps | +0.63 ps | b0-27, 49aaeed |
+| B0 slew at SS | 320 ps | pass | b0-27, 49aaeed |
+| B0 equivalence to its RTL, bench, DRC, LVS, routing | pass | pass | b0-27, 49aaeed |
+| B0 cells added, removed, moved, resized | 0 | 0 (99 nets rerouted) | b0-27, 49aaeed |
 
-Run r16 (e40a8fc), the release run, gave the same A0 figures wherever its sign-off report states them: slack, power, VDD IR drop, port-register skew, coverage, mutants, the bench figures, areas and the cell count. Timing, power and IR figures rest on the SRAMs' typical-only views and are estimates. Every run has a row in runs/runs.rst and a record beside it.
+Runs r16 (e40a8fc) and r17 (49aaeed), the release runs, gave the same A0 figures wherever their sign-off reports state them: slack, power, VDD IR drop, port-register skew, coverage, mutants, the bench figures, areas and the cell count. Timing, power and IR figures rest on the SRAMs' typical-only views and are estimates. Every run has a row in runs/runs.rst and a record beside it.
 
 ## Closed and open
 
-Closed: the specification, interface and integration documents and the review table; the reference model and its bench cases; the RTL of every unit with all 16 SRAMs at size, frozen at 2cad036 with one recorded change (97b8a17, the reply MSS decoded in cycle 17, from a sign-off report); the testbench; constraints for modes `func` and `shift`; the whole flow from synthesis through the fixed outline, the power grid with its macro grids, spares, placement, scan stitching, the clock tree with the designed trunk, global and detailed routing, a timing ECO round that reroutes only the changed nets, fill, extraction, GDS and the hand-off views; the scan shift simulation and the four-state reset run on the final database; A0's sign-off (`SIGNOFF PASS`, runs r13, r14 and r15); B0's slew (run b0-5) and setup (runs b0-10 and b0-23), closed by building its comparison beside the registers and joining it after A0's admission gate; B0's RTL, model and testbench patches, its bench, coverage and mutants, and its equivalence to the changed RTL; the layer comparison script and the spare-cell map.
+Closed: the specification, interface and integration documents and the review table; the reference model and its bench cases; the RTL of every unit with all 16 SRAMs at size, frozen at 2cad036 with one recorded change (97b8a17, the reply MSS decoded in cycle 17, from a sign-off report); the testbench; constraints for modes `func` and `shift`; the whole flow from synthesis through the fixed outline, the power grid with its macro grids, spares, placement, scan stitching, the clock tree with the designed trunk, global and detailed routing, a timing ECO round that reroutes only the changed nets, fill, extraction, GDS and the hand-off views; the scan shift simulation and the four-state reset run on the final database; A0's sign-off (`SIGNOFF PASS`, runs r13, r14 and r15); B0's slew (run b0-5) and setup (runs b0-10 and b0-23), closed by building its comparison beside the registers and joining it after A0's admission gate; B0's RTL, model and testbench patches, its bench, coverage and mutants, and its equivalence to the changed RTL; B0's base layers, closed by routing the changed nets with every other wire held and the routed pins shrunk to where a via fits inside them, and by mending the corner spacing faults that this routing leaves against held wires with short extensions of the changed nets' line ends (runs b0-26 and b0-27, runs/b0_eco.rst, section 10); the layer comparison script and the spare-cell map.
 
-Open (placed cells and B0 base layers also stand in signoff/pending with their figures):
-- Placed cells: 55,328 against about 50,000. They are what the function, scan, the clock trees and hold repair need (specification, section 17.1), so nothing is padded or cut.
+Open (placed cells and B0's frozen item also stand in signoff/pending with their figures):
+- Placed cells: 55,328 against about 50,000. They are what the function, scan, the clock trees and hold repair need (specification, section 17.1), so nothing is padded or cut. Of them, 621 are tie cells, one for each constant input, 607 of them on SRAM inputs (run r17's final database); sharing ties among the pins of one SRAM would change A0's placement and needs a closure run of its own.
 - The trunk's tap-to-tap skew is 15.4 ps at SS on the final parasitics, against the specification's 15 ps. Sign-off's port-register skew passes with 18.3 ps against 41.7 ps.
-- B0 base layers: the router lands each new connection on a cell's M1 pin through a VIA12, whose M1 enclosure reaches past the pin at a pin's end or on a horizontal segment, so 118 M1 shapes differ from A0 (run b0-23, runs/b0_layers.rst). Where the change removes a VIA12, its enclosure is drawn again unless a new via stands within M1 spacing of it. Every other layer below V1 is the same. A routing of the changed nets with every other wire held as special wiring, and the routed pins shrunk to where a via fits inside them, gave the same M1 as A0 (trial b0-17, commit e50384c), but left corner spacing faults against the held wires that sign-off's routing check finds, and the repairs tried so far lost the in-pin vias (runs/b0_eco.rst, section 9).
-- Sign-off's frozen check lists every VIA12 that the change lands on an M1 pin as a change of M1 (96 nets in run b0-23), also where the via's enclosure lies inside the pin and the mask is the same (run b0-11). It can therefore not pass while any new connection lands on a cell pin, and the layer comparison (`make compare-layers`) is the project's measure of the M1 mask.
+- B0's sign-off is open on one item, the frozen check's layer/M1, which stands in signoff/pending as a `tool:` row. The check compares each net's VIA12 and M1 wires as objects, so it lists every VIA12 that the change lands on a cell's M1 pin and every via enclosure drawn again where the change took a VIA12 away (99 nets in run b0-27), although each new via's enclosure lies inside its pin and the M1 mask is A0's. A metal-only change on this kit's cells, whose pins are on M1, cannot connect a spare without a new VIA12 on its pin, so no such change can pass that item. The layer comparison (`make compare-layers`, runs/b0_layers.rst), which XORs the two GDS files and finds no layer below V1 differing, stands in for it; it fails on a copy of A0 with one cell moved (`make compare-layers-bad`).
 
 There is one level, so flat timing across a hierarchy does not apply.
 
 ## Release
 
-Release 1.0 is commit c86487c, which carries runs/release.rst, with B0's change of commit 27b1fe0. Run r16 built A0 from a clean checkout and signed it off (`SIGNOFF PASS`), and `signoff run --release` on A0 also passed. B0 is not signed off, for the M1 difference above, and goes out from its routed database of run b0-23 (B0's ECO on run r16's final database, in the same build folder) with its pending rows. runs/release.rst gives each verdict, B0's release bars among them.
+Release 1.1 is the commit that carries runs/release.rst for run r17, `make signoff` on a fresh clone of commit 49aaeed in an empty build folder (109 minutes). A0 is signed off (`SIGNOFF PASS` in the make and under `signoff run --release`, with the locked limits compared). B0, built in the same make, has A0's base layers and passes every sign-off check but the frozen M1 item, the `tool:` row above, so it is not signed off: `signoff run` ends `SIGNOFF OPEN` and `signoff run --release` fails on that item alone. B0 goes out from its routed database of run b0-27. Release 1.0 (commit c86487c, run r16) had the same A0 and a B0 whose M1 differed from A0's in 118 shapes; release 1.1 replaces it. runs/release.rst gives each verdict.
 
 The hand-off views of each stepping (`make views`, `make views-b0`): GDS, LEF, the netlist, SPEF of the slow and fast corners, the SDC of modes `func` and `shift`, and one Liberty view a corner. doc/integration.rst says what the parent does with each, and holds the pin map, clocks, port budgets, supply pins and IR assumptions, the spare-cell map and B0's differences.
 
