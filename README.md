@@ -52,7 +52,7 @@ There is one level, so flat timing across a hierarchy does not apply.
 
 ## Release
 
-Release 1.1 is the commit that carries runs/release.rst for run r17, `make signoff` on a fresh clone of commit 49aaeed in an empty build folder (109 minutes). A0 is signed off (`SIGNOFF PASS` in the make and under `signoff run --release`, with the locked limits compared). B0, built in the same make, has A0's base layers and passes every sign-off check but the frozen M1 item, the `tool:` row above, so it is not signed off: `signoff run` ends `SIGNOFF OPEN` and `signoff run --release` fails on that item alone. B0 goes out from its routed database of run b0-27. Release 1.0 (commit c86487c, run r16) had the same A0 and a B0 whose M1 differed from A0's in 118 shapes; release 1.1 replaces it. runs/release.rst gives each verdict.
+Release 1.1 is commit 83ed240, which carries runs/release.rst for run r17, `make signoff` on a fresh clone of commit 49aaeed in an empty build folder (109 minutes). A0 is signed off (`SIGNOFF PASS` in the make and under `signoff run --release`, with the locked limits compared). B0, built in the same make, has A0's base layers and passes every sign-off check but the frozen M1 item, the `tool:` row above, so it is not signed off: `signoff run` ends `SIGNOFF OPEN` and `signoff run --release` fails on that item alone. B0 goes out from its routed database of run b0-27. Release 1.0 (commit c86487c, run r16) had the same A0 and a B0 whose M1 differed from A0's in 118 shapes; release 1.1 replaces it. runs/release.rst gives each verdict.
 
 The hand-off views of each stepping (`make views`, `make views-b0`): GDS, LEF, the netlist, SPEF of the slow and fast corners, the SDC of modes `func` and `shift`, and one Liberty view a corner. doc/integration.rst says what the parent does with each, and holds the pin map, clocks, port budgets, supply pins and IR assumptions, the spare-cell map and B0's differences.
 
