@@ -254,9 +254,11 @@ compare-layers-record:
 
 # One logic cell and one SRAM moved in a copy of the A0 layout must fail
 # the comparison, which names the base layers and the placement that
-# changed, and a missing layout
-# must fail as unreadable. A wire and a cut added above M1 must pass,
-# named as the only layers that differ.
+# changed, and a missing layout must fail as unreadable. A wire and a
+# cut added above M1 must pass, named as the only layers that differ.
+# One M1 shape outside every pin, joined to a net of B0's exception
+# list, in a copy of B0's layout must fail, naming M1: the exception
+# list cannot hide a change of the M1 mask. Needs B0's layout (make b0).
 compare-layers-bad:
 	mkdir -p $(FLOW)/bad $(LOGS)
 	$(PYTHON_EXE) tests/cases/move_cell.py $(FLOW)/final.gds $(FLOW)/bad/moved_cells.gds > $(LOGS)/move_cell.log 2>&1
@@ -276,7 +278,13 @@ compare-layers-bad:
 	    || { echo "compare_layers failed on a change above M1 alone"; exit 1; }
 	grep -q "^Layers that differ: 20/0 M2 drawing (1 shapes, 0 texts), 21/0 V1 drawing (1 shapes, 0 texts)$$" \
 	    $(LOGS)/compare_layers_wire.log
-	echo "compare_layers failed on the moved cells and on the missing layout, and passed the added wire, as expected"
+	$(PYTHON_EXE) tests/cases/add_m1_on_net.py $(B0)/final.gds $(B0)/reports/b0_m1_record.txt $(B0_EXCEPT_COMMITTED) \
+	    $(FLOW)/bad/b0_m1_on_net.gds > $(LOGS)/add_m1_on_net.log 2>&1 || { cat $(LOGS)/add_m1_on_net.log; exit 1; }
+	status=0; $(PYTHON_EXE) scripts/compare_layers.py $(B0)/final.gds $(FLOW)/bad/b0_m1_on_net.gds --threads $(THREADS) \
+	    --table $(FLOW)/bad/b0_m1_on_net_layers.rst > $(LOGS)/compare_layers_m1_on_net.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "compare_layers gave status $$status on an M1 shape on an excepted net, not 1"; exit 1; fi
+	grep -q "^BASE LAYERS DIFFER: .*19/0 M1 drawing" $(LOGS)/compare_layers_m1_on_net.log
+	echo "compare_layers failed on the moved cells, on the missing layout and on an M1 shape on a net of B0's exception list, and passed the added wire, as expected"
 
 # Spare clusters and their use, from B0's database once it exists and
 # from A0's until then. The table and the picture are committed.
@@ -469,7 +477,9 @@ signoff: views
 	exit $$status
 
 # B0 on A0's final database: the change, its views, its sign-off, a scan
-# shift through its chains and the layer-by-layer comparison with A0
+# shift through its chains, the layer-by-layer comparison with A0 and its
+# failing cases, and the exception list generated again against the
+# committed one
 signoff-b0-all:
 	$(MAKE) --no-print-directory b0
 	status=0; \
@@ -478,6 +488,8 @@ signoff-b0-all:
 	    | tee $(LOGS)/signoff_b0.log || status=1; \
 	$(MAKE) --no-print-directory scan-shift CHECKED_ODB=$(B0)/final.odb || status=1; \
 	$(MAKE) --no-print-directory compare-layers || status=1; \
+	$(MAKE) --no-print-directory compare-layers-bad || status=1; \
+	$(MAKE) --no-print-directory b0-except-check || status=1; \
 	$(MAKE) --no-print-directory b0-gates || status=1; \
 	exit $$status
 
@@ -500,7 +512,7 @@ b0-gates-bad:
 b0-ci: $(B0)/design.json
 	signoff run signoff/iasi_scr_b0.toml -j 4 --only lock,design,bench --out build/signoff/b0_ci
 
-ci: model-check reset-xcheck reset-xcheck-bad function b0-ci b0-gates-bad ci-flow
+ci: model-check reset-xcheck reset-xcheck-bad function b0-ci b0-gates-bad b0-except-bad ci-flow
 
 # ----------------------------------------------------------------------
 # B0 metal-only change
@@ -509,7 +521,7 @@ ci: model-check reset-xcheck reset-xcheck-bad function b0-ci b0-gates-bad ci-flo
 # B0's synthesis uses A0's settings on the patched copy of the sources
 # in build/b0 (make b0-sources). Its netlist is the equivalence
 # reference. The change itself is a script on A0's final database.
-.PHONY: b0 b0-synth b0-eco signoff-b0 signoff-b0-all
+.PHONY: b0 b0-synth b0-eco b0-except b0-except-check b0-except-record b0-except-bad signoff-b0 signoff-b0-all
 
 B0_DIR          := build/b0
 B0_STAMPS       := $(B0_DIR)/stamps
@@ -554,9 +566,9 @@ $(B0_DIR)/access_fsm.log: $(B0_STAMPS)/access_fsm
 	    fsm_detect; fsm_extract; fsm_opt; fsm_recode; fsm_info" > /dev/null
 
 # Spare cells wired on A0's final database and the changed nets routed
-$(B0_STAMPS)/eco: $(FLOW)/final.odb $(B0_DIR)/access_fsm.log flow/b0_eco.tcl flow/b0_route.tcl flow/b0_wires.tcl flow/b0_patch.tcl flow/b0_check.tcl flow/libraries.tcl flow/layers.tcl FORCE
+$(B0_STAMPS)/eco: $(FLOW)/final.odb $(B0_DIR)/access_fsm.log flow/b0_eco.tcl flow/b0_route.tcl flow/b0_wires.tcl flow/b0_patch.tcl flow/b0_check.tcl flow/b0_record.tcl flow/libraries.tcl flow/layers.tcl FORCE
 	@mkdir -p $(B0_STAMPS) $(B0_LOGS)
-	$(call stamp,$(FLOW)/final.odb $(B0_DIR)/access_fsm.log flow/b0_eco.tcl flow/b0_route.tcl flow/b0_wires.tcl flow/b0_patch.tcl flow/b0_check.tcl flow/libraries.tcl flow/layers.tcl,)
+	$(call stamp,$(FLOW)/final.odb $(B0_DIR)/access_fsm.log flow/b0_eco.tcl flow/b0_route.tcl flow/b0_wires.tcl flow/b0_patch.tcl flow/b0_check.tcl flow/b0_record.tcl flow/libraries.tcl flow/layers.tcl,)
 
 $(B0_DIR)/eco.odb: $(B0_STAMPS)/eco
 	$(OPENROAD) flow/b0_eco.tcl > $(B0_LOGS)/eco.log 2>&1 || { tail -30 $(B0_LOGS)/eco.log; exit 1; }
@@ -571,7 +583,51 @@ $(B0_STAMPS)/final: $(B0_DIR)/eco.odb flow/b0_finish.tcl $(TIMING_INPUTS) FORCE
 $(B0_DIR)/final.odb: $(B0_STAMPS)/final
 	$(OPENROAD) flow/b0_finish.tcl > $(B0_LOGS)/final.log 2>&1 || { tail -30 $(B0_LOGS)/final.log; exit 1; }
 
-b0: $(B0_DIR)/1_synth.v $(B0_DIR)/final.odb
+B0_EXCEPT           := $(B0_DIR)/iasi_scr_b0.except.toml
+B0_EXCEPT_COMMITTED := signoff/iasi_scr_b0.except.toml
+
+b0: $(B0_DIR)/1_synth.v $(B0_DIR)/final.odb $(B0_EXCEPT)
+
+# Exception list of the frozen check's layer items, generated from the
+# change's record of V0 and M1 (scripts/b0_frozen_except.py). The B0
+# configuration includes the committed copy; b0-except-check fails when
+# the list generated from this build's record differs from it, and
+# b0-except-record copies the generated list over the committed one.
+
+$(B0_EXCEPT): $(B0_DIR)/eco.odb scripts/b0_frozen_except.py
+	python3 scripts/b0_frozen_except.py $(B0_DIR)/reports/b0_m1_record.txt $@.new > $(B0_DIR)/reports/b0_except.rpt \
+	    || { cat $(B0_DIR)/reports/b0_except.rpt; exit 1; }
+	mv $@.new $@
+	grep "^nets differing" $(B0_DIR)/reports/b0_except.rpt
+
+b0-except: $(B0_EXCEPT)
+
+b0-except-check: $(B0_EXCEPT)
+	scripts/check_b0_except.sh $(B0_EXCEPT_COMMITTED) $(B0_EXCEPT) $(B0_DIR)/reports/b0_except.rpt 2>&1 | tee $(LOGS)/b0_except_check.log
+
+b0-except-record: $(B0_EXCEPT)
+	cp $(B0_EXCEPT) $(B0_EXCEPT_COMMITTED)
+
+# The generator on a small record with each kind of difference: the
+# allowed kinds are listed, an M1 wire, an enclosure outside its pin and
+# a V0 change are left off with their reason, a record cut short is an
+# error, and the list made from it differs from the committed one
+B0_EXCEPT_CASES := tests/cases/b0_except
+
+b0-except-bad:
+	mkdir -p $(FLOW)/bad $(LOGS)
+	python3 scripts/b0_frozen_except.py $(B0_EXCEPT_CASES)/record.txt $(FLOW)/bad/b0_except.toml > $(LOGS)/b0_except_bad.log
+	diff -u $(B0_EXCEPT_CASES)/expected.log $(LOGS)/b0_except_bad.log
+	diff -u $(B0_EXCEPT_CASES)/expected.toml $(FLOW)/bad/b0_except.toml
+	status=0; python3 scripts/b0_frozen_except.py $(B0_EXCEPT_CASES)/record_cut.txt $(FLOW)/bad/b0_except_cut.toml \
+	    > $(LOGS)/b0_except_cut.log 2>&1 || status=$$?; \
+	if [ $$status -ne 2 ]; then echo "the generator gave status $$status on a record cut short, not 2"; exit 1; fi
+	grep -q "^EXCEPT LIST ERROR: .*no end line" $(LOGS)/b0_except_cut.log
+	if scripts/check_b0_except.sh $(B0_EXCEPT_COMMITTED) $(FLOW)/bad/b0_except.toml $(LOGS)/b0_except_bad.log \
+	    > $(LOGS)/b0_except_check_bad.log 2>&1; then echo "check_b0_except passed a list that differs"; exit 1; fi
+	grep -q "^FAIL: the generated list differs from" $(LOGS)/b0_except_check_bad.log
+	grep -q "^FAIL: nets left off" $(LOGS)/b0_except_check_bad.log
+	echo "the generator left off the M1 wire, the enclosure outside its pin and the V0 change, failed on the record cut short, and check_b0_except failed on the list that differs and on the nets left off, as expected"
 
 signoff-b0: b0
 	signoff run signoff/iasi_scr_b0.toml -j $(THREADS) --out build/signoff/iasi_scr_b0

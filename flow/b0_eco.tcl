@@ -269,6 +269,13 @@ set a0_vias [m1_vias]
 set a0_pins [net_pins]
 puts "A0: [dict size $a0_vias] VIA12"
 
+# Every net's wiring on V0 and M1 and its pins' M1 shapes before the
+# change, for the record from which the frozen check's exception list
+# is generated (flow/b0_record.tcl)
+source flow/b0_record.tcl
+set a0_record [layer_record]
+set a0_pin_record [pin_record]
+
 # ----------------------------------------------------------------------
 # Change 1: admission stops at the high-water mark
 # ----------------------------------------------------------------------
@@ -1124,6 +1131,10 @@ puts "B0 patches: router's check over [lmap value $region {expr {double($value) 
 foreach marker $left {
     puts "B0 patches: left [lindex $marker 0] on [lindex $marker 1] at [lmap value [lindex $marker 2] {expr {double($value) / $dbu}}] um: [lindex $marker 3]"
 }
+
+# Record of the nets whose wiring on V0 and M1 differs from A0's
+set record_count [write_layer_record $reports/b0_m1_record.txt $a0_record $a0_pin_record]
+puts "B0 record: $record_count nets differ from A0 on V0 and M1 ($reports/b0_m1_record.txt)"
 
 write_db build/b0/eco.odb
 write_def build/b0/eco.def

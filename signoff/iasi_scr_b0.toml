@@ -3,8 +3,9 @@
 # Sign-off configuration of the Iasi-SCR B0 stepping
 # ----------------------------------------------------------------------
 
-# B0 reuses A0's grid, so its IR feed points are A0's
-include = ["signoff/iasi_scr_b0.limits.toml", "signoff/iasi_scr.power.toml"]
+# B0 reuses A0's grid, so its IR feed points are A0's. The frozen
+# check's exception list is generated (make b0-except-record)
+include = ["signoff/iasi_scr_b0.limits.toml", "signoff/iasi_scr.power.toml", "signoff/iasi_scr_b0.except.toml"]
 
 # A0's sources with eco/*.patch applied, built by make b0-sources
 design  = "build/b0/design.json"
@@ -228,7 +229,14 @@ reason = "the response is held while the acknowledge is high and is captured onc
 # devices and the cells' own layers are held by base_layers (the same
 # cells and fill in the same places), and the wiring layers below V1
 # that the check traces are V0 and M1. The netlist and logic change by
-# design, so they are not kept.
+# design, so they are not kept. The check compares each net's VIA12 and
+# M1 wires as objects, so a spare connected by metal alone changes the
+# nets whose pins gain or lose a VIA12, though the M1 mask stays. Those
+# nets, and only those whose every difference on V0 and M1 is such a
+# via, are the exception list of signoff/iasi_scr_b0.except.toml,
+# generated from the change's record (scripts/b0_frozen_except.py) with
+# its reason; every other frozen item keeps no exception, and the layer
+# comparison of the GDS (make compare-layers) measures the masks.
 [frozen]
 start  = "build/flow/final.odb"
 keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
