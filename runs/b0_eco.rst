@@ -1,6 +1,6 @@
 .. ----------------------------------------------------------------------
 .. b0_eco.rst
-.. B0 metal-only change from spare cells, runs b0-1 to b0-27
+.. B0 metal-only change from spare cells, runs b0-1 to b0-28
 .. ----------------------------------------------------------------------
 
 ==============================================
@@ -616,16 +616,102 @@ b0-26    held wires, patches                          0          0            pa
 b0-27    as b0-26 (release run r17)                   0          0            pass
 =======  ===========================================  =========  ===========  =============
 
-11 Open
+11 Exception list of the frozen check
+=====================================
+
+Sign-off's frozen check compares each net's VIA12 and M1 wires as
+objects, so it lists the 99 nets whose VIA12 changed in runs b0-26 and
+b0-27 although the M1 mask is A0's. Its configuration takes an exception
+list of such nets with a reason (``[frozen] except``), and that list is
+now generated from the change's own record rather than kept as a
+``tool:`` row:
+
+- ``flow/b0_eco.tcl`` records every net's wiring on V0 and M1 (vias with
+  a box there, segments and rectangles, and the supply nets' special
+  wiring) and the M1 shapes of its pins, once before the change and once
+  after the patches (``flow/b0_record.tcl``), and writes each net that
+  differs, with both sides, to ``build/b0/reports/b0_m1_record.txt``.
+- ``scripts/b0_frozen_except.py`` classifies each difference of each net:
+  a new VIA12 whose whole M1 enclosure lies inside the M1 shapes of one
+  pin on the same net; a removed VIA12 whose enclosure lay inside one pin
+  of the net; a removed VIA12 whose every M1 box is drawn again with the
+  same box; and an M1 rectangle that B0 adds with the box of such a
+  removed enclosure. A net with any other difference (an M1 wire, an
+  enclosure outside its pin, a V0 change, another via) is left off, and
+  the script names it and the reason. It writes the list with its reason
+  to ``signoff/iasi_scr_b0.except.toml``, which the B0 configuration
+  includes; ``make b0-except-record`` copies it there.
+- ``make b0-except-check``, run by ``make signoff``, generates the list
+  again from the build's record and fails when it differs from the
+  committed file or leaves a net off. ``make b0-except-bad`` runs the
+  generator on a small record with each kind of difference: it lists the
+  allowed ones, leaves off an M1 wire, an enclosure outside its pin (also
+  one inside two pins together but neither alone), a removed VIA12 outside
+  its pin, a removed M1 wire and a V0 shape, fails on a record cut short,
+  and the comparison fails on the list made from it.
+- The layer comparison stays the measure of the masks. ``make
+  compare-layers-bad`` now also adds one M1 shape, 72 nm long, to the
+  enclosure of a new VIA12 of the first listed net, outside every M1
+  shape of that net's pins, in a copy of B0's GDS, and the comparison
+  must fail on it naming 19/0 M1.
+
+On the database of run b0-27, which the ECO with the record made again
+bit for bit (the same ``eco.odb``), the record holds 99 nets and all 99
+are listed:
+
+.. code-block:: text
+
+   nets differing on V0 and M1: 99; listed: 99; left off: 0
+   differences of the listed nets: new VIA12, inside pin: 248; removed VIA12, inside pin: 120; removed VIA12, drawn again: 77; enclosure drawn again: 77
+
+The record counts by net, so a VIA12 that stays in its place on another
+net counts as removed from one net and new on the other; the ECO log,
+which counts by place, gives 237 new and 186 removed. By the kinds of
+their differences the 99 nets are: 36 with new VIA12 alone; 21 with new
+VIA12 and an enclosure drawn again; 10 with new VIA12, an enclosure drawn
+again and a removed VIA12 drawn again; 19 with all four kinds; 4 with new
+and removed VIA12 inside pins; 1 with new VIA12, a removed one inside its
+pin and an enclosure drawn again; 7 with removed VIA12 alone, inside their
+pins or drawn again; and 1 with a removed VIA12 inside its pin alone.
+A run of the frozen check alone on b0-27's database with this list
+passed, with the note ``layer/M1: frozen.except allows 99 changes``; the
+check's other items (base_layers, placement, ports, pins, pin_order,
+outline, clock_tree, layer/V0) have no exception.
+
+Run b0-28 is ``make b0`` with commit 1bf2938 in a build on run r16's
+final database, the ECO with the record, the list generated again and
+compared with the committed one (``make b0-except-check``: equal, none
+left off), and then ``signoff run signoff/iasi_scr_b0.toml --record`` in
+full at five threads (28 minutes):
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed, 234 s
+         note: layer/M1: frozen.except allows 99 changes
+   SIGNOFF PASS iasi_scr_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup is +12.6 ps at SS and hold +0.63 ps at FF, as in b0-27; the
+record check is not applicable in a ``--record`` run, which wrote B0's
+rows of runs/signoff.csv. ``make compare-layers-bad`` on the same build
+passed its cases; the new one added an M1 shape at (176.310, 74.662) to
+(176.382, 74.684) um beside a new VIA12 of ``_0775_``, and the comparison
+failed on it:
+
+.. code-block:: text
+
+   Layers that differ: 19/0 M1 drawing (2 shapes, 0 texts)
+   BASE LAYERS DIFFER: 19/0 M1 drawing
+
+12 Open
 =======
 
-- B0's sign-off stops on the frozen check's layer/M1 item alone (run
-  b0-27: 99 nets), which lists each net's new or removed VIA12 and M1
-  wires as objects. Every new connection to an ASAP7 cell pin lands a
-  VIA12 on M1, so no metal-only change that connects a spare can pass it,
-  even with the M1 mask unchanged, as here. The item stands in
-  signoff/pending as a ``tool:`` row, and the layer comparison stands in
-  for it.
+- Once a net is on the exception list, sign-off's frozen check passes
+  every change of its wiring on V0 and M1. What keeps a change of the
+  mask from hiding there is the generator, which lists a net only when
+  each of its differences in the database's record is one of the allowed
+  kinds, and the layer comparison of the two GDS files, which fails on any
+  M1 shape added to a listed net (``make compare-layers-bad``). The record
+  is read from the databases, not from the GDS.
 - The patches rest on the router's own check, which sign-off's routing
   and DRC checks confirmed in runs b0-26 and b0-27. Sign-off's DRC deck
   ran on 88 of the die's 440 windows in each run (another ``--seed`` draws

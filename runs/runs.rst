@@ -71,12 +71,18 @@ B0's own final timing report, with sign-off's routing, DRC and frozen checks run
 alone. Run r17 (``*``) is ``make signoff THREADS=8`` on a fresh clone of
 commit 49aaeed in an empty build folder, with the locked limits beside it;
 its A0 database is the same file as run r16's, and b0-27 is its B0 part.
+Run b0-28 is ``make b0`` with the script of commit 1bf2938, which adds the
+record of V0 and M1 and the frozen check's exception list, in the
+session's own build on run r16's final database, and ``signoff run
+--record`` of B0 at five threads; its ECO database is the same file as
+b0-27's.
 
 runs/signoff.csv is generated: ``signoff run signoff/iasi_scr.toml --record``
 wrote it from the final database of run r13 (configuration of commit
 bccaa12, ``SIGNOFF PASS``), and ``signoff run signoff/iasi_scr_b0.toml
---record`` wrote B0's rows from the database of run b0-5 (``SIGNOFF
-OPEN``). The record check compares later runs with it.
+--record`` wrote B0's rows from the database of run b0-28 (``SIGNOFF
+PASS``, with the exception list of commit 1bf2938). The record check
+compares later runs with it.
 
 Table 1. Runs.
 
@@ -131,4 +137,5 @@ b0-25       49aaeed*  B0 final timing     +12.6      0.0        +0.6      --    
 b0-26       49aaeed*  B0 sign-off checks  +12.6      0.0        +0.6      --        0      --         --      b0_eco
 r17         49aaeed*  sign-off            +12.6      0.0        +0.45     0         0      9,486.6    55,328  release
 b0-27       49aaeed   B0 sign-off         +12.6      0.0        +0.63     --        0      --         --      release
+b0-28       1bf2938   B0 sign-off         +12.6      0.0        +0.63     --        0      --         --      b0_eco
 ==========  ========  ==================  =========  =========  ========  ========  =====  =========  ======  ===================

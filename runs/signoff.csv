@@ -29,11 +29,11 @@ iasi_scr_b0,core_area_um2,37595.6
 iasi_scr_b0,die_area_um2,39858
 iasi_scr_b0,excepted_endpoints,2670
 iasi_scr_b0,exceptions,24
-iasi_scr_b0,hold_slack_ns,0.000707
+iasi_scr_b0,hold_slack_ns,0.000634
 iasi_scr_b0,max_delays_ns,0.833
 iasi_scr_b0,period_ns,0.8333
 iasi_scr_b0,power_mw,146.572
-iasi_scr_b0,setup_slack_ns,0.012534
+iasi_scr_b0,setup_slack_ns,0.012649
 iasi_scr_b0,synth_cells,46192
 iasi_scr_b0,timed_endpoints,55606
-iasi_scr_b0,wire_length_um,473558
+iasi_scr_b0,wire_length_um,473610
