@@ -14,8 +14,9 @@ The plan was reviewed before design work by working concrete cases through it,
 and its fixes were reviewed again in the same way. Table 1 lists every fault
 found, named by its failing case, with the fix as built in the Iasi-SCR block
 specification (section in parentheses) and the test or check that covers it.
-The last five rows come from the second review. The status gives the latest
-run of each test or check, named in the runs table.
+The five rows before the last come from the second review, and the last row
+from B0's sign-off. The status gives the latest run of each test or
+check, named in the runs table.
 
 Table 1. Review findings.
 
@@ -159,3 +160,16 @@ Table 1. Review findings.
        the flag set is ignored and counted (8.1, 8.4).
      - test=filter
      - passes in the bench
+   * - B0's frozen M1 item kept open as a ``tool:`` row, although the
+       sign-off command takes an exception list for it
+     - medium
+     - The frozen check's exception list is generated from B0's record of V0
+       and M1: a net is listed only when each of its differences is a new
+       VIA12 inside a pin of the net, a removed VIA12 inside its pin, or a
+       removed VIA12 whose enclosure is drawn again with the same box. The
+       layer comparison of the GDS measures the masks (integration notes,
+       8.2).
+     - frozen check (layer/M1 with the list), make b0-except-check,
+       make b0-except-bad, make compare-layers-bad
+     - passes: B0 SIGNOFF PASS with 99 nets listed, runs b0-28 and b0-29
+       (r18), and under --release in r18

@@ -315,11 +315,20 @@ files layer by layer, flattened from the top cell, and fails when a layer
 below V1 differs or a layout cannot be read. The SRAMs are empty cells in
 both files, so their placements are compared instead of their shapes. Its table for the run that
 makes B0 is kept with the run records, copied there by
-``make compare-layers-record RUN=<run>``. In run b0-27 every layer below V1,
-M1 included, is the same in both files. Sign-off's frozen check, which
-compares each net's vias and M1 wires as objects, still lists the 99 nets
-whose VIA12 changed; that item is open in B0's sign-off, and the layer
-comparison is the measure of the masks.
+``make compare-layers-record RUN=<run>``. In runs b0-27 and b0-28 every
+layer below V1, M1 included, is the same in both files.
+
+Sign-off's frozen check compares each net's vias and M1 wires as objects,
+so it sees the 99 nets whose VIA12 changed although the M1 mask is A0's.
+Those nets are B0's exception list of that check,
+signoff/iasi_scr_b0.except.toml, generated from the change's record of V0
+and M1 by scripts/b0_frozen_except.py: each new VIA12 has its whole M1
+enclosure inside a pin of its net (248 by net), and each removed VIA12 lay
+inside its pin (120) or has its enclosure drawn again with the same box
+(77). A net with any other difference would be left off the list and fail
+the check. No other frozen item (base layers, placement, clock tree, pins,
+ports, outline, V0) has an exception. B0 signs off with this list (runs
+b0-28 and b0-29, release 1.2), and the layer comparison remains the measure of the masks.
 
 Table 12 lists what changes in the hand-off between the steppings.
 

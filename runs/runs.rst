@@ -75,7 +75,10 @@ Run b0-28 is ``make b0`` with the script of commit 1bf2938, which adds the
 record of V0 and M1 and the frozen check's exception list, in the
 session's own build on run r16's final database, and ``signoff run
 --record`` of B0 at five threads; its ECO database is the same file as
-b0-27's.
+b0-27's. Run r18 (``*``) is ``make signoff THREADS=8`` on a fresh clone of
+commit 1bf2938 in an empty build folder, with the locked limits beside it
+(runs/release.rst); its A0 database is the same file as run r17's, and
+b0-29 is its B0 part, whose ECO database is the same file as b0-27's.
 
 runs/signoff.csv is generated: ``signoff run signoff/iasi_scr.toml --record``
 wrote it from the final database of run r13 (configuration of commit
@@ -138,4 +141,6 @@ b0-26       49aaeed*  B0 sign-off checks  +12.6      0.0        +0.6      --    
 r17         49aaeed*  sign-off            +12.6      0.0        +0.45     0         0      9,486.6    55,328  release
 b0-27       49aaeed   B0 sign-off         +12.6      0.0        +0.63     --        0      --         --      release
 b0-28       1bf2938   B0 sign-off         +12.6      0.0        +0.63     --        0      --         --      b0_eco
+r18         1bf2938*  sign-off            +12.6      0.0        +0.45     0         0      9,486.6    55,328  release
+b0-29       1bf2938   B0 sign-off         +12.6      0.0        +0.63     --        0      --         --      release
 ==========  ========  ==================  =========  =========  ========  ========  =====  =========  ======  ===================
