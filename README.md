@@ -54,7 +54,7 @@ There is one level, so flat timing across a hierarchy does not apply.
 
 ## Release
 
-Release 1.2 is the commit that adds runs/release.rst for run r18, `make signoff` on a fresh clone of commit 1bf2938 in an empty build folder. A0 and B0 are signed off: `SIGNOFF PASS` for each in the make and under `signoff run --release`, with the locked limits compared. A0's database is the same file as in releases 1.0 and 1.1, and B0's ECO database (run b0-29) the same file as release 1.1's (run b0-27); what changed is B0's sign-off configuration, which now includes the generated exception list of the frozen check. Release 1.1 (commit 83ed240, run r17) had B0 open on that item, and release 1.0 (commit c86487c, run r16) a B0 whose M1 differed from A0's in 118 shapes; release 1.2 replaces both. runs/release.rst gives each verdict.
+Release 1.2 is commit 3654f72, which carries runs/release.rst for run r18, `make signoff` on a fresh clone of commit 1bf2938 in an empty build folder. A0 and B0 are signed off: `SIGNOFF PASS` for each in the make and under `signoff run --release`, with the locked limits compared. A0's database is the same file as in releases 1.0 and 1.1, and B0's ECO database (run b0-29) the same file as release 1.1's (run b0-27); what changed is B0's sign-off configuration, which now includes the generated exception list of the frozen check. Release 1.1 (commit 83ed240, run r17) had B0 open on that item, and release 1.0 (commit c86487c, run r16) a B0 whose M1 differed from A0's in 118 shapes; release 1.2 replaces both. runs/release.rst gives each verdict.
 
 The hand-off views of each stepping (`make views`, `make views-b0`): GDS, LEF, the netlist, SPEF of the slow and fast corners, the SDC of modes `func` and `shift`, and one Liberty view a corner. doc/integration.rst says what the parent does with each, and holds the pin map, clocks, port budgets, supply pins and IR assumptions, the spare-cell map and B0's differences.
 
