@@ -7,8 +7,10 @@ kind  = "block"
 kit   = "asap7"
 cells = 100000                    # ceiling, twice the planned 50,000 placed cells
 
+# The block's share of the 3% static drop; the parent's grid down to
+# the M8 crossings that feed the block takes the other 1.0%
 [limits]
-ir_drop_pct = 3.0
+ir_drop_pct = 2.0
 
 [routing]
 top_layer        = "M7"
