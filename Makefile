@@ -69,7 +69,7 @@ synth: $(FLOW)/1_synth.v
 # $(1): stage, $(2): script, $(3): inputs besides the script
 define stage
 $(STAMPS)/$(1): $(3) FORCE
-	$$(call stamp,$(2) $(3),)
+	$$(call stamp,$(2) $(3) flow/level.tcl,)
 
 $(FLOW)/$(1).odb: $(STAMPS)/$(1)
 	@mkdir -p $(FLOW)/reports
@@ -78,7 +78,7 @@ endef
 
 TIMING_INPUTS = flow/libraries.tcl flow/layers.tcl flow/dont_use.tcl constraints/iasi_scr_func.sdc
 
-$(eval $(call stage,2_floorplan,flow/floorplan.tcl,$(FLOW)/1_synth.v flow/pins.tcl))
+$(eval $(call stage,2_floorplan,flow/floorplan.tcl,$(FLOW)/1_synth.v flow/floorplan_common.tcl flow/keepouts.tcl flow/pins.tcl))
 $(eval $(call stage,3_scan,flow/scan_swap.tcl,$(FLOW)/2_floorplan.odb))
 $(eval $(call stage,4_taps,flow/taps.tcl,$(FLOW)/3_scan.odb))
 $(eval $(call stage,5_pdn,flow/pdn.tcl,$(FLOW)/4_taps.odb))
@@ -116,6 +116,85 @@ route_global: $(FLOW)/11_route_global.odb
 route:        $(FLOW)/12_route.odb
 eco:          $(FLOW)/13_eco.odb
 final:        $(FLOW)/final.odb
+
+# ----------------------------------------------------------------------
+# D1 derivative
+# ----------------------------------------------------------------------
+
+# D1 is B0's sources (A0's RTL with eco/*.patch applied) hardened again
+# in its own outline. It starts from B0's synthesized netlist, runs the
+# shared stages with FLOW_LEVEL=d1 (flow/level.tcl), which reads and
+# writes build/d1 and takes D1's own floorplan, pins, ties and clock
+# trunk (flow/d1_*.tcl), and pins its thread count, so that its runs
+# repeat exactly whatever THREADS the rest of the build takes.
+D1         := build/d1
+D1_STAMPS  := $(D1)/stamps
+D1_LOGS    := $(D1)/logs
+D1_THREADS := 6
+OPENROAD_D1 = FLOW_LEVEL=d1 openroad -no_init -threads $(D1_THREADS) -exit
+
+define d1_stage
+$(D1_STAMPS)/$(1): $(3) FORCE
+	@mkdir -p $(D1_STAMPS) $(D1_LOGS)
+	$$(call stamp,$(2) $(3) flow/level.tcl,d1)
+
+$(D1)/$(1).odb: $(D1_STAMPS)/$(1)
+	@mkdir -p $(D1)/reports
+	$(OPENROAD_D1) $(2) > $(D1_LOGS)/$(1).log 2>&1 || { tail -30 $(D1_LOGS)/$(1).log; exit 1; }
+endef
+
+$(D1_STAMPS)/1_synth: build/b0/1_synth.v FORCE
+	@mkdir -p $(D1_STAMPS) $(D1_LOGS)
+	$(call stamp,build/b0/1_synth.v,)
+
+$(D1)/1_synth.v: $(D1_STAMPS)/1_synth
+	cp build/b0/1_synth.v $@
+
+D1_TIMING_INPUTS = $(TIMING_INPUTS)
+
+$(eval $(call d1_stage,2_floorplan,flow/d1_floorplan.tcl,$(D1)/1_synth.v flow/floorplan_common.tcl flow/keepouts.tcl flow/d1_pins.tcl))
+$(eval $(call d1_stage,3_scan,flow/scan_swap.tcl,$(D1)/2_floorplan.odb))
+$(eval $(call d1_stage,4_taps,flow/taps.tcl,$(D1)/3_scan.odb))
+$(eval $(call d1_stage,5_pdn,flow/pdn.tcl,$(D1)/4_taps.odb))
+$(eval $(call d1_stage,6_spares,flow/spares.tcl,$(D1)/5_pdn.odb))
+$(eval $(call d1_stage,7_place_global,flow/place_global.tcl,$(D1)/6_spares.odb flow/d1_pins.tcl flow/d1_ties.tcl $(D1_TIMING_INPUTS)))
+$(eval $(call d1_stage,8_scan_chains,flow/scan_chains.tcl,$(D1)/7_place_global.odb))
+$(eval $(call d1_stage,9_place,flow/place_detail.tcl,$(D1)/8_scan_chains.odb flow/path_split.tcl $(D1_TIMING_INPUTS)))
+$(eval $(call d1_stage,10_cts,flow/cts.tcl,$(D1)/9_place.odb flow/d1_clock_trunk.tcl flow/scan_reorder.tcl flow/clock_reports.tcl $(D1_TIMING_INPUTS)))
+$(eval $(call d1_stage,11_route_global,flow/route_global.tcl,$(D1)/10_cts.odb flow/stage_timing.tcl $(D1_TIMING_INPUTS)))
+$(eval $(call d1_stage,12_route,flow/route_detail.tcl,$(D1)/11_route_global.odb))
+
+$(D1_STAMPS)/12_extract: $(D1)/12_route.odb FORCE
+	$(call stamp,flow/extract.tcl $(D1)/12_route.odb flow/libraries.tcl flow/level.tcl,d1)
+
+$(D1)/12_route.spef: $(D1_STAMPS)/12_extract
+	$(OPENROAD_D1) flow/extract.tcl > $(D1_LOGS)/12_extract.log 2>&1 || { tail -30 $(D1_LOGS)/12_extract.log; exit 1; }
+
+$(eval $(call d1_stage,13_eco,flow/eco.tcl,$(D1)/12_route.odb $(D1)/12_route.spef flow/stage_timing.tcl $(D1_TIMING_INPUTS)))
+$(eval $(call d1_stage,final,flow/finish.tcl,$(D1)/13_eco.odb flow/stage_timing.tcl $(D1_TIMING_INPUTS)))
+
+# IR feed points of D1's sign-off, from the supply pins of its grid
+# stage, and the check that the committed list is that grid's
+d1-power-sources: $(D1)/5_pdn.odb
+	ODB=$(D1)/5_pdn.odb OUTPUT=signoff/iasi_scr_d1.power.toml TARGET=d1-power-sources \
+	    $(OPENROAD_D1) scripts/power_sources.tcl > $(D1_LOGS)/power_sources.log 2>&1 || { tail -30 $(D1_LOGS)/power_sources.log; exit 1; }
+	tail -1 $(D1_LOGS)/power_sources.log
+
+d1-power-sources-check: $(D1)/5_pdn.odb
+	ODB=$(D1)/5_pdn.odb OUTPUT=$(D1)/power_sources.toml TARGET=d1-power-sources \
+	    $(OPENROAD_D1) scripts/power_sources.tcl > $(D1_LOGS)/power_sources_check.log 2>&1 \
+	    || { tail -30 $(D1_LOGS)/power_sources_check.log; exit 1; }
+	diff <(grep -v '^#' $(D1)/power_sources.toml) <(grep -v '^#' signoff/iasi_scr_d1.power.toml) > /dev/null \
+	    || { echo "signoff/iasi_scr_d1.power.toml is stale: run make d1-power-sources and commit it"; exit 1; }
+
+.PHONY: d1-power-sources d1-power-sources-check d1-floorplan d1-place_global d1-place d1-cts d1-route_global d1-route d1-final
+d1-floorplan:    $(D1)/2_floorplan.odb
+d1-place_global: $(D1)/7_place_global.odb
+d1-place:        $(D1)/9_place.odb
+d1-cts:          $(D1)/10_cts.odb
+d1-route_global: $(D1)/11_route_global.odb
+d1-route:        $(D1)/12_route.odb
+d1-final:        $(D1)/final.odb
 
 # ----------------------------------------------------------------------
 # Hand-off views

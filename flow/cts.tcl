@@ -3,13 +3,14 @@
 # Clock trunk, clock trees and post-tree timing repair
 # ----------------------------------------------------------------------
 
-read_db build/flow/9_place.odb
+source flow/level.tcl
+read_db $::flow_dir/9_place.odb
 source flow/libraries.tcl
 source flow/layers.tcl
 source flow/dont_use.tcl
 read_sdc constraints/iasi_scr_func.sdc
 
-set reports build/flow/reports
+set reports $::flow_dir/reports
 set cell_counts [list placed [llength [[ord::get_db_block] getInsts]]]
 
 # The platform estimates clock wire at 51 ohm/um, while the tree runs on
@@ -20,7 +21,7 @@ set_wire_rc -clock -layer M5
 # Core clock trunk
 # ----------------------------------------------------------------------
 
-source flow/clock_trunk.tcl
+source [level_script clock_trunk]
 
 # Trunk buffers are legalized once and then held, so that the trees
 # below start from their final places.
@@ -310,7 +311,7 @@ check_placement -verbose
 global_connect
 estimate_parasitics -placement
 
-write_db build/flow/10_cts.odb
+write_db $::flow_dir/10_cts.odb
 
 # ----------------------------------------------------------------------
 # Reports

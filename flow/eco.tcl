@@ -3,7 +3,8 @@
 # Timing ECO round on the routed database
 # ----------------------------------------------------------------------
 
-read_db build/flow/12_route.odb
+source flow/level.tcl
+read_db $::flow_dir/12_route.odb
 source flow/libraries.tcl
 source flow/layers.tcl
 source flow/dont_use.tcl
@@ -11,7 +12,7 @@ source flow/stage_timing.tcl
 set clock_tree_built 1
 read_sdc constraints/iasi_scr_func.sdc
 
-set reports build/flow/reports
+set reports $::flow_dir/reports
 file mkdir $reports
 set block [ord::get_db_block]
 
@@ -24,7 +25,7 @@ set block [ord::get_db_block]
 # a session after extraction, the router found most of the kept nets
 # broken, since the patches that joined their pins were gone.
 foreach corner {slow fast} {
-    read_spef -corner $corner build/flow/12_route.spef
+    read_spef -corner $corner $::flow_dir/12_route.spef
 }
 report_stage_timing 12_route
 
@@ -285,4 +286,4 @@ puts $out "new nets                     $new_nets"
 puts $out "nets rerouted                $rerouted"
 close $out
 
-write_db build/flow/13_eco.odb
+write_db $::flow_dir/13_eco.odb

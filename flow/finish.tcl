@@ -3,14 +3,15 @@
 # Fill, final views, extraction and GDS
 # ----------------------------------------------------------------------
 
-read_db build/flow/13_eco.odb
+source flow/level.tcl
+read_db $::flow_dir/13_eco.odb
 source flow/libraries.tcl
 source flow/layers.tcl
 source flow/stage_timing.tcl
 set clock_tree_built 1
 read_sdc constraints/iasi_scr_func.sdc
 
-set reports build/flow/reports
+set reports $::flow_dir/reports
 file mkdir $reports
 
 # ----------------------------------------------------------------------
@@ -33,8 +34,8 @@ global_connect
 # ----------------------------------------------------------------------
 
 # Written ahead of extraction, which drops the router's patches
-write_db  build/flow/final.odb
-write_def build/flow/final.def
+write_db  $::flow_dir/final.odb
+write_def $::flow_dir/final.def
 
 # Taps and fillers have no signal pin and stay out of the netlist
 set physical_masters {}
@@ -47,7 +48,7 @@ foreach lib [[ord::get_db] getLibs] {
         if {!$signal_pins} { lappend physical_masters [$master getName] }
     }
 }
-write_verilog -remove_cells $physical_masters build/flow/final.v
+write_verilog -remove_cells $physical_masters $::flow_dir/final.v
 
 # ----------------------------------------------------------------------
 # Extraction
@@ -58,10 +59,10 @@ write_verilog -remove_cells $physical_masters build/flow/final.v
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 foreach corner {slow fast} {
-    write_spef build/flow/final_$corner.spef
+    write_spef $::flow_dir/final_$corner.spef
 }
 foreach corner {slow fast} {
-    read_spef -corner $corner build/flow/final_$corner.spef
+    read_spef -corner $corner $::flow_dir/final_$corner.spef
 }
 
 report_stage_timing final
@@ -73,7 +74,7 @@ report_design_area > $reports/final_area.rpt
 
 # The layer map and LEF list live in a run-time copy of the kit's KLayout
 # technology. KLayout resolves its LEF paths from the DEF's folder.
-set klayout_dir build/flow/klayout
+set klayout_dir $::flow_dir/klayout
 file mkdir $klayout_dir
 set lef_files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
 foreach vt {L R SL} {
@@ -86,7 +87,7 @@ exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
     --template $platform_dir/KLayout/asap7.lyt \
     --output $klayout_dir/final.lyt \
     --lef-files {*}$lef_files \
-    --reference-dir build/flow >@ stdout 2>@ stderr
+    --reference-dir $::flow_dir >@ stdout 2>@ stderr
 
 set gds_files {}
 foreach vt {L R SL} {
@@ -97,10 +98,10 @@ foreach vt {L R SL} {
 set ::env(GDS_ALLOW_EMPTY) {fake.*}
 exec klayout -zz \
     -rd design_name=iasi_scr \
-    -rd in_def=build/flow/final.def \
+    -rd in_def=$::flow_dir/final.def \
     -rd in_files=[join $gds_files] \
     -rd seal_file= \
-    -rd out_file=build/flow/final.gds \
+    -rd out_file=$::flow_dir/final.gds \
     -rd tech_file=$klayout_dir/final.lyt \
     -rd layer_map= \
     -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr

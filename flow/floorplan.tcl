@@ -3,76 +3,8 @@
 # Outline, macro placement, keep-outs and pins
 # ----------------------------------------------------------------------
 
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set macro_names  {fakeram_256x128 fakeregfile_128x64 fakeram7_256x32 fakeregfile_32x46 fakeregfile_64x64}
-
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro $macro_names {
-    read_lef $platform_dir/lef/$macro.lef
-}
-
-read_verilog build/flow/1_synth.v
-link_design iasi_scr
-
-set db    [ord::get_db]
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-
-proc area_um2 {master} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-}
-
-# ----------------------------------------------------------------------
-# Outline
-# ----------------------------------------------------------------------
-
-# Flops become scan flops after this stage, so the outline is sized for
-# their scan twins. Spares add 2% of the cell area.
-set cell_area  0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + [area_um2 $master]}]
-        continue
-    }
-    set name [$master getName]
-    if {[regsub {^DFFHQNx} $name SDFHx scan_name]} {
-        set master [$db findMaster $scan_name]
-    }
-    set cell_area [expr {$cell_area + [area_um2 $master]}]
-}
-
-# Cells by unit, as synthesized
-set report [open build/flow/reports/2_floorplan_units.rpt w]
-puts $report [format "%-18s %8s %8s %10s" unit flops other area_um2]
-set units {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} continue
-    set unit [lindex [split [$inst getName] /] 0]
-    if {![string match u_* $unit] || [string first / [$inst getName]] < 0} { set unit top }
-    set flop [string match {*DFF*} [$master getName]]
-    dict update units $unit counts {
-        if {![info exists counts]} { set counts {0 0 0.0} }
-        lassign $counts flops other area
-        if {$flop} { incr flops } else { incr other }
-        set counts [list $flops $other [expr {$area + [area_um2 $master]}]]
-    }
-}
-set totals {0 0 0.0}
-foreach unit [lsort [dict keys $units]] {
-    lassign [dict get $units $unit] flops other area
-    puts $report [format "%-18s %8d %8d %10.1f" $unit $flops $other $area]
-    set totals [list [expr {[lindex $totals 0] + $flops}] [expr {[lindex $totals 1] + $other}] \
-                     [expr {[lindex $totals 2] + $area}]]
-}
-puts $report [format "%-18s %8d %8d %10.1f" total {*}$totals]
-close $report
+source flow/level.tcl
+source flow/floorplan_common.tcl
 
 # The outline is fixed at RTL freeze (specification, section 15.1): 48%
 # of the final database of run r11, cells, spares, taps and macros. The
@@ -112,25 +44,7 @@ set scale [expr {$length / 420.0}]
 # ----------------------------------------------------------------------
 
 # Every SRAM has its pins on the west edge of its LEF. R0 keeps them
-# west and MY turns them east.
-proc macros_of {master_name} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $master_name} {
-            lappend found [$inst getName]
-        }
-    }
-    return [lsort -dictionary $found]
-}
-
-proc place {name x y orientation} {
-    set block [ord::get_db_block]
-    set dbu   [$block getDbUnitsPerMicron]
-    set inst  [$block findInst $name]
-    $inst setOrient $orientation
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus FIRM
-}
+# west and MY turns them east (flow/floorplan_common.tcl places them).
 
 set channel 14.0
 
@@ -184,28 +98,6 @@ foreach name [macros_of fakeregfile_64x64] {
     incr column
 }
 
-# The router reaches an SRAM pin only when the pin centre lies on an M4
-# track (0.048 um pitch from 0.012). Each macro moves by less than one
-# pitch, toward the core.
-proc snap_to_tracks {name} {
-    set block [ord::get_db_block]
-    set inst  [$block findInst $name]
-    set core  [$block getCoreArea]
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] eq "SIGNAL"} break
-    }
-    set pin [$iterm getBBox]
-    set pitch  48
-    set offset 12
-    set box [$inst getBBox]
-    set dy [expr {($pitch - ([$pin yCenter] - $offset) % $pitch) % $pitch}]
-    if {$dy > 0 && [$box yMax] + $dy > [$core yMax]} { set dy [expr {$dy - $pitch}] }
-    lassign [$inst getLocation] x y
-    $inst setPlacementStatus PLACED
-    $inst setLocation $x [expr {$y + $dy}]
-    $inst setPlacementStatus FIRM
-}
-
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         snap_to_tracks [$inst getName]
@@ -216,98 +108,8 @@ foreach inst [$block getInsts] {
 # Keep-outs
 # ----------------------------------------------------------------------
 
-# Rows stop 1 um short of every macro
-cut_rows -halo_width_x 1.08 -halo_width_y 1.08
 
-# A gap narrower than a channel between two macros, or between a macro
-# and the core edge, is too small for its own taps, so its rows are
-# removed and it is blocked for placement.
-proc block_gap {x0 y0 x1 y1} {
-    create_blockage -region [list $x0 $y0 $x1 $y1]
-    set block [ord::get_db_block]
-    set dbu   [$block getDbUnitsPerMicron]
-    set gap_x0 [expr {round($x0 * $dbu)}]
-    set gap_x1 [expr {round($x1 * $dbu)}]
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        if {[$box yMax] <= round($y0 * $dbu) || [$box yMin] >= round($y1 * $dbu)} continue
-        if {[$box xMax] <= $gap_x0 || [$box xMin] >= $gap_x1} continue
-        set site  [$row getSite]
-        set width [$site getWidth]
-        set name  [$row getName]
-        set orient [$row getOrient]
-        set row_x0 [$box xMin]
-        set row_x1 [$box xMax]
-        set row_y  [$box yMin]
-        odb::dbRow_destroy $row
-        set left_sites  [expr {($gap_x0 - $row_x0) / $width}]
-        set right_start [expr {$row_x0 + $width * int(ceil(double($gap_x1 - $row_x0) / $width))}]
-        set right_sites [expr {($row_x1 - $right_start) / $width}]
-        if {$left_sites > 0} {
-            odb::dbRow_create $block ${name}_w $site $row_x0 $row_y $orient HORIZONTAL $left_sites $width
-        }
-        if {$right_sites > 0} {
-            odb::dbRow_create $block ${name}_e $site $right_start $row_y $orient HORIZONTAL $right_sites $width
-        }
-    }
-}
-
-set boxes {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend boxes [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
-                        [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
-}
-set edges [list \
-    [list [expr {$core_x - 1}] $core_y $core_x $core_top] \
-    [list $core_right $core_y [expr {$core_right + 1}] $core_top] \
-    [list $core_x [expr {$core_y - 1}] $core_right $core_y] \
-    [list $core_x $core_top $core_right [expr {$core_top + 1}]]]
-
-set gaps {}
-foreach a $boxes {
-    foreach b [concat $boxes $edges] {
-        lassign $a ax0 ay0 ax1 ay1
-        lassign $b bx0 by0 bx1 by1
-        set overlap_y [expr {min($ay1, $by1) - max($ay0, $by0)}]
-        set overlap_x [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
-        foreach {gap region} [list \
-            [expr {$bx0 - $ax1}] [list $ax1 [expr {max($ay0, $by0)}] $bx0 [expr {min($ay1, $by1)}]] \
-            [expr {$ax0 - $bx1}] [list $bx1 [expr {max($ay0, $by0)}] $ax0 [expr {min($ay1, $by1)}]]] {
-            if {$gap > 0.01 && $gap < $channel - 0.01 && $overlap_y > 0} { lappend gaps $region }
-        }
-        foreach {gap region} [list \
-            [expr {$by0 - $ay1}] [list [expr {max($ax0, $bx0)}] $ay1 [expr {min($ax1, $bx1)}] $by0] \
-            [expr {$ay0 - $by1}] [list [expr {max($ax0, $bx0)}] $by1 [expr {min($ax1, $bx1)}] $ay0]] {
-            if {$gap > 0.01 && $gap < $channel - 0.01 && $overlap_x > 0} { lappend gaps $region }
-        }
-    }
-}
-set gaps [lsort -unique $gaps]
-foreach region $gaps {
-    block_gap {*}$region
-}
-puts "Blocked [llength $gaps] gaps narrower than $channel um"
-
-# Hold buffers go next to the SRAM inputs after the clock tree, so a
-# strip in front of every pin edge is kept free of logic by a soft
-# blockage, which the global placer obeys and repair may fill.
-set reserve 2.16
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock]} continue
-    set box [$inst getBBox]
-    set x0 [expr {double([$box xMin]) / $dbu}]
-    set y0 [expr {double([$box yMin]) / $dbu}]
-    set x1 [expr {double([$box xMax]) / $dbu}]
-    set y1 [expr {double([$box yMax]) / $dbu}]
-    switch [$inst getOrient] {
-        R0 { set strip [list [expr {$x0 - $reserve}] $y0 $x0 $y1] }
-        MY { set strip [list $x1 $y0 [expr {$x1 + $reserve}] $y1] }
-    }
-    create_blockage -region $strip -soft
-}
+source flow/keepouts.tcl
 
 # ----------------------------------------------------------------------
 # Pins
@@ -316,4 +118,4 @@ foreach inst [$block getInsts] {
 source flow/pins.tcl
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 0.192
 
-write_db build/flow/2_floorplan.odb
+write_db $::flow_dir/2_floorplan.odb

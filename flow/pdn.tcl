@@ -3,7 +3,8 @@
 # Power grid from the rails to the M7 supply pins
 # ----------------------------------------------------------------------
 
-read_db build/flow/4_taps.odb
+source flow/level.tcl
+read_db $::flow_dir/4_taps.odb
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -72,7 +73,7 @@ add_pdn_connect -grid macros -layers {M5 M6}
 pdngen
 
 # Every supply pin must reach the M7 pins
-check_power_grid -net VDD -error_file build/flow/reports/5_pdn_VDD.rpt
-check_power_grid -net VSS -error_file build/flow/reports/5_pdn_VSS.rpt
+check_power_grid -net VDD -error_file $::flow_dir/reports/5_pdn_VDD.rpt
+check_power_grid -net VSS -error_file $::flow_dir/reports/5_pdn_VSS.rpt
 
-write_db build/flow/5_pdn.odb
+write_db $::flow_dir/5_pdn.odb

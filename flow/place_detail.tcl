@@ -3,7 +3,8 @@
 # Legalization and timing repair at the slow and fast corners
 # ----------------------------------------------------------------------
 
-read_db build/flow/8_scan_chains.odb
+source flow/level.tcl
+read_db $::flow_dir/8_scan_chains.odb
 source flow/libraries.tcl
 source flow/layers.tcl
 source flow/dont_use.tcl
@@ -50,7 +51,7 @@ estimate_parasitics -placement
 # Reports
 # ----------------------------------------------------------------------
 
-set reports build/flow/reports
+set reports $::flow_dir/reports
 report_worst_slack -max -digits 1 > $reports/9_place_setup.rpt
 report_tns         -max -digits 1 >> $reports/9_place_setup.rpt
 report_worst_slack -min -digits 1 >> $reports/9_place_setup.rpt
@@ -62,4 +63,4 @@ sta::redirect_file_begin $reports/9_place_area.rpt
 report_design_area
 sta::redirect_file_end
 
-write_db build/flow/9_place.odb
+write_db $::flow_dir/9_place.odb

@@ -3,9 +3,10 @@
 # Detailed routing on the global route guides
 # ----------------------------------------------------------------------
 
-read_db build/flow/11_route_global.odb
+source flow/level.tcl
+read_db $::flow_dir/11_route_global.odb
 
-set reports build/flow/reports
+set reports $::flow_dir/reports
 file mkdir $reports
 
 # ----------------------------------------------------------------------
@@ -31,4 +32,4 @@ if {![design_is_routed]} {
     error "unrouted nets remain after detailed routing"
 }
 
-write_db build/flow/12_route.odb
+write_db $::flow_dir/12_route.odb

@@ -3,7 +3,8 @@
 # Global routing and timing on its parasitics
 # ----------------------------------------------------------------------
 
-read_db build/flow/10_cts.odb
+source flow/level.tcl
+read_db $::flow_dir/10_cts.odb
 source flow/libraries.tcl
 source flow/layers.tcl
 source flow/dont_use.tcl
@@ -11,7 +12,7 @@ source flow/stage_timing.tcl
 set clock_tree_built 1
 read_sdc constraints/iasi_scr_func.sdc
 
-set reports build/flow/reports
+set reports $::flow_dir/reports
 file mkdir $reports
 
 # ----------------------------------------------------------------------
@@ -58,4 +59,4 @@ report_stage_timing 11_route_global_unrepaired
 # global routing shows are carried to the routed database and listed.
 report_stage_timing 11_route_global
 
-write_db build/flow/11_route_global.odb
+write_db $::flow_dir/11_route_global.odb

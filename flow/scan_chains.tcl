@@ -3,7 +3,8 @@
 # Scan chain stitching by location
 # ----------------------------------------------------------------------
 
-read_db build/flow/7_place_global.odb
+source flow/level.tcl
+read_db $::flow_dir/7_place_global.odb
 
 set block [ord::get_db_block]
 
@@ -116,4 +117,4 @@ foreach chain $chains {
     incr index
 }
 
-write_db build/flow/8_scan_chains.odb
+write_db $::flow_dir/8_scan_chains.odb

@@ -3,7 +3,8 @@
 # Replacement of plain flops by scan flops
 # ----------------------------------------------------------------------
 
-read_db build/flow/2_floorplan.odb
+source flow/level.tcl
+read_db $::flow_dir/2_floorplan.odb
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -52,4 +53,4 @@ foreach inst [$block getInsts] {
 puts "Swapped $swapped flops for scan flops"
 puts "Kept [llength $kept] synchronizer flops plain: [join [lsort $kept] {, }]"
 
-write_db build/flow/3_scan.odb
+write_db $::flow_dir/3_scan.odb

@@ -3,7 +3,8 @@
 # Spare cell clusters for metal-only changes
 # ----------------------------------------------------------------------
 
-read_db build/flow/5_pdn.odb
+source flow/level.tcl
+read_db $::flow_dir/5_pdn.odb
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -257,4 +258,4 @@ if {$worst > $coverage * $dbu} {
     error "a row point lies [expr {$worst / $dbu}] um from the nearest spare cluster"
 }
 
-write_db build/flow/6_spares.odb
+write_db $::flow_dir/6_spares.odb

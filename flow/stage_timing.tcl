@@ -12,9 +12,9 @@ proc worst_path_slack {delay corner args} {
     return [get_property [lindex $paths 0] slack]
 }
 
-# Writes build/flow/reports/STAGE_timing.rpt and prints its summary lines
+# Writes FLOW_DIR/reports/STAGE_timing.rpt and prints its summary lines
 proc report_stage_timing {stage} {
-    set file build/flow/reports/${stage}_timing.rpt
+    set file $::flow_dir/reports/${stage}_timing.rpt
 
     set setup_wns [sta::worst_slack -max -corner slow]
     set setup_tns [sta::total_negative_slack -max -corner slow]

@@ -3,7 +3,8 @@
 # Well taps and row end caps
 # ----------------------------------------------------------------------
 
-read_db build/flow/3_scan.odb
+source flow/level.tcl
+read_db $::flow_dir/3_scan.odb
 
 # A tap every 25 um in each row keeps every cell within the kit's 30 um
 tapcell \
@@ -13,4 +14,4 @@ tapcell \
     -halo_width_x   1.08 \
     -halo_width_y   1.08
 
-write_db build/flow/4_taps.odb
+write_db $::flow_dir/4_taps.odb
