@@ -108,23 +108,31 @@ set quarter_y [expr {[$core dy] / 4}]
 set quarter_x [expr {[$core dx] / 4}]
 set eighth_x  [expr {[$core dx] / 8}]
 
-# Offsets of each level from its parent, shrunk where a node of the
-# level must move into the core to find a legal site. Each level is
-# tried with its offset and the offset is reduced, one site at a time,
-# until every node of the level is legal within a tenth of it, so that
-# the branches of the level differ by no more than that.
+# Each level is placed at its nominal offset from its parents, scaled
+# by the factor nearest to one (from 0.5 to 1.2) at which no node of the
+# level moves more than $snap_limit to reach a legal site, so that the
+# branches of one level differ by twice that at most. A node inside a
+# macro thus pulls its whole level toward the parents, or pushes it out.
+set snap_limit [expr {round(0.6 * $dbu)}]
+
 proc place_level {parents dx dy} {
     set nodes {}
+    set moved 0
     foreach parent $parents {
         lassign [centre_of $parent] px py
         foreach sign {-1 1} {
-            lappend nodes [nearest_legal [expr {$px + $sign * $dx}] [expr {$py + $sign * $dy}]]
+            set cx [expr {$px + $sign * $dx}]
+            set cy [expr {$py + $sign * $dy}]
+            set node [nearest_legal $cx $cy]
+            lassign [centre_of $node] nx ny
+            set moved [expr {max($moved, abs($nx - $cx) + abs($ny - $cy))}]
+            lappend nodes $node
         }
     }
-    return $nodes
+    return [list $nodes $moved]
 }
-proc level_spread {parents nodes} {
-    # largest difference between a node's branch and the level's offset
+
+proc branch_lengths {parents nodes} {
     set lengths {}
     set i 0
     foreach node $nodes {
@@ -145,17 +153,17 @@ set parents [list $first]
 foreach {name dx dy} [list north_south 0 $quarter_y west_east $quarter_x 0 taps $eighth_x 0] {
     set offset [expr {$dx > 0 ? $dx : $dy}]
     set best ""
-    for {set trial 0} {$trial < 400} {incr trial} {
-        set scale [expr {1.0 - $trial * 0.005}]
-        set nodes [place_level $parents [expr {round($dx * $scale)}] [expr {round($dy * $scale)}]]
-        set lengths [level_spread $parents $nodes]
-        set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
-        if {$best eq "" || $spread < [lindex $best 0]} { set best [list $spread $nodes $lengths $scale] }
-        if {$spread <= 2 * $site_width} break
+    for {set trial 0} {$trial <= 140} {incr trial} {
+        set scale [expr {1.0 + ($trial % 2 ? 1 : -1) * (($trial + 1) / 2) * 0.005}]
+        if {$scale > 1.2 || $scale < 0.5} continue
+        lassign [place_level $parents [expr {round($dx * $scale)}] [expr {round($dy * $scale)}]] nodes moved
+        if {$best eq "" || $moved < [lindex $best 0]} { set best [list $moved $nodes $scale] }
+        if {$moved <= $snap_limit} break
     }
-    lassign $best spread nodes lengths scale
-    puts [format "clock trunk level %s: offset %.2f um (%.0f%% of nominal), branches %.2f to %.2f um" $name \
-        [expr {$offset * $scale / $dbu}] [expr {100 * $scale}] \
+    lassign $best moved nodes scale
+    set lengths [branch_lengths $parents $nodes]
+    puts [format "clock trunk level %s: offset %.2f um (%.1f%% of nominal), nodes moved up to %.2f um, branches %.2f to %.2f um" \
+        $name [expr {$offset * $scale / $dbu}] [expr {100 * $scale}] [expr {$moved / double($dbu)}] \
         [expr {[tcl::mathfunc::min {*}$lengths] / double($dbu)}] [expr {[tcl::mathfunc::max {*}$lengths] / double($dbu)}]]
     lappend levels $nodes
     set parents $nodes

@@ -33,6 +33,13 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 estimate_parasitics -placement
 
+# A level with a driver script of its own (D1's flow/d1_drivers.tcl)
+# upsizes the weak drivers of long nets ahead of timing repair
+if {[level_script drivers] ne "flow/drivers.tcl"} {
+    source [level_script drivers]
+    estimate_parasitics -placement
+}
+
 # ----------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------

@@ -10,8 +10,13 @@ set analysis_corners [list $corner]
 
 set database build/flow/final.odb
 set views    build/flow/views
-if {[info exists ::env(VIEW_DB)]}  { set database $::env(VIEW_DB) }
-if {[info exists ::env(VIEW_DIR)]} { set views $::env(VIEW_DIR) }
+set cell     iasi_scr
+if {[info exists ::env(VIEW_DB)]}   { set database $::env(VIEW_DB) }
+if {[info exists ::env(VIEW_DIR)]}  { set views $::env(VIEW_DIR) }
+if {[info exists ::env(VIEW_CELL)]} { set cell $::env(VIEW_CELL) }
+if {![regexp {^[A-Za-z_][A-Za-z0-9_]*$} $cell]} {
+    error "VIEW_CELL '$cell' is not a plain cell name"
+}
 
 read_db $database
 source flow/libraries.tcl
@@ -21,4 +26,4 @@ read_sdc constraints/iasi_scr_func.sdc
 read_spef [file rootname $database]_$corner.spef
 
 file mkdir $views
-write_timing_model -library_name iasi_scr_$corner $views/iasi_scr_$corner.lib
+write_timing_model -library_name ${cell}_$corner -cell_name $cell $views/${cell}_$corner.lib

@@ -10,8 +10,13 @@ set analysis_corners {slow}
 
 set database build/flow/final.odb
 set views    build/flow/views
-if {[info exists ::env(VIEW_DB)]}  { set database $::env(VIEW_DB) }
-if {[info exists ::env(VIEW_DIR)]} { set views $::env(VIEW_DIR) }
+set cell     iasi_scr
+if {[info exists ::env(VIEW_DB)]}   { set database $::env(VIEW_DB) }
+if {[info exists ::env(VIEW_DIR)]}  { set views $::env(VIEW_DIR) }
+if {[info exists ::env(VIEW_CELL)]} { set cell $::env(VIEW_CELL) }
+if {![regexp {^[A-Za-z_][A-Za-z0-9_]*$} $cell]} {
+    error "VIEW_CELL '$cell' is not a plain cell name"
+}
 
 read_db $database
 source flow/libraries.tcl
@@ -19,4 +24,25 @@ set clock_tree_built 1
 read_sdc constraints/iasi_scr_$mode.sdc
 
 file mkdir $views
-write_sdc -no_timestamp $views/iasi_scr_$mode.sdc
+set sdc $views/${cell}_$mode.sdc
+write_sdc -no_timestamp $sdc
+
+# write_sdc names the block in its current_design line, and the database
+# cannot rename its block, so that line alone is rewritten
+set top [[ord::get_db_block] getName]
+if {$cell ne $top} {
+    set channel [open $sdc]
+    fconfigure $channel -translation binary
+    set text [read $channel]
+    close $channel
+
+    set count [regsub -all -line "^current_design $top\$" $text "current_design $cell" text]
+    if {$count != 1} {
+        error "$sdc: 'current_design $top' is on $count lines, not one"
+    }
+
+    set channel [open $sdc w]
+    fconfigure $channel -translation binary
+    puts -nonewline $channel $text
+    close $channel
+}

@@ -47,21 +47,23 @@ set lef $views/$cell.lef
 write_abstract_lef -bloat_occupied_layers $lef
 if {$cell ne $top} {
     rename_lines $lef $lef [list \
-        "^MACRO $top\$"             "MACRO $cell" \
-        "^  FOREIGN $top 0 0 ;\$"   "  FOREIGN $cell 0 0 ;" \
-        "^END $top\$"               "END $cell"]
+        "^MACRO $top\$"           "MACRO $cell" \
+        "^  FOREIGN $top 0 0 ;\$" "  FOREIGN $cell 0 0 ;" \
+        "^END $top\$"             "END $cell"]
 }
 
 # Netlist and parasitics lie beside the database under its own stem
 set stem [file rootname $database]
 
-# The final netlist is flat, so renaming its one module renames them all
+# The final netlist is flat, so its one module is the top. The first
+# substitution leaves every module line as it is and only counts them,
+# so that a netlist with a second module stops here.
 if {$cell eq $top} {
     file copy -force $stem.v $views/$cell.v
 } else {
     rename_lines $stem.v $views/$cell.v [list \
-        {^[ \t]*module[ \t]}        "&" \
-        "^module $top \\("          "module $cell ("]
+        {^[ \t]*module[ \t]}    "&" \
+        "^module $top \\("      "module $cell ("]
 }
 
 foreach corner {slow fast} {
