@@ -16,7 +16,7 @@ OPENROAD = openroad -no_init -threads $(THREADS) -exit
 
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
-.PHONY: all synth floorplan scan taps pdn spares place_global scan_chains place cts route_global route eco final views views-b0 signoff compare-layers compare-layers-record compare-layers-bad spare-map spare-map-bad pin-map \
+.PHONY: all synth floorplan scan taps pdn spares place_global scan_chains place cts route_global route eco final views views-b0 views-d1 handoff-names handoff-names-bad signoff compare-layers compare-layers-record compare-layers-bad spare-map spare-map-bad pin-map \
         ci-flow image power-sources power-sources-check power-sources-check-bad budget-reports check-floorplan-spares-bad check-floorplan-utilization-bad scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad check-constraints check-constraints-bad check-floorplan check-floorplan-bad early clean-flow FORCE
 
 all: place
@@ -159,7 +159,7 @@ $(eval $(call d1_stage,5_pdn,flow/pdn.tcl,$(D1)/4_taps.odb))
 $(eval $(call d1_stage,6_spares,flow/spares.tcl,$(D1)/5_pdn.odb))
 $(eval $(call d1_stage,7_place_global,flow/place_global.tcl,$(D1)/6_spares.odb flow/d1_pins.tcl flow/d1_ties.tcl $(D1_TIMING_INPUTS)))
 $(eval $(call d1_stage,8_scan_chains,flow/scan_chains.tcl,$(D1)/7_place_global.odb))
-$(eval $(call d1_stage,9_place,flow/place_detail.tcl,$(D1)/8_scan_chains.odb flow/path_split.tcl $(D1_TIMING_INPUTS)))
+$(eval $(call d1_stage,9_place,flow/place_detail.tcl,$(D1)/8_scan_chains.odb flow/path_split.tcl flow/d1_drivers.tcl $(D1_TIMING_INPUTS)))
 $(eval $(call d1_stage,10_cts,flow/cts.tcl,$(D1)/9_place.odb flow/d1_clock_trunk.tcl flow/scan_reorder.tcl flow/clock_reports.tcl $(D1_TIMING_INPUTS)))
 $(eval $(call d1_stage,11_route_global,flow/route_global.tcl,$(D1)/10_cts.odb flow/stage_timing.tcl $(D1_TIMING_INPUTS)))
 $(eval $(call d1_stage,12_route,flow/route_detail.tcl,$(D1)/11_route_global.odb))
@@ -187,7 +187,13 @@ d1-power-sources-check: $(D1)/5_pdn.odb
 	diff <(grep -v '^#' $(D1)/power_sources.toml) <(grep -v '^#' signoff/iasi_scr_d1.power.toml) > /dev/null \
 	    || { echo "signoff/iasi_scr_d1.power.toml is stale: run make d1-power-sources and commit it"; exit 1; }
 
-.PHONY: d1-power-sources d1-power-sources-check d1-floorplan d1-place_global d1-place d1-cts d1-route_global d1-route d1-final
+# Sign-off's early checks on D1's placed database
+D1_CHECKED_ODB ?= $(D1)/9_place.odb
+
+d1-early: $(D1_CHECKED_ODB)
+	signoff run signoff/iasi_scr_d1.toml -j $(D1_THREADS) --early $(D1_CHECKED_ODB) --out $(D1)/signoff_early
+
+.PHONY: d1-early d1-power-sources d1-power-sources-check d1-floorplan d1-place_global d1-place d1-cts d1-route_global d1-route d1-final
 d1-floorplan:    $(D1)/2_floorplan.odb
 d1-place_global: $(D1)/7_place_global.odb
 d1-place:        $(D1)/9_place.odb
@@ -202,22 +208,47 @@ d1-final:        $(D1)/final.odb
 
 # Abstract, netlist and parasitics, then the SDC of each mode and one
 # Liberty view a corner, each written in a session that loads that mode
-# or corner alone. $(1): database, $(2): views folder, $(3): log folder
+# or corner alone. Every view names the cell $(4), which for D1 is not
+# the design's own top. $(1): database, $(2): views folder, $(3): log
+# folder, $(4): cell, $(5): OpenROAD command
 VIEW_SCRIPTS := flow/views.tcl flow/view_sdc.tcl flow/timing_model.tcl
 
 define write_views
 	@mkdir -p $(3)
-	VIEW_DB=$(1) VIEW_DIR=$(2) $(OPENROAD) flow/views.tcl > $(3)/views.log 2>&1 || { tail -30 $(3)/views.log; exit 1; }
+	VIEW_DB=$(1) VIEW_DIR=$(2) VIEW_CELL=$(4) $(5) flow/views.tcl > $(3)/views.log 2>&1 || { tail -30 $(3)/views.log; exit 1; }
 	for mode in func shift; do \
-	    VIEW_DB=$(1) VIEW_DIR=$(2) VIEW_MODE=$$mode $(OPENROAD) flow/view_sdc.tcl > $(3)/views_$$mode.log 2>&1 \
+	    VIEW_DB=$(1) VIEW_DIR=$(2) VIEW_CELL=$(4) VIEW_MODE=$$mode $(5) flow/view_sdc.tcl > $(3)/views_$$mode.log 2>&1 \
 	        || { tail -30 $(3)/views_$$mode.log; exit 1; }; \
 	done
 	for corner in slow fast; do \
-	    VIEW_DB=$(1) VIEW_DIR=$(2) VIEW_CORNER=$$corner $(OPENROAD) flow/timing_model.tcl > $(3)/views_$$corner.log 2>&1 \
+	    VIEW_DB=$(1) VIEW_DIR=$(2) VIEW_CELL=$(4) VIEW_CORNER=$$corner $(5) flow/timing_model.tcl > $(3)/views_$$corner.log 2>&1 \
 	        || { tail -30 $(3)/views_$$corner.log; exit 1; }; \
 	done
-	cp $(basename $(1)).gds $(2)/iasi_scr.gds
+	if [ $(4) = iasi_scr ]; then \
+	    cp $(basename $(1)).gds $(2)/$(4).gds; \
+	else \
+	    $(PYTHON_EXE) -c "$$RENAME_TOP" $(basename $(1)).gds $(2)/$(4).gds iasi_scr $(4) > $(3)/views_gds.log 2>&1 \
+	        || { tail -30 $(3)/views_gds.log; exit 1; }; \
+	fi
 endef
+
+# Copy of a layout with its top structure renamed. The layout must have
+# exactly one top structure, of the design's own name, and no structure
+# of the new name.
+define RENAME_TOP
+import sys
+import klayout.db as db
+source, target, old, new = sys.argv[1:]
+layout = db.Layout()
+layout.read(source)
+tops = [cell.name for cell in layout.top_cells()]
+if tops != [old] or layout.cell(new) is not None:
+    sys.exit(f"{source}: top structures {tops}, expected {old} alone and no {new}")
+layout.top_cell().name = new
+layout.write(target)
+print(f"{target}: top structure {old} renamed {new}")
+endef
+export RENAME_TOP
 
 VIEWS := $(FLOW)/views
 
@@ -225,7 +256,7 @@ $(STAMPS)/views: $(FLOW)/final.odb $(VIEW_SCRIPTS) FORCE
 	$(call stamp,$(FLOW)/final.odb $(VIEW_SCRIPTS),)
 
 $(VIEWS)/iasi_scr.gds: $(STAMPS)/views
-	$(call write_views,$(FLOW)/final.odb,$(VIEWS),$(LOGS))
+	$(call write_views,$(FLOW)/final.odb,$(VIEWS),$(LOGS),iasi_scr,$(OPENROAD))
 
 views: $(VIEWS)/iasi_scr.gds
 
@@ -238,9 +269,50 @@ $(B0)/stamps/views: $(B0)/final.odb $(VIEW_SCRIPTS) FORCE
 	$(call stamp,$(B0)/final.odb $(VIEW_SCRIPTS),)
 
 $(B0_VIEWS)/iasi_scr.gds: $(B0)/stamps/views
-	$(call write_views,$(B0)/final.odb,$(B0_VIEWS),$(B0)/logs)
+	$(call write_views,$(B0)/final.odb,$(B0_VIEWS),$(B0)/logs,iasi_scr,$(OPENROAD))
 
 views-b0: $(B0_VIEWS)/iasi_scr.gds
+
+# D1 views name the cell iasi_scr_d1, because a parent may hold D1
+# beside B0. The design's top stays iasi_scr.
+D1_CELL  := iasi_scr_d1
+D1_VIEWS := $(D1)/views
+
+$(D1_STAMPS)/views: $(D1)/final.odb $(VIEW_SCRIPTS) FORCE
+	@mkdir -p $(D1_STAMPS)
+	$(call stamp,$(D1)/final.odb $(VIEW_SCRIPTS),$(D1_CELL))
+
+$(D1_VIEWS)/$(D1_CELL).gds: $(D1_STAMPS)/views
+	$(call write_views,$(D1)/final.odb,$(D1_VIEWS),$(D1_LOGS),$(D1_CELL),$(OPENROAD_D1))
+
+views-d1: $(D1_VIEWS)/$(D1_CELL).gds
+
+# D1's cell and module names must differ from those of A0 and of B0 in
+# every view. A0 and B0 are two revisions of one cell that share its
+# name, and no parent holds both, so each is read with D1 alone.
+handoff-names:
+	@mkdir -p $(D1_LOGS)
+	status=0; \
+	python3 scripts/check_handoff_names.py $(VIEWS) $(D1_VIEWS) 2>&1 | tee $(D1_LOGS)/handoff_names_a0.log || status=1; \
+	python3 scripts/check_handoff_names.py $(B0_VIEWS) $(D1_VIEWS) 2>&1 | tee $(D1_LOGS)/handoff_names_b0.log || status=1; \
+	exit $$status
+
+# A0's views beside a copy of themselves must clash on the cell name, and
+# the copy without its netlist must stop the check as unreadable
+HANDOFF_COPY := $(FLOW)/bad/views_copy
+
+handoff-names-bad:
+	rm -rf $(HANDOFF_COPY)
+	mkdir -p $(HANDOFF_COPY) $(LOGS)
+	cp $(VIEWS)/*.lef $(VIEWS)/*.lib $(VIEWS)/*.v $(VIEWS)/*.gds $(HANDOFF_COPY)/
+	status=0; python3 scripts/check_handoff_names.py $(VIEWS) $(HANDOFF_COPY) > $(LOGS)/handoff_names_bad.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "check_handoff_names gave status $$status on two views of one name, not 1"; exit 1; fi
+	grep -q "^HANDOFF NAMES CLASH: cell iasi_scr in " $(LOGS)/handoff_names_bad.log
+	rm $(HANDOFF_COPY)/*.v
+	status=0; python3 scripts/check_handoff_names.py $(VIEWS) $(HANDOFF_COPY) > $(LOGS)/handoff_names_missing.log 2>&1 || status=$$?; \
+	if [ $$status -ne 2 ]; then echo "check_handoff_names gave status $$status on views without a netlist, not 2"; exit 1; fi
+	grep -q "^HANDOFF NAMES ERROR: .*no netlist" $(LOGS)/handoff_names_missing.log
+	echo "check_handoff_names failed on two views of one name and on views without a netlist, as expected"
 
 # ----------------------------------------------------------------------
 # Checks
@@ -311,6 +383,105 @@ check-floorplan-spares-bad: $(CHECKED_ODB)
 	    echo "check_floorplan passed a floorplan with a spare cluster removed"; exit 1; fi
 	grep -q "from every spare set" $(LOGS)/check_spares_bad.log
 	echo "check_floorplan failed on the missing spare cluster as expected"
+
+# D1 is checked against its own targets (LEVEL=d1) on the database named
+# by D1_ODB, with D1_FINAL=1 on the final one. These targets never build a
+# database, and a missing one fails the check.
+D1_ODB   ?= $(D1)/9_place.odb
+D1_FINAL ?= 0
+
+.PHONY: d1-ci-flow signoff-d1-all ci-a0 ci-d1 check-floorplan-d1 check-floorplan-d1-final check-floorplan-d1-bad check-floorplan-d1-ties-bad d1-trunk-skew d1-trunk-skew-bad
+
+check-floorplan-d1:
+	@test -f $(D1_ODB) || { echo "check-floorplan-d1: no database $(D1_ODB)"; exit 1; }
+	mkdir -p $(D1_LOGS)
+	LEVEL=d1 ODB=$(D1_ODB) FINAL=$(D1_FINAL) $(OPENROAD_D1) scripts/check_floorplan.tcl 2>&1 | tee $(D1_LOGS)/check_floorplan.log
+
+check-floorplan-d1-final:
+	$(MAKE) --no-print-directory check-floorplan-d1 D1_ODB=$(D1)/final.odb D1_FINAL=1
+
+# The register ring moved to the north edge and a key macro mirrored
+# must both be caught
+check-floorplan-d1-bad:
+	@test -f $(D1_ODB) || { echo "check-floorplan-d1-bad: no database $(D1_ODB)"; exit 1; }
+	mkdir -p $(D1)/bad $(D1_LOGS)
+	ODB=$(D1_ODB) BAD_ODB=$(D1)/bad/misplaced.odb $(OPENROAD_D1) tests/cases/d1_misplace_floorplan.tcl \
+	    > $(D1_LOGS)/misplace_floorplan.log 2>&1
+	if LEVEL=d1 ODB=$(D1)/bad/misplaced.odb $(OPENROAD_D1) scripts/check_floorplan.tcl > $(D1_LOGS)/check_floorplan_bad.log 2>&1; then \
+	    echo "check_floorplan passed a misplaced D1 floorplan"; exit 1; fi
+	grep -q "pin side of ring_" $(D1_LOGS)/check_floorplan_bad.log
+	grep -q "orientation MX" $(D1_LOGS)/check_floorplan_bad.log
+	echo "check_floorplan failed on the misplaced D1 floorplan as expected"
+
+# Two macros on one tie cell and a tie cell 30 um from its pins must
+# both be caught
+check-floorplan-d1-ties-bad:
+	@test -f $(D1_ODB) || { echo "check-floorplan-d1-ties-bad: no database $(D1_ODB)"; exit 1; }
+	mkdir -p $(D1)/bad $(D1_LOGS)
+	ODB=$(D1_ODB) BAD_ODB=$(D1)/bad/shared_ties.odb $(OPENROAD_D1) tests/cases/d1_share_ties.tcl \
+	    > $(D1_LOGS)/share_ties.log 2>&1
+	if LEVEL=d1 ODB=$(D1)/bad/shared_ties.odb $(OPENROAD_D1) scripts/check_floorplan.tcl > $(D1_LOGS)/check_ties_bad.log 2>&1; then \
+	    echo "check_floorplan passed tie cells shared across macros"; exit 1; fi
+	grep -q "tie cell .* drives pins of .*u_meter/u_ram_state" $(D1_LOGS)/check_ties_bad.log
+	grep -q "tie cell .* beyond 12 um" $(D1_LOGS)/check_ties_bad.log
+	echo "check_floorplan failed on the shared and distant tie cells as expected"
+
+# Tap-to-tap skew of D1's trunk at SS and FF on its final parasitics
+D1_SKEW_LIMIT_PS := 15
+
+d1-trunk-skew:
+	mkdir -p $(D1)/reports $(D1_LOGS)
+	status=0; \
+	for corner in slow fast; do \
+	    ODB=$(D1)/final.odb CORNER=$$corner SPEF=$(D1)/final_$$corner.spef OUTPUT=$(D1)/reports/clock_trunk_$$corner.rpt \
+	        SKEW_LIMIT_PS=$(D1_SKEW_LIMIT_PS) $(OPENROAD_D1) scripts/clock_trunk_report.tcl \
+	        > $(D1_LOGS)/clock_trunk_$$corner.log 2>&1 || status=1; \
+	    grep -h "^TRUNK SKEW" $(D1_LOGS)/clock_trunk_$$corner.log || { tail -5 $(D1_LOGS)/clock_trunk_$$corner.log; status=1; }; \
+	done; \
+	exit $$status
+
+# D1 in continuous integration: the flow to detailed placement, its feed
+# points, sign-off's early checks and the floorplan check with its
+# failing cases
+d1-ci-flow: $(D1)/9_place.odb
+	$(MAKE) --no-print-directory d1-power-sources-check
+	$(MAKE) --no-print-directory d1-early
+	$(MAKE) --no-print-directory check-floorplan-d1
+	$(MAKE) --no-print-directory check-floorplan-d1-bad
+	$(MAKE) --no-print-directory check-floorplan-d1-ties-bad
+
+# D1 from B0's netlist to its final database, its views, its sign-off and
+# its own checks: scan shift through its chains, the four-state reset run
+# on B0's sources, the floorplan check on the final database, the trunk
+# skew at SS and FF with its failing case, and the hand-off names against
+# A0's and B0's views (make views and views-b0 come first in make signoff)
+signoff-d1-all:
+	$(MAKE) --no-print-directory d1-final
+	status=0; \
+	$(MAKE) --no-print-directory views-d1 || status=1; \
+	$(MAKE) --no-print-directory d1-power-sources-check || status=1; \
+	signoff run signoff/iasi_scr_d1.toml -j $(THREADS) --out build/signoff/iasi_scr_d1 2>&1 \
+	    | tee $(D1_LOGS)/signoff.log || status=1; \
+	SCAN_DIR=$(D1)/scan THREADS=$(D1_THREADS) scripts/scan_shift.sh $(D1)/final.odb 2>&1 \
+	    | tee $(D1_LOGS)/scan_shift.log || status=1; \
+	XCHECK_DIR=$(D1)/xcheck XCHECK_DESIGN=build/b0/design.json scripts/reset_xcheck.sh 2>&1 \
+	    | tee $(D1_LOGS)/reset_xcheck.log || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-d1-final || status=1; \
+	$(MAKE) --no-print-directory d1-trunk-skew || status=1; \
+	$(MAKE) --no-print-directory d1-trunk-skew-bad || status=1; \
+	$(MAKE) --no-print-directory handoff-names || status=1; \
+	exit $$status
+
+# A tap buffer swapped to a much weaker master must fail the limit at SS
+d1-trunk-skew-bad:
+	mkdir -p $(D1)/bad $(D1_LOGS)
+	ODB=$(D1)/final.odb BAD_ODB=$(D1)/bad/weak_tap.odb $(OPENROAD_D1) tests/cases/d1_weaken_tap.tcl \
+	    > $(D1_LOGS)/weaken_tap.log 2>&1
+	if ODB=$(D1)/bad/weak_tap.odb CORNER=slow SPEF=$(D1)/final_slow.spef OUTPUT=$(D1)/bad/clock_trunk_slow.rpt \
+	    SKEW_LIMIT_PS=$(D1_SKEW_LIMIT_PS) $(OPENROAD_D1) scripts/clock_trunk_report.tcl > $(D1_LOGS)/clock_trunk_bad.log 2>&1; then \
+	    echo "clock_trunk_report passed a trunk with a weakened tap"; exit 1; fi
+	grep "^TRUNK SKEW FAIL" $(D1_LOGS)/clock_trunk_bad.log
+	echo "clock_trunk_report failed on the weakened tap as expected"
 
 # ----------------------------------------------------------------------
 # B0 against A0
@@ -553,6 +724,7 @@ signoff: views
 	$(MAKE) --no-print-directory reset-xcheck || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECKED_ODB=$(FLOW)/final.odb FINAL=1 || status=1; \
 	$(MAKE) --no-print-directory signoff-b0-all || status=1; \
+	$(MAKE) --no-print-directory signoff-d1-all || status=1; \
 	exit $$status
 
 # B0 on A0's final database: the change, its views, its sign-off, a scan
@@ -591,7 +763,18 @@ b0-gates-bad:
 b0-ci: $(B0)/design.json
 	signoff run signoff/iasi_scr_b0.toml -j 4 --only lock,design,bench --out build/signoff/b0_ci
 
-ci: model-check reset-xcheck reset-xcheck-bad function b0-ci b0-gates-bad b0-except-bad ci-flow
+# B0's sources, synthesis and bench come first, because D1 starts from
+# B0's netlist. A0's checks and flow then run beside D1's, each in order
+# (A0's stages at THREADS, D1's at its own pinned count).
+ci:
+	$(MAKE) --no-print-directory -j1 model-check b0-synth b0-ci
+	$(MAKE) --no-print-directory -j2 ci-a0 ci-d1
+
+ci-a0:
+	$(MAKE) --no-print-directory -j1 reset-xcheck reset-xcheck-bad function b0-gates-bad b0-except-bad ci-flow
+
+ci-d1:
+	$(MAKE) --no-print-directory -j1 d1-ci-flow
 
 # ----------------------------------------------------------------------
 # B0 metal-only change

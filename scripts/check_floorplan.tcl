@@ -3,6 +3,41 @@
 # Floorplan, supply and scan targets on a placed database
 # ----------------------------------------------------------------------
 
+# ----------------------------------------------------------------------
+# Targets by level
+# ----------------------------------------------------------------------
+
+# LEVEL is a0 (the default) or d1, the derivative in its second outline.
+# Plan positions are given along a nominal core length and scaled to the
+# length of the database.
+set level a0
+if {[info exists ::env(LEVEL)] && $::env(LEVEL) ne ""} {
+    set level $::env(LEVEL)
+}
+switch -- $level {
+    a0 {
+        set plan_length   420.0
+        set aspect_limits {4.5 5.5}
+        set aspect_rule   "is not about 5:1"
+        set section_ends  {175.0 290.0}
+        set cell_limits   {45000 55000}
+        set cell_plan     50,000
+    }
+    d1 {
+        set plan_length   276.0
+        set aspect_limits {1.9 2.1}
+        set aspect_rule   "is outside 1.9 to 2.1"
+        set die_limits    {38600.0 40200.0}
+        set section_ends  {117.0 209.0}
+        set cell_limits   {49500 60500}
+        set cell_plan     55,000
+    }
+    default {
+        puts "FAIL unknown level '$level': a0 or d1"
+        exit 1
+    }
+}
+
 read_db $::env(ODB)
 
 set block [ord::get_db_block]
@@ -26,7 +61,7 @@ set west  [um [$core xMin]]
 set east  [um [$core xMax]]
 set south [um [$core yMin]]
 set north [um [$core yMax]]
-set along [expr {($east - $west) / 420.0}]
+set along [expr {($east - $west) / $plan_length}]
 
 # ----------------------------------------------------------------------
 # Outline
@@ -34,8 +69,18 @@ set along [expr {($east - $west) / 420.0}]
 
 set aspect [expr {($east - $west) / ($north - $south)}]
 puts [format "Core %.1f x %.1f um, aspect %.2f" [expr {$east - $west}] [expr {$north - $south}] $aspect]
-if {$aspect < 4.5 || $aspect > 5.5} {
-    fail [format "outline aspect %.2f is not about 5:1" $aspect]
+lassign $aspect_limits aspect_low aspect_high
+if {$aspect < $aspect_low || $aspect > $aspect_high} {
+    fail [format "outline aspect %.2f %s" $aspect $aspect_rule]
+}
+if {[info exists die_limits]} {
+    set die [$block getDieArea]
+    set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+    puts [format "Die %.3f x %.3f um, %.1f um2" [um [$die dx]] [um [$die dy]] $die_area]
+    lassign $die_limits die_low die_high
+    if {$die_area < $die_low || $die_area > $die_high} {
+        fail [format "die area %.1f um2 is outside %.0f to %.0f um2" $die_area $die_low $die_high]
+    }
 }
 
 # ----------------------------------------------------------------------
@@ -81,22 +126,95 @@ foreach inst [$block getInsts] {
     # Every SRAM stands upright. Keys face east or west into their
     # shared channels, the band and context macros face east, and the
     # install queue faces west.
-    switch [$master getName] {
-        fakeram_256x128   { set wanted {east west} }
-        fakeregfile_64x64 { set wanted west }
-        default           { set wanted east }
-    }
-    set side [pin_side $inst]
-    if {$side ni $wanted} {
-        fail "macro $name orientation [$inst getOrient] puts its pins $side, not [join $wanted { or }]"
-    }
-    if {[$inst getOrient] ni {R0 MY MX R180}} {
-        fail "macro $name orientation [$inst getOrient] is not upright"
+    if {$level eq "a0"} {
+        switch [$master getName] {
+            fakeram_256x128   { set wanted {east west} }
+            fakeregfile_64x64 { set wanted west }
+            default           { set wanted east }
+        }
+        set side [pin_side $inst]
+        if {$side ni $wanted} {
+            fail "macro $name orientation [$inst getOrient] puts its pins $side, not [join $wanted { or }]"
+        }
+        if {[$inst getOrient] ni {R0 MY MX R180}} {
+            fail "macro $name orientation [$inst getOrient] is not upright"
+        }
+    } elseif {[$inst getOrient] ni {R0 MY}} {
+        fail "macro $name orientation [$inst getOrient] is not upright (R0 or MY)"
     }
 }
 puts "[llength $macros] macros, [format %.1f $macro_area] um2"
 if {[llength $macros] != 16} {
     fail "[llength $macros] macros where 16 are planned"
+}
+
+# D1 rows from west to east: keys against the north edge in two facing
+# pairs, rates and meter state against the south edge in three, then the
+# context on the north edge and the install queue on the south edge
+if {$level eq "d1"} {
+    set rows {keys {} meter {} context {} install {}}
+    foreach inst $macros {
+        switch [[$inst getMaster] getName] {
+            fakeram_256x128    { dict lappend rows keys $inst }
+            fakeram7_256x32    { dict lappend rows meter $inst }
+            fakeregfile_128x64 { dict lappend rows meter $inst }
+            fakeregfile_32x46  { dict lappend rows context $inst }
+            fakeregfile_64x64  { dict lappend rows install $inst }
+        }
+    }
+    set edge_tolerance [expr {round(0.5 * $dbu)}]
+    foreach {row edge planned paired} {
+        keys    north 4 1
+        meter   south 6 1
+        context north 3 0
+        install south 3 0
+    } {
+        set members [lsort -integer -index 0 [lmap inst [dict get $rows $row] { list [[$inst getBBox] xMin] $inst }]]
+        set members [lmap member $members { lindex $member 1 }]
+        dict set rows $row $members
+        if {[llength $members] != $planned} {
+            fail "[llength $members] $row macros where $planned are planned"
+            continue
+        }
+        foreach inst $members {
+            set box [$inst getBBox]
+            set offset [expr {$edge eq "north" ? [$core yMax] - [$box yMax] : [$box yMin] - [$core yMin]}]
+            if {$offset > $edge_tolerance} {
+                fail [format "macro %s lies %.2f um off the %s edge" [$inst getName] [um $offset] $edge]
+            }
+        }
+        if {!$paired} continue
+        foreach {first second} $members {
+            set pins_first  [pin_side $first]
+            set pins_second [pin_side $second]
+            if {$pins_first ne "east"} {
+                fail "macro [$first getName] orientation [$first getOrient] puts its pins $pins_first, away from its partner [$second getName]"
+            }
+            if {$pins_second ne "west"} {
+                fail "macro [$second getName] orientation [$second getOrient] puts its pins $pins_second, away from its partner [$first getName]"
+            }
+            set gap [um [expr {[[$second getBBox] xMin] - [[$first getBBox] xMax]}]]
+            if {$gap < 13.99 || $gap > 20.0} {
+                fail [format "channel between macros %s and %s is %.2f um, not 14 to 20 um" \
+                    [$first getName] [$second getName] $gap]
+            }
+        }
+    }
+
+    set meter_west [tcl::mathfunc::min {*}[lmap inst [dict get $rows meter] { [$inst getBBox] xMin }] 1e12]
+    set meter_east [tcl::mathfunc::max {*}[lmap inst [dict get $rows meter] { [$inst getBBox] xMax }] -1e12]
+    foreach inst [dict get $rows keys] {
+        if {[[$inst getBBox] xMax] > $meter_west} {
+            fail "key macro [$inst getName] lies east of the meter's west end"
+        }
+    }
+    foreach inst [concat [dict get $rows context] [dict get $rows install]] {
+        if {[[$inst getBBox] xMin] < $meter_east} {
+            fail "macro [$inst getName] lies west of the meter's east end"
+        }
+    }
+    puts [format "Macro rows: %d keys north, %d rates and meter state south, %d context north, %d install queue south" \
+        {*}[lmap row {keys meter context install} { llength [dict get $rows $row] }]]
 }
 
 # The 14 um in front of every pin edge lie in the core and hold no
@@ -167,6 +285,7 @@ set tap_area     0.0
 set placed_cells 0
 set slvt_cells   0
 set sections     {west 0.0 middle 0.0 east 0.0}
+lassign $section_ends west_end middle_end
 set intruders    0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -180,7 +299,7 @@ foreach inst [$block getInsts] {
         if {[$inst isPlaced]} { incr placed_cells }
         if {[string match *_SL [$master getName]]} { incr slvt_cells }
         set x [expr {([um [$box xMin]] - $west) / $along}]
-        set section [expr {$x < 175.0 ? "west" : ($x < 290.0 ? "middle" : "east")}]
+        set section [expr {$x < $west_end ? "west" : ($x < $middle_end ? "middle" : "east")}]
         dict set sections $section [expr {[dict get $sections $section] + $area}]
     }
     foreach macro $macros {
@@ -233,7 +352,7 @@ foreach row [$block getRows] {
     set box [$row getBBox]
     for {set x [$box xMin]} {$x < [$box xMax]} {incr x $dbu} {
         set position [expr {([um $x] - $west) / $along}]
-        set section [expr {$position < 175.0 ? "west" : ($position < 290.0 ? "middle" : "east")}]
+        set section [expr {$position < $west_end ? "west" : ($position < $middle_end ? "middle" : "east")}]
         set width [expr {min($dbu, [$box xMax] - $x)}]
         dict set row_area $section [expr {[dict get $row_area $section] + [um $width] * [um [expr {[$box yMax] - [$box yMin]}]]}]
     }
@@ -250,12 +369,19 @@ foreach section {west middle east} {
 # Cell count and threshold voltage
 # ----------------------------------------------------------------------
 
-# Placed cells exclude taps, fill and decap. About 50,000 is read as
-# within 10%.
+# Placed cells exclude taps, fill and decap. About 50,000 (A0) or
+# 55,000 (D1) is read as within 10%. D1's estimate counts the clock
+# tree and repair, so a placed D1 database is held to the upper end only.
 set slvt_share [expr {100.0 * $slvt_cells / max(1, $placed_cells)}]
 puts [format "Placed cells %d, SLVT %d (%.1f%%)" $placed_cells $slvt_cells $slvt_share]
-if {$placed_cells < 45000 || $placed_cells > 55000} {
-    fail "$placed_cells placed cells where about 50,000 are planned"
+lassign $cell_limits cells_low cells_high
+if {$level eq "d1" && !$final_database} {
+    puts "Placed cells are judged against $cells_low to $cells_high on the final database only"
+    if {$placed_cells > $cells_high} {
+        fail "$placed_cells placed cells already exceed $cells_high"
+    }
+} elseif {$placed_cells < $cells_low || $placed_cells > $cells_high} {
+    fail "$placed_cells placed cells where about $cell_plan are planned"
 }
 if {$slvt_share > 35.0} {
     fail [format "SLVT cells are %.1f%% of the cells, above 35%%" $slvt_share]
@@ -386,28 +512,45 @@ if {$distance > $reach} {
 # Pins
 # ----------------------------------------------------------------------
 
-# Edge and range of each interface, as the pin script sets them
+# Edge, layer and ranges of each interface, as the pin script sets them.
+# A0 holds its pins below M8 on any layer.
 proc expected_side {name} {
-    global west east along
-    set middle [expr {($west + $east) / 2.0}]
-    switch -glob $name {
-        hdr_*     { return [list north $west [expr {$west + 130.0 * $along}]] }
-        clk - rst_n { return [list north [expr {$middle - 2.0}] [expr {$middle + 2.0}]] }
-        res_* - inst_* - cmpl_* {
-            return [list south [expr {$west + 290.0 * $along}] [expr {$west + 410.0 * $along}]]
+    global level west east south north along
+    if {$level eq "a0"} {
+        set middle [expr {($west + $east) / 2.0}]
+        switch -glob $name {
+            hdr_*     { return [list north {} [list $west [expr {$west + 130.0 * $along}]]] }
+            clk - rst_n { return [list north {} [list [expr {$middle - 2.0}] [expr {$middle + 2.0}]]] }
+            res_* - inst_* - cmpl_* {
+                return [list south {} [list [expr {$west + 290.0 * $along}] [expr {$west + 410.0 * $along}]]]
+            }
+            ring_* - scan_out* { return [list east {} {0 1e9}] }
+            scan_*    { return [list west {} {0 1e9}] }
+            default   { return {} }
         }
-        ring_* - scan_out* { return [list east 0 1e9] }
-        scan_*    { return [list west 0 1e9] }
-        default   { return {} }
+    }
+    set middle [expr {($south + $north) / 2.0}]
+    set most   [list [expr {$south + 4.0}] [expr {$north - 4.0}]]
+    set ends   [list $south [expr {$south + 3.5}] [expr {$north - 3.5}] $north]
+    switch -glob $name {
+        hdr_*       { return [list west M4 $most] }
+        clk - rst_n { return [list west M4 [list [expr {$middle - 2.0}] [expr {$middle + 2.0}]]] }
+        scan_out*   { return [list east M4 $ends] }
+        scan_*      { return [list west M4 $ends] }
+        res_* - inst_* - cmpl_* { return [list east M4 $most] }
+        ring_*      { return [list south M5 [list [expr {$east - 26.0}] [expr {$east - 2.0}]]] }
+        default     { return {} }
     }
 }
 
 set die [$block getDieArea]
 set pins 0
+set supply_pins 0
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     set net  [$bterm getNet]
     if {[$net getSigType] in {POWER GROUND}} {
+        incr supply_pins
         foreach pin [$bterm getBPins] {
             foreach box [$pin getBoxes] {
                 if {[[$box getTechLayer] getName] ne "M7"} {
@@ -423,7 +566,7 @@ foreach bterm [$block getBTerms] {
         fail "port $name belongs to no interface"
         continue
     }
-    lassign $expected side from to
+    lassign $expected side wanted_layer ranges
     foreach pin [$bterm getBPins] {
         set box [$pin getBBox]
         set layer [[lindex [$pin getBoxes] 0] getTechLayer]
@@ -436,9 +579,18 @@ foreach bterm [$block getBTerms] {
             north [expr {[$die yMax] - [$box yMax]}]]
         set found [lindex [lsort -integer -stride 2 -index 1 $edges] 0]
         set along_edge [expr {$found in {north south} ? $x : $y}]
-        if {$found ne $side || $along_edge < $from || $along_edge > $to} {
-            fail [format "pin side of %s is %s at %.1f um, not %s between %.1f and %.1f" \
-                $name $found $along_edge $side $from $to]
+        set inside 0
+        set between {}
+        foreach {from to} $ranges {
+            if {$along_edge >= $from && $along_edge <= $to} { set inside 1 }
+            lappend between [format "between %.1f and %.1f" $from $to]
+        }
+        if {$found ne $side || !$inside} {
+            fail [format "pin side of %s is %s at %.1f um, not %s %s" \
+                $name $found $along_edge $side [join $between " or "]]
+        }
+        if {$wanted_layer ne "" && [$layer getName] ne $wanted_layer} {
+            fail "pin layer of $name is [$layer getName], not $wanted_layer"
         }
         if {[$layer getRoutingLevel] > 7} {
             fail "pin $name is on [$layer getName], above M7"
@@ -446,6 +598,9 @@ foreach bterm [$block getBTerms] {
     }
 }
 puts "$pins signal pins checked"
+if {$level eq "d1" && !$supply_pins} {
+    fail "no supply pins"
+}
 
 # ----------------------------------------------------------------------
 # Supplies
@@ -483,11 +638,59 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------
 
 # The flow's own setting must stop signal routing at M7
-set handle [open flow/layers.tcl]
+set layers_file flow/layers.tcl
+if {$level ne "a0" && [file exists flow/${level}_layers.tcl]} {
+    set layers_file flow/${level}_layers.tcl
+}
+set handle [open $layers_file]
 set layers [read $handle]
 close $handle
 if {![regexp -line {^set_routing_layers\s+-signal\s+M(\d+)-M(\d+)} $layers -> bottom top] || $top > 7} {
-    fail "flow/layers.tcl does not keep signal routing at or below M7"
+    fail "$layers_file does not keep signal routing at or below M7"
+}
+
+# D1 also holds the clock to M5 to M7 and every routed wire below M8
+if {$level eq "d1"} {
+    if {![regexp -line {^set_routing_layers\s.*-clock\s+M(\d+)-M(\d+)} $layers -> bottom top]
+        || $bottom != 5 || $top != 7} {
+        fail "$layers_file does not keep clock routing on M5 to M7"
+    }
+    set decoder [odb::dbWireDecoder]
+    set routed 0
+    set high_nets 0
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        incr routed
+        set highest 0
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+                set layer [[$decoder getTechVia] getTopLayer]
+            } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+                set layer [[$decoder getVia] getTopLayer]
+            } elseif {$opcode <= $odb::dbWireDecoder_VWIRE} {
+                set layer [$decoder getLayer]
+            } else {
+                continue
+            }
+            set highest [expr {max($highest, [$layer getRoutingLevel])}]
+        }
+        if {$highest > 7} {
+            incr high_nets
+            if {$high_nets <= 5} { fail "net [$net getName] is routed on M$highest, above M7" }
+        }
+    }
+    if {$high_nets > 5} {
+        fail "[expr {$high_nets - 5}] more nets routed above M7"
+    }
+    if {$routed} {
+        puts "Routing layers: $routed routed nets, $high_nets above M7"
+    } elseif {$final_database} {
+        fail "the final database holds no routed nets"
+    } else {
+        puts "Routing layers: no routed nets yet"
+    }
 }
 
 # ----------------------------------------------------------------------
@@ -559,6 +762,146 @@ if {$stitched == 0} {
     }
     if {$on_chain != [llength $scan_flops]} {
         fail "[expr {[llength $scan_flops] - $on_chain}] scan flops are on no chain"
+    }
+}
+
+# ----------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------
+
+# A D1 tie cell on macro pins serves one macro with at most 64 pins, each
+# within 12 um of it (Manhattan, pin centre to tie centre). Logic keeps a
+# tie cell for each constant input.
+if {$level eq "d1"} {
+    set tie_fanout 64
+    set tie_reach  12.0
+    set macro_ties 0
+    set macro_tie_pins 0
+    set logic_ties 0
+    set widest 0
+    set farthest 0.0
+    set tie_faults 0
+    proc tie_fault {message} {
+        global tie_faults
+        incr tie_faults
+        if {$tie_faults <= 10} { fail $message }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ni {CORE_TIEHIGH CORE_TIELOW}} continue
+        set loads {}
+        foreach term [$inst getITerms] {
+            if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+            foreach load [[$term getNet] getITerms] {
+                if {[$load getInst] ne $inst} { lappend loads $load }
+            }
+        }
+        set owners {}
+        set logic_loads 0
+        foreach load $loads {
+            if {[[[$load getInst] getMaster] isBlock]} {
+                dict incr owners [[$load getInst] getName]
+            } else {
+                incr logic_loads
+            }
+        }
+        if {![dict size $owners]} {
+            incr logic_ties
+            continue
+        }
+        incr macro_ties
+        incr macro_tie_pins [llength $loads]
+        set widest [expr {max($widest, [llength $loads])}]
+        set name [$inst getName]
+        if {[dict size $owners] > 1 || $logic_loads} {
+            tie_fault "tie cell $name drives pins of [join [dict keys $owners] {, }][expr {$logic_loads ? " and $logic_loads logic pins" : ""}]"
+        }
+        if {[llength $loads] > $tie_fanout} {
+            tie_fault "tie cell $name drives [llength $loads] pins, above $tie_fanout"
+        }
+        if {![$inst isPlaced]} {
+            tie_fault "tie cell $name is not placed"
+            continue
+        }
+        set box [$inst getBBox]
+        set reach 0.0
+        set reach_pin ""
+        foreach load $loads {
+            set pin [$load getBBox]
+            set distance [um [expr {abs([$pin xMin] + [$pin xMax] - [$box xMin] - [$box xMax]) / 2.0
+                + abs([$pin yMin] + [$pin yMax] - [$box yMin] - [$box yMax]) / 2.0}]]
+            if {$distance > $reach} {
+                set reach $distance
+                set reach_pin [[$load getInst] getName]/[[$load getMTerm] getName]
+            }
+        }
+        set farthest [expr {max($farthest, $reach)}]
+        if {$reach > $tie_reach} {
+            tie_fault [format "tie cell %s lies %.1f um from pin %s, beyond %.0f um" $name $reach $reach_pin $tie_reach]
+        }
+    }
+    if {$tie_faults > 10} {
+        fail "[expr {$tie_faults - 10}] more tie cell faults"
+    }
+    puts [format "Tie cells: %d on macro pins (%d pins, at most %d a cell, farthest %.1f um), %d on logic" \
+        $macro_ties $macro_tie_pins $widest $farthest $logic_ties]
+    if {$macro_ties == 0} {
+        fail "no tie cell drives a macro pin"
+    }
+}
+
+# ----------------------------------------------------------------------
+# Clock trunk
+# ----------------------------------------------------------------------
+
+# D1's eight taps stand one in each eighth of the core, two rows of four,
+# clear of every macro and its 1.08 um halo. The trunk is built with the
+# clock tree, so a placed database has none yet.
+if {$level eq "d1"} {
+    set taps {}
+    for {set index 0} {$index < 8} {incr index} {
+        set inst [$block findInst clk_tap_${index}_buffer]
+        if {$inst ne "NULL"} { lappend taps $inst }
+    }
+    if {![llength $taps] && [$block findInst clk_trunk_0_0_buffer] eq "NULL" && !$final_database} {
+        puts "Clock trunk not built yet"
+    } else {
+        for {set index 0} {$index < 8} {incr index} {
+            if {[$block findInst clk_tap_${index}_buffer] eq "NULL"} {
+                fail "clock tap clk_tap_${index}_buffer is missing"
+            }
+        }
+        set tap_halo [expr {round(1.08 * $dbu)}]
+        set eighths {}
+        set row_ys {south {} north {}}
+        foreach inst $taps {
+            set box [$inst getBBox]
+            foreach macro $macros {
+                set m [$macro getBBox]
+                if {[$box xMin] < [$m xMax] + $tap_halo && [$m xMin] - $tap_halo < [$box xMax]
+                    && [$box yMin] < [$m yMax] + $tap_halo && [$m yMin] - $tap_halo < [$box yMax]} {
+                    fail "clock tap [$inst getName] overlaps macro [$macro getName] or its 1.08 um halo"
+                }
+            }
+            set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+            set column [expr {min(3, max(0, int(floor(4.0 * ($x - $west) / ($east - $west)))))}]
+            set row [expr {$y < ($south + $north) / 2.0 ? "south" : "north"}]
+            dict lappend eighths "$row $column" [$inst getName]
+            dict lappend row_ys $row $y
+        }
+        foreach row {south north} {
+            for {set column 0} {$column < 4} {incr column} {
+                set held [expr {[dict exists $eighths "$row $column"] ? [dict get $eighths "$row $column"] : {}}]
+                if {[llength $held] != 1} {
+                    fail "clock taps are not two rows of four: the $row eighth [expr {$column + 1}] from the west holds [llength $held]"
+                }
+            }
+        }
+        set spans [lmap row {south north} {
+            set ys [dict get $row_ys $row]
+            expr {[llength $ys] ? [format "%.1f to %.1f" [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]] : "none"}
+        }]
+        puts [format "Clock taps: %d, south row at y %s um, north row at y %s um" [llength $taps] {*}$spans]
     }
 }
 

@@ -7,6 +7,13 @@ set odb    [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/flow/final.odb
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set spef   [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "build/flow/final_$corner.spef"}]
 set output [expr {[info exists ::env(OUTPUT)] ? $::env(OUTPUT) : "build/reports/clock_trunk_$corner.rpt"}]
+set limit  [expr {[info exists ::env(SKEW_LIMIT_PS)] ? $::env(SKEW_LIMIT_PS) : ""}]
+if {$limit ne "" && ![string is double -strict $limit]} {
+    error "SKEW_LIMIT_PS '$limit' is not a number of ps"
+}
+foreach file [list $odb $spef] {
+    if {![file exists $file]} { error "$file does not exist" }
+}
 
 read_db $odb
 set analysis_corners [list $corner]
@@ -82,7 +89,8 @@ for {set i 0} {$i < 8} {incr i} {
     lappend arrivals $arrival
     puts $out [format "clk_tap_%d_buffer/Y %8.1f" $i $arrival]
 }
-puts $out [format "tap to tap skew %.1f ps" [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+set skew [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+puts $out [format "tap to tap skew %.1f ps" $skew]
 
 # ----------------------------------------------------------------------
 # Clock slew
@@ -111,5 +119,23 @@ set ranked [lsort -real -decreasing -index 1 [lmap pin $gate_pins { list [get_fu
 foreach entry [lrange $ranked 0 4] {
     puts $out [format "  %-56s %6.1f ps" {*}$entry]
 }
+
+# ----------------------------------------------------------------------
+# Skew limit
+# ----------------------------------------------------------------------
+
+if {$limit ne ""} {
+    set verdict [format "tap to tap skew %.1f ps at the %s corner against %.1f ps" $skew $corner $limit]
+    if {$skew > $limit} {
+        set verdict "TRUNK SKEW FAIL: $verdict"
+    } else {
+        set verdict "TRUNK SKEW PASS: $verdict"
+    }
+    puts $out "\n$verdict"
+}
 close $out
 puts "wrote $output"
+if {$limit ne ""} {
+    puts $verdict
+    if {[string match "TRUNK SKEW FAIL*" $verdict]} { exit 1 }
+}

@@ -16,10 +16,12 @@ fail() {
 command -v iverilog >/dev/null || fail "iverilog is not installed"
 command -v vvp >/dev/null || fail "vvp is not installed"
 
-# RTL of design.json. A file given as an argument stands in for the
-# design file of the same name.
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-    || fail "design.json has no file list"
+# RTL of design.json, or of the design file that XCHECK_DESIGN names
+# (D1 runs on B0's patched copy). A file given as an argument stands in
+# for the design file of the same name.
+design=${XCHECK_DESIGN:-design.json}
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+    || fail "$design has no file list"
 sources=()
 for file in $files; do
     for replacement in "$@"; do
