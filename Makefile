@@ -390,7 +390,7 @@ check-floorplan-spares-bad: $(CHECKED_ODB)
 D1_ODB   ?= $(D1)/9_place.odb
 D1_FINAL ?= 0
 
-.PHONY: d1-ci-flow signoff-d1-all ci-a0 ci-d1 check-floorplan-d1 check-floorplan-d1-final check-floorplan-d1-bad check-floorplan-d1-ties-bad d1-trunk-skew d1-trunk-skew-bad
+.PHONY: d1-image d1-pin-map d1-spare-map d1-ci-flow signoff-d1-all ci-a0 ci-d1 check-floorplan-d1 check-floorplan-d1-final check-floorplan-d1-bad check-floorplan-d1-ties-bad d1-trunk-skew d1-trunk-skew-bad
 
 check-floorplan-d1:
 	@test -f $(D1_ODB) || { echo "check-floorplan-d1: no database $(D1_ODB)"; exit 1; }
@@ -559,6 +559,24 @@ pin-map:
 	    $(OPENROAD) scripts/pin_map.tcl > $(LOGS)/pin_map.log 2>&1 || { tail -20 $(LOGS)/pin_map.log; exit 1; }
 	tail -1 $(LOGS)/pin_map.log
 
+# D1's pin, supply-pin and spare tables of the integration notes and its
+# spare picture, from D1's final database of run RUN
+d1-pin-map:
+	$(if $(RUN),,$(error RUN must name the run that made $(D1)/final.odb))
+	PIN_DB=$(D1)/final.odb PIN_RUN=$(RUN) PIN_TABLE=doc/d1_pin_map.inc PIN_SUPPLY=doc/d1_supply_pins.inc \
+	    $(OPENROAD_D1) scripts/pin_map.tcl > $(D1_LOGS)/pin_map.log 2>&1 || { tail -20 $(D1_LOGS)/pin_map.log; exit 1; }
+	tail -1 $(D1_LOGS)/pin_map.log
+
+d1-spare-map:
+	$(if $(RUN),,$(error RUN must name the run that made $(D1)/final.odb))
+	mkdir -p $(D1)/reports
+	SPARE_DB=$(D1)/final.odb SPARE_RUN=$(RUN) SPARE_USED= SPARE_TABLE=doc/d1_spare_map.inc \
+	    SPARE_SHAPES=$(D1)/reports/spare_shapes.txt $(OPENROAD_D1) scripts/spare_map.tcl > $(D1)/reports/spare_map.log 2>&1 \
+	    || { tail -20 $(D1)/reports/spare_map.log; exit 1; }
+	tail -1 $(D1)/reports/spare_map.log
+	klayout -b -r scripts/spare_map_image.py -rd shapes_file=$(D1)/reports/spare_shapes.txt \
+	    -rd png_file=runs/d1_spare_map.png -rd width=1600 -rd height=820
+
 # A spare gate wired into a net must count as used, and an ECO list
 # that leaves it out must stop the map
 spare-map-bad:
@@ -642,6 +660,13 @@ image: $(CHECKED_ODB)
 	$(OPENROAD) $(FLOW)/write_def.tcl > $(LOGS)/write_def.log 2>&1
 	klayout -b -r scripts/layout_image.py -rd def_file=$(FLOW)/layout.def \
 	    -rd png_file=$(FLOW)/layout.png -rd width=2400 -rd height=520
+
+# Picture of D1's layout
+d1-image:
+	echo 'read_db $(D1_ODB); write_def $(D1)/layout.def' > $(D1)/write_def.tcl
+	$(OPENROAD_D1) $(D1)/write_def.tcl > $(D1_LOGS)/write_def.log 2>&1
+	klayout -b -r scripts/layout_image.py -rd def_file=$(D1)/layout.def \
+	    -rd png_file=$(D1)/layout.png -rd width=1600 -rd height=820
 
 clean-flow:
 	rm -rf $(FLOW)
