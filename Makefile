@@ -390,7 +390,7 @@ check-floorplan-spares-bad: $(CHECKED_ODB)
 D1_ODB   ?= $(D1)/9_place.odb
 D1_FINAL ?= 0
 
-.PHONY: d1-image d1-pin-map d1-spare-map d1-ci-flow signoff-d1-all ci-a0 ci-d1 check-floorplan-d1 check-floorplan-d1-final check-floorplan-d1-bad check-floorplan-d1-ties-bad d1-trunk-skew d1-trunk-skew-bad
+.PHONY: levels-unchanged levels-unchanged-bad d1-image d1-pin-map d1-spare-map d1-ci-flow signoff-d1-all ci-a0 ci-d1 check-floorplan-d1 check-floorplan-d1-final check-floorplan-d1-bad check-floorplan-d1-ties-bad d1-trunk-skew d1-trunk-skew-bad
 
 check-floorplan-d1:
 	@test -f $(D1_ODB) || { echo "check-floorplan-d1: no database $(D1_ODB)"; exit 1; }
@@ -535,6 +535,28 @@ compare-layers-bad:
 	if [ $$status -ne 1 ]; then echo "compare_layers gave status $$status on an M1 shape on an excepted net, not 1"; exit 1; fi
 	grep -q "^BASE LAYERS DIFFER: .*19/0 M1 drawing" $(LOGS)/compare_layers_m1_on_net.log
 	echo "compare_layers failed on the moved cells, on the missing layout and on an M1 shape on a net of B0's exception list, and passed the added wire, as expected"
+
+# A0's and B0's final databases and layouts against release 1.2's
+# (runs/release_1.2_digests.txt): the databases by SHA-256, the layouts
+# by a digest without their timestamps. A layout with one cell moved
+# must fail (needs compare-layers-bad's copy).
+LEVEL_DIGESTS := runs/release_1.2_digests.txt
+
+levels-unchanged:
+	grep 'odb$$' $(LEVEL_DIGESTS) | sha256sum -c - 2>&1 | tee $(LOGS)/levels_unchanged.log
+	python3 scripts/gds_digest.py --expect $(LEVEL_DIGESTS) $(FLOW)/final.gds $(B0)/final.gds 2>&1 \
+	    | tee -a $(LOGS)/levels_unchanged.log
+
+levels-unchanged-bad:
+	mkdir -p $(FLOW)/bad $(LOGS)
+	test -f $(FLOW)/bad/moved_cells.gds || $(PYTHON_EXE) tests/cases/move_cell.py $(FLOW)/final.gds $(FLOW)/bad/moved_cells.gds \
+	    > $(LOGS)/move_cell.log 2>&1
+	sed 's|build/flow/final.gds|$(FLOW)/bad/moved_cells.gds|' $(LEVEL_DIGESTS) > $(FLOW)/bad/digests.txt
+	status=0; python3 scripts/gds_digest.py --expect $(FLOW)/bad/digests.txt $(FLOW)/bad/moved_cells.gds \
+	    > $(LOGS)/levels_unchanged_bad.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "gds_digest gave status $$status on a moved cell, not 1"; exit 1; fi
+	grep -q "^GDS DIGEST FAIL: .*moved_cells.gds differs" $(LOGS)/levels_unchanged_bad.log
+	echo "gds_digest failed on the layout with a moved cell as expected"
 
 # Spare clusters and their use, from B0's database once it exists and
 # from A0's until then. The table and the picture are committed.
@@ -765,6 +787,8 @@ signoff-b0-all:
 	$(MAKE) --no-print-directory scan-shift CHECKED_ODB=$(B0)/final.odb || status=1; \
 	$(MAKE) --no-print-directory compare-layers || status=1; \
 	$(MAKE) --no-print-directory compare-layers-bad || status=1; \
+	$(MAKE) --no-print-directory levels-unchanged || status=1; \
+	$(MAKE) --no-print-directory levels-unchanged-bad || status=1; \
 	$(MAKE) --no-print-directory b0-except-check || status=1; \
 	$(MAKE) --no-print-directory b0-gates || status=1; \
 	exit $$status
