@@ -30,8 +30,8 @@ all: place
 # content and never on a date alone.
 define stamp
 	@mkdir -p $(STAMPS) $(LOGS)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { sha256sum $(1); echo '$(2)'; } > $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # ----------------------------------------------------------------------
@@ -170,7 +170,7 @@ $(D1_STAMPS)/12_extract: $(D1)/12_route.odb FORCE
 $(D1)/12_route.spef: $(D1_STAMPS)/12_extract
 	$(OPENROAD_D1) flow/extract.tcl > $(D1_LOGS)/12_extract.log 2>&1 || { tail -30 $(D1_LOGS)/12_extract.log; exit 1; }
 
-$(eval $(call d1_stage,13_eco,flow/eco.tcl,$(D1)/12_route.odb $(D1)/12_route.spef flow/stage_timing.tcl $(D1_TIMING_INPUTS)))
+$(eval $(call d1_stage,13_eco,flow/eco.tcl,$(D1)/12_route.odb $(D1)/12_route.spef flow/d1_eco_clock.tcl flow/d1_eco_hold.tcl flow/stage_timing.tcl $(D1_TIMING_INPUTS)))
 $(eval $(call d1_stage,final,flow/finish.tcl,$(D1)/13_eco.odb flow/stage_timing.tcl $(D1_TIMING_INPUTS)))
 
 # IR feed points of D1's sign-off, from the supply pins of its grid
@@ -453,8 +453,7 @@ d1-ci-flow: $(D1)/9_place.odb
 # D1 from B0's netlist to its final database, its views, its sign-off and
 # its own checks: scan shift through its chains, the four-state reset run
 # on B0's sources, the floorplan check on the final database, the trunk
-# skew at SS and FF with its failing case, and the hand-off names against
-# A0's and B0's views (make views and views-b0 come first in make signoff)
+# skew at SS and FF with its failing case
 signoff-d1-all:
 	$(MAKE) --no-print-directory d1-final
 	status=0; \
@@ -469,10 +468,10 @@ signoff-d1-all:
 	$(MAKE) --no-print-directory check-floorplan-d1-final || status=1; \
 	$(MAKE) --no-print-directory d1-trunk-skew || status=1; \
 	$(MAKE) --no-print-directory d1-trunk-skew-bad || status=1; \
-	$(MAKE) --no-print-directory handoff-names || status=1; \
 	exit $$status
 
-# A tap buffer swapped to a much weaker master must fail the limit at SS
+# The trunk node above taps 0 and 1 swapped to a much weaker master
+# must fail the limit at SS
 d1-trunk-skew-bad:
 	mkdir -p $(D1)/bad $(D1_LOGS)
 	ODB=$(D1)/final.odb BAD_ODB=$(D1)/bad/weak_tap.odb $(OPENROAD_D1) tests/cases/d1_weaken_tap.tcl \
@@ -586,6 +585,7 @@ pin-map:
 d1-pin-map:
 	$(if $(RUN),,$(error RUN must name the run that made $(D1)/final.odb))
 	PIN_DB=$(D1)/final.odb PIN_RUN=$(RUN) PIN_TABLE=doc/d1_pin_map.inc PIN_SUPPLY=doc/d1_supply_pins.inc \
+	    PIN_NUMBER=14 PIN_SUPPLY_NUMBER=16 PIN_TARGET=d1-pin-map \
 	    $(OPENROAD_D1) scripts/pin_map.tcl > $(D1_LOGS)/pin_map.log 2>&1 || { tail -20 $(D1_LOGS)/pin_map.log; exit 1; }
 	tail -1 $(D1_LOGS)/pin_map.log
 
@@ -593,6 +593,7 @@ d1-spare-map:
 	$(if $(RUN),,$(error RUN must name the run that made $(D1)/final.odb))
 	mkdir -p $(D1)/reports
 	SPARE_DB=$(D1)/final.odb SPARE_RUN=$(RUN) SPARE_USED= SPARE_TABLE=doc/d1_spare_map.inc \
+	    SPARE_NUMBER=17 SPARE_TARGET=d1-spare-map \
 	    SPARE_SHAPES=$(D1)/reports/spare_shapes.txt $(OPENROAD_D1) scripts/spare_map.tcl > $(D1)/reports/spare_map.log 2>&1 \
 	    || { tail -20 $(D1)/reports/spare_map.log; exit 1; }
 	tail -1 $(D1)/reports/spare_map.log
@@ -759,11 +760,25 @@ b0-function: $(B0)/design.json
 # ----------------------------------------------------------------------
 
 # Every level from a clean checkout to GDS and the views, then the
-# sign-off command and the project's own checks. Each runs even when an
-# earlier one fails, and the target fails if any did.
+# sign-off command and the project's own checks. D1 needs only B0's
+# netlist, so it is built and signed off beside A0 and B0 (its stages at
+# their pinned thread count), and the hand-off names of the three levels
+# are compared once all views exist. Each step runs even when an earlier
+# one fails, and the target fails if any did.
 SIGNOFF_OUT := build/signoff/iasi_scr
 
-signoff: views
+signoff:
+	mkdir -p $(D1_LOGS)
+	$(MAKE) --no-print-directory b0-synth
+	status=0; \
+	$(MAKE) --no-print-directory signoff-d1-all > $(D1_LOGS)/signoff_d1_all.log 2>&1 & d1_job=$$!; \
+	$(MAKE) --no-print-directory signoff-a0-b0 || status=1; \
+	wait $$d1_job || status=1; \
+	cat $(D1_LOGS)/signoff_d1_all.log; \
+	$(MAKE) --no-print-directory handoff-names || status=1; \
+	exit $$status
+
+signoff-a0-b0: views
 	status=0; \
 	$(MAKE) --no-print-directory power-sources-check || status=1; \
 	signoff run signoff/iasi_scr.toml -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
@@ -771,7 +786,6 @@ signoff: views
 	$(MAKE) --no-print-directory reset-xcheck || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECKED_ODB=$(FLOW)/final.odb FINAL=1 || status=1; \
 	$(MAKE) --no-print-directory signoff-b0-all || status=1; \
-	$(MAKE) --no-print-directory signoff-d1-all || status=1; \
 	exit $$status
 
 # B0 on A0's final database: the change, its views, its sign-off, a scan

@@ -80,6 +80,10 @@ set_global_routing_layer_adjustment M4    0.30
 set_global_routing_layer_adjustment M5-M7 0.20
 global_route -start_incremental
 
+# A level with a clock script of its own (D1's flow/d1_eco_clock.tcl)
+# mends clock-pin slew ahead of the repair
+if {[level_script eco_clock] ne "flow/eco_clock.tcl"} { source [level_script eco_clock] }
+
 repair_design -slew_margin 20 -cap_margin 10
 
 # Only the repaired nets are routed again, so the parasitics of every
@@ -102,6 +106,10 @@ unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
 set_input_delay {*}[at_mean_arrival clk]      -min 0 $core_scan_inputs
 set_input_delay {*}[at_mean_arrival ring_clk] -min 0 $ring_scan_inputs
 repair_timing -hold -hold_margin 8 -verbose
+
+# A level with a hold script of its own (D1's flow/d1_eco_hold.tcl)
+# repairs the scan inputs' first hops further
+if {[level_script eco_hold] ne "flow/eco_hold.tcl"} { source [level_script eco_hold] }
 
 # ----------------------------------------------------------------------
 # Legalization
