@@ -37,3 +37,22 @@ iasi_scr_b0,setup_slack_ns,0.012649
 iasi_scr_b0,synth_cells,46192
 iasi_scr_b0,timed_endpoints,55606
 iasi_scr_b0,wire_length_um,473610
+iasi_scr_d1,bench_cycles,101664
+iasi_scr_d1,bench_header_rate_pct,100
+iasi_scr_d1,bench_install_interval_cycles,2.385
+iasi_scr_d1,bench_latency_cycles,18
+iasi_scr_d1,bench_window_end_ns,82953
+iasi_scr_d1,bench_window_start_ns,66946
+iasi_scr_d1,cell_area_um2,9528.77
+iasi_scr_d1,core_area_um2,37564.6
+iasi_scr_d1,die_area_um2,39363.7
+iasi_scr_d1,excepted_endpoints,2670
+iasi_scr_d1,exceptions,24
+iasi_scr_d1,hold_slack_ns,0.000842
+iasi_scr_d1,max_delays_ns,0.833
+iasi_scr_d1,period_ns,0.8333
+iasi_scr_d1,power_mw,147.17
+iasi_scr_d1,setup_slack_ns,0.007242
+iasi_scr_d1,synth_cells,46192
+iasi_scr_d1,timed_endpoints,55612
+iasi_scr_d1,wire_length_um,458233
