@@ -14,9 +14,10 @@ The plan was reviewed before design work by working concrete cases through it,
 and its fixes were reviewed again in the same way. Table 1 lists every fault
 found, named by its failing case, with the fix as built in the Iasi-SCR block
 specification (section in parentheses) and the test or check that covers it.
-The five rows before the last come from the second review, and the last row
-from B0's sign-off. The status gives the latest run of each test or
-check, named in the runs table.
+Rows 15 to 19 come from the second review and row 20 from B0's sign-off.
+The last five rows come from the review of the D1 derivative (specification,
+section 19), which was reviewed in the same way. The status gives the
+latest run of each test or check, named in the runs table.
 
 Table 1. Review findings.
 
@@ -173,3 +174,63 @@ Table 1. Review findings.
        make b0-except-bad, make compare-layers-bad
      - passes: B0 SIGNOFF PASS with 99 nets listed, runs b0-28 and b0-29
        (r18), and under --release in r18
+   * - D1 and A0 or B0 hand off views of one cell name, so a parent holding
+       B0 in the channel and D1 in the slot reads two LEF macros, Liberty
+       cells, GDS structures and netlist modules named ``iasi_scr``, and one
+       silently replaces the other
+     - high
+     - Every D1 hand-off view names the cell ``iasi_scr_d1``, and the one
+       module of its flat netlist view is renamed to match. The RTL and
+       sign-off top stays ``iasi_scr`` (19).
+     - make handoff-names (D1's LEF, Liberty, netlist and GDS views read
+       with A0's and with B0's), make handoff-names-bad (A0's views beside a
+       copy of themselves)
+     - passes: names distinct against A0's and against B0's views, run d1-3;
+       the failing case fails
+   * - D1's cell estimate rested on the planned 0.187 um2 a cell, which reads
+       A0's 9,423 um2 as about 50,400 cells, so 55,000 cells looked like
+       about 10,300 um2, 50.3% utilization and a die above the 40,200 um2
+       goal
+     - medium
+     - None to the outline. The estimate is derived from A0's measured
+       count, 55,328 (run r18) less about 590 shared ties plus at most 60
+       gates of the two changes, about 54,800 cells at A0's measured
+       0.17 um2 a cell, which is the cell area that the outline assumes
+       (19.1, 19.9).
+     - make check-floorplan-d1-final (placed cells, utilization)
+     - passes: 55,764 placed cells and 48.3% on D1's final database, run d1-3
+   * - Two D1 clock taps, (36.7, 104.2) and (105.7, 104.2) um, fall inside
+       key macros, the trunk is not half as long as A0's, and the vertical
+       level was planned on M6, which is horizontal
+     - medium
+     - A node that falls in a macro moves to the nearest legal site and the
+       branches of its level stay matched. The vertical level runs on a
+       vertical layer between the supply straps. The skew margin is derived
+       from the 137.5 um below the first split, a quarter shorter than A0's
+       planned 183.75 um (19.6).
+     - make check-floorplan-d1-final, make d1-trunk-skew (SS and FF on D1's
+       final parasitics), make d1-trunk-skew-bad
+     - passes: eight taps clear of the macros, 9.8 ps at SS and 5.4 ps at FF,
+       run d1-3; the failing case fails
+   * - The block's share of the static drop had two values, 3% and 2.0%.
+       With a 3% block limit a D1 drop of 18 mV passes, and the parent's
+       7 mV brings the total to 25 mV against the 21 mV allowed
+     - medium
+     - The block takes 2.0% (14 mV) and the parent 1.0% (7 mV), stated
+       once. Every level's locked limit is 2.0% (15.5, 19.5).
+     - ``signoff run`` of every level against the 2.0% limit in the release
+       run
+     - passes for D1: 1.48% on VDD and 1.78% on VSS against 2.0%, run d1-3.
+       A0 measured 1.69% and 1.67% in run r18 under the earlier 3% limit,
+       and B0 keeps A0's grid and placement; both are judged against 2.0% in
+       the release run
+   * - The plan still placed A0's key macros rotated, so a D1 floorplan check
+       copied from A0's settings would expect the header pins on the north
+       edge and rotated keys and fail D1's floorplan
+     - low
+     - A0's keys are upright (15.1). D1's floorplan check takes its pin edges
+       and ranges from Table 27 and its macro rows and orientations from
+       Table 28 (19.2, 19.3).
+     - make check-floorplan-d1-final, and make check-floorplan-d1-bad (ring
+       pins on the north edge, a key macro mirrored)
+     - passes: run d1-3; both failing cases fail

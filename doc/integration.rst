@@ -11,9 +11,10 @@ Iasi-SCR integration notes
 ========
 
 Iasi-SCR is one flat ASAP7 hard block, ``iasi_scr``, with a die of 436.752 by
-91.260 um at RTL freeze (Iasi-SCR block specification, section 15.1). The
-tables of this document that give positions are generated from the final
-database of run r13, which has that die. One instance serves each 800G ingress pipe. It lies in the channel
+91.260 um at RTL freeze (Iasi-SCR block specification, section 15.1).
+Outside section 10, the tables of this document that give positions are
+generated from the final database of run r13, which has that die. One
+instance serves each 800G ingress pipe. It lies in the channel
 between the parser to the north and the match-action stages to the south, and
 its register ring node is at its east end. The block uses M1 to M7 for
 signals, clocks and supply, and its supply pins are M7 straps. The parent
@@ -24,6 +25,11 @@ The block comes in two steppings. A0 is the first tape-out. B0 is a
 metal-only respin of A0 that changes admission to the pending-flow filter and
 adds one status flag (section 8). Both have the same outline, pins, supply
 pins and base layers, so the parent's floorplan and power grid serve both.
+
+D1 is B0's function hardened again as the cell ``iasi_scr_d1``, for a
+slot of the parent about twice as long as it is high. It has its own
+outline, pins, grid and clock tree, and a parent can hold it beside B0
+(section 10).
 
 2 Pin map
 =========
@@ -351,27 +357,29 @@ Liberty          same pins, timing arcs written again from B0's database
 ``make views`` writes A0's views into build/flow/views from the final
 database, and ``make views-b0`` writes B0's into build/b0/views from the
 database of the ECO. Each view has the same file name in both folders.
-Table 13 lists the views and what the parent does with each.
+``make views-d1`` writes D1's into build/d1/views from D1's final database,
+and every file name carries D1's cell name, ``iasi_scr_d1``. Table 13 lists
+the views and what the parent does with each.
 
 Table 13. Hand-off views.
 
-==========================  ==================================================
-File                        Use at the parent
-==========================  ==================================================
-``iasi_scr.gds``            merged into the parent's layout at the position
-                            of the abstract
-``iasi_scr.lef``            abstract for the parent's placement and routing,
-                            with pins and obstructions on M1 to M7
-``iasi_scr.v``              netlist for the parent's LVS, gate-level
-                            simulation and flat timing
-``iasi_scr_slow.spef``,     parasitics of the block's nets, read with the
-``iasi_scr_fast.spef``      netlist for flat timing at each corner
-``iasi_scr_func.sdc``,      the block's constraints in each mode, against its
-``iasi_scr_shift.sdc``      final netlist, to time the block flat
-``iasi_scr_slow.lib``,      timing model of the block in mode ``func`` at the
-``iasi_scr_fast.lib``       SS and FF corners, to time the parent with the
-                            block as one cell
-==========================  ==================================================
+==========================  =============================  ==================================================
+File, A0 and B0             File, D1                       Use at the parent
+==========================  =============================  ==================================================
+``iasi_scr.gds``            ``iasi_scr_d1.gds``            merged into the parent's layout at the position
+                                                           of the abstract
+``iasi_scr.lef``            ``iasi_scr_d1.lef``            abstract for the parent's placement and routing,
+                                                           with pins and obstructions on M1 to M7
+``iasi_scr.v``              ``iasi_scr_d1.v``              netlist for the parent's LVS, gate-level
+                                                           simulation and flat timing
+``iasi_scr_slow.spef``,     ``iasi_scr_d1_slow.spef``,     parasitics of the block's nets, read with the
+``iasi_scr_fast.spef``      ``iasi_scr_d1_fast.spef``      netlist for flat timing at each corner
+``iasi_scr_func.sdc``,      ``iasi_scr_d1_func.sdc``,      the block's constraints in each mode, against its
+``iasi_scr_shift.sdc``      ``iasi_scr_d1_shift.sdc``      final netlist, to time the block flat
+``iasi_scr_slow.lib``,      ``iasi_scr_d1_slow.lib``,      timing model of the block in mode ``func`` at the
+``iasi_scr_fast.lib``       ``iasi_scr_d1_fast.lib``       SS and FF corners, to time the parent with the
+                                                           block as one cell
+==========================  =============================  ==================================================
 
 The GDS holds the SRAMs as empty cells, because the kit has no layout for
 them, and the parent must bring their layouts before its own DRC and LVS.
@@ -387,9 +395,204 @@ driver on the inputs, and the parent times its own drivers and loads against
 them. The port budgets of section 4 count from the mean clock arrival at the
 block's registers, which the views include. Mode ``shift`` has no Liberty
 view, so the parent times the scan ports flat, from the netlist, the SPEF and
-``iasi_scr_shift.sdc``. Every view rests on the SRAMs' typical-only Liberty,
+the shift-mode SDC. Every view rests on the SRAMs' typical-only Liberty,
 so the timing it gives is an estimate.
 
 ``make views`` and ``make views-b0`` write the views of both steppings from
 their final databases. In the release run r17 both ran, B0's on the
-database of run b0-27, which integration takes.
+database of run b0-27, which integration takes. D1's views were written by
+``make views-d1`` from the final database of run d1-3.
+
+10 D1 derivative
+================
+
+D1 is Iasi-SCR hardened a second time, as the cell ``iasi_scr_d1``, for a
+slot of the parent about twice as long as it is high. The parser lies to the
+west of the slot, the match-action stages to the east and the register ring
+along its south side. D1 has B0's function and registers (section 8.1) in
+an outline, pin map, grid and clock tree of its own (Iasi-SCR block
+specification, section 19). A parent can hold B0 in the 5:1 channel and D1
+in the 2:1 slot at once. The pin, supply-pin and spare tables and Figure 2
+are generated from D1's final database of run d1-3, and the measured figures
+of this section come from the sign-off of the same run.
+
+The resets and modes of section 6, the periods and uncertainties of Table 2,
+the static drop budget of Table 5 and the macro power of Table 6 hold for D1
+as written. The chain lengths of Table 8 are A0's.
+
+D1 signs off in run d1-3 (``SIGNOFF PASS iasi_scr_d1``), with setup
++7.2 ps at SS and hold +0.8 ps at FF.
+
+10.1 Outline
+------------
+
+D1's core measures 276.048 by 136.080 um, which is 1,278 placement steps of
+0.216 um by 252 rows of 0.54 um. A margin of 2.16 um on every side gives a
+die of 280.368 by 140.400 um (39,363.7 um2). The core is sized for 48%
+utilization including spares, with its length twice its height (Iasi-SCR
+block specification, section 19.1). D1 uses M1 to M7 as A0 does, so the
+parent routes over it on M8 and M9. D1 is a full-layer implementation and
+has no layer in common with A0 or B0.
+
+10.2 Pin map
+------------
+
+The pin shapes, spacing and corner distance of section 2 hold for D1. The
+header pins, ``clk``, ``rst_n`` and the scan inputs and controls are on the
+west edge, and the result, install and completion pins and the scan outputs
+on the east edge, all on M4. The ring pins are on M5 at the east end of the
+south edge. The north edge has no signal pins. Each interface keeps to its
+range along its edge (Iasi-SCR block specification, section 19.2), and the
+flow places the pins inside it next to their loads. ``hdr_valid`` and the
+even bits of ``hdr_data`` lie south of ``clk``, and the odd bits north of
+it. The hand-off LEF gives the positions exactly, and ``make d1-pin-map
+RUN=<run>`` generates Tables 14 and 16 from D1's final database.
+
+.. include:: d1_pin_map.inc
+
+10.3 Clocks
+-----------
+
+``clk`` enters at mid-height on the west edge (y = 71.3 um), beside
+``rst_n``. An entry buffer next to the pin drives a trunk on M6 to the first
+split near the core centre. Below it an equal-depth tree reaches eight taps
+in two rows of four, one in each eighth of the core, and the clock tree
+builder makes the tree below each tap. A tap that would fall in a macro is
+moved to the nearest legal site, and the other branches of its level are
+matched to it in length (Iasi-SCR block specification, section 19.6).
+``ring_clk`` enters on the south edge at the east end (x = 259.1 um) and
+drives a small tree of its own in the south-east corner.
+
+Table 15 gives the mean insertion delay from each clock pin to D1's
+registers, as sign-off measured it on the final database of run d1-3. The
+Liberty views carry the earliest and latest clock-tree path of each clock,
+as A0's do.
+
+Table 15. Mean clock insertion delay of D1, run d1-3.
+
+============  ========  ========  ========
+Clock         SS        TT        FF
+============  ========  ========  ========
+``clk``       416 ps    317 ps    260 ps
+``ring_clk``  176 ps    126 ps    99 ps
+============  ========  ========  ========
+
+D1's ``clk`` arrives 47 ps later than A0's at SS (Table 2a). A parent that
+holds both blocks must therefore clock the port partners of each block at
+that block's own delay.
+
+10.4 Supply
+-----------
+
+10.4.1 Supply pins
+^^^^^^^^^^^^^^^^^^
+
+D1's supply pins are the M7 straps of its grid, drawn as in section 5.1.
+
+.. include:: d1_supply_pins.inc
+
+10.4.2 Parent grid and static drop
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The parent's M8 straps cross D1 from east to west and join every M7 strap
+they cross, as in section 5.2. The straps of each net must be at most
+10.8 um apart over D1. The budget of Table 5 applies unchanged, with
+2.0% (14 mV) for the block and 1.0% (7 mV) for the parent.
+
+D1's sign-off feeds its IR analysis at a crossing every 10.8 um along each
+M7 strap, 12 on each strap and 612 a net, 1,224 in all
+(signoff/iasi_scr_d1.power.toml). As for A0, each net is fed at the
+alignment least favourable to it. The first crossing lies 10.8 um from the
+south end of every VDD strap and 10.8 um from the north end of every VSS
+strap. The IR analysis of run d1-3 measured 10.3 mV (1.48%) on VDD and
+12.5 mV (1.78%) on VSS, both worst at a macro clock buffer in front of the
+pin edge of context macro 0, near the north edge (x = 224.9 um). The SRAM
+views are typical-only, so these figures are estimates.
+
+10.4.3 Supply current
+^^^^^^^^^^^^^^^^^^^^^
+
+Sign-off's power check measured 147.2 mW on D1's final netlist of run d1-3 at
+the typical corner, with the activity of the bench's sustained workload,
+which is about 210 mA a rail at 0.7 V. Of that, 99.2 mW comes from the cells
+and the SRAMs' own Liberty views, and 48.0 mW is the macro power of Table 6.
+The key, meter-state and rate macros lie in the west 211 um of D1's die
+(Iasi-SCR block specification, section 19.3), which therefore draws 36 mW of
+the 48 mW.
+
+10.5 Port budgets
+-----------------
+
+D1's port budgets are A0's. Table 3 and the drivers, loads and mode rules of
+section 4 apply to D1 unchanged. Every budget counts from D1's own mean
+clock arrival of Table 15, so the parent's register on the other side of a
+D1 port is clocked at D1's insertion delay.
+
+10.6 Spare cells
+----------------
+
+D1's spare cells follow the rules of section 7 (Iasi-SCR block
+specification, section 19.7). Run d1-3 places 50 clusters, each with 30
+gates, two scan flops on the ungated ``clk`` and one tie cell. D1 carries
+B0's two changes as logic, so it uses none of its 1,600 spare cells, and
+every cluster is free for a later metal-only change of D1.
+
+Figure 2 shows the clusters of run d1-3 in D1's core, drawn as in Figure 1.
+
+.. figure:: ../runs/d1_spare_map.png
+   :width: 100%
+
+   Figure 2. D1 spare clusters in the core, run d1-3.
+
+.. include:: d1_spare_map.inc
+
+The tables and the figure are generated from D1's final database by
+``make d1-spare-map RUN=<run>``.
+
+10.7 Differences from A0 and B0
+-------------------------------
+
+Table 20 lists what a parent sees differently in D1. The A0 and B0 entries
+are those of runs r13 (pins and supply pins), r18 (tie cells) and b0-27
+(spare cells), and the D1 entries those of run d1-3.
+
+Table 20. D1 against A0 and B0.
+
+==================================  ====================================  ====================================
+Item                                A0 and B0                             D1
+==================================  ====================================  ====================================
+function                            A0's RTL, with B0's two changes       B0's RTL, with the two changes as
+                                    built from placed spare cells         ordinary logic
+die                                 436.752 x 91.260 um                   280.368 x 140.400 um
+``hdr_*`` pins                      north edge, M5                        west edge, M4
+``res_*``, ``inst_*``, ``cmpl_*``   south edge, M5                        east edge, M4
+``ring_*`` pins                     east edge, M4                         south edge at the east end, M5
+``clk``                             north edge at mid-length              west edge at mid-height
+supply pins                         80 M7 straps a net (Table 4)          51 M7 straps a net (Table 16)
+grid feed points                    section 5.2                           12 a strap, 612 a net
+clock trunk                         eight taps in one row along the       eight taps in two rows of four
+                                    length
+tie cells on SRAMs                  one for each of the 607 constant      16 for the 607 constant SRAM pins,
+                                    SRAM pins                             at most 64 pins a tie
+long-net drivers                    sized by timing repair alone          minimum-size drivers of long nets
+                                                                          upsized
+cell name                           ``iasi_scr``                          ``iasi_scr_d1``
+spare cells                         1,568, of which B0 uses 52            1,600, none used
+==================================  ====================================  ====================================
+
+Every hand-off view of D1 names the cell ``iasi_scr_d1``. That is the
+LEF macro, the Liberty cell, the top structure of the GDS and the one module
+of the flat netlist, so a parent that reads B0's and D1's views together
+finds each block under its own name. D1's RTL top stays ``iasi_scr``, a name that appears
+in none of D1's views.
+
+In D1 one tie cell serves the constant pins of one macro and one polarity,
+with at most 64 pins on a tie and every pin within 12 um of it. Run d1-3 has
+16 such ties on the 607 constant SRAM pins, and the logic cells keep their
+own. The placement stage upsizes every minimum-size driver of a net longer
+than 25 um whose slack is below 100 ps, 20 of 552 such drivers in run d1-3
+(Iasi-SCR block specification, sections 19.8 and 19.10). The parent's flow
+must keep these ties and drivers as they are.
+
+B0's spare-cell changes of section 8 and Table 11 do not apply to D1. D1
+carries both changes as logic, and its own spare cells are unused.

@@ -1422,3 +1422,457 @@ register. Runs b0-10, b0-23 and b0-27 close setup and hold at every corner
 with this change. Joining ahead of A0's repair buffers had missed setup by 195.5 ps
 (run b0-5), and taking A0's own comparator, which stands 110 um from the
 filter, by 379.9 ps (runs b0-2 and b0-3).
+
+19 D1 derivative
+================
+
+D1 is Iasi-SCR hardened a second time, for a second slot in the parent
+floorplan. The slot is a rectangle about twice as long as it is high, with
+the parser to the west, the match-action stages to the east and the register
+ring along its south side. D1 is a full-layer implementation with its own
+floorplan, pins, grid, clock trunk and spare cells. A0 and B0 stay as
+released, and make rebuilds them unchanged.
+
+D1 is built from B0's sources, which are A0's RTL with the two changes of
+section 18 applied from the patches in eco/. It therefore carries the
+high-water punt and the sticky flag as ordinary logic rather than as spare
+cells. No change to the RTL is planned. A change that a D1 report calls for
+is made as a further patch in eco/ with its reason, and B0 is then shown to
+be unchanged.
+
+The top module stays ``iasi_scr``. The modes, clocks, port names, port
+budgets, uncertainties, corners and IR limit are A0's. D1 is built in
+build/d1 and signed off as the level ``iasi_scr_d1`` with its own locked
+limits. Every hand-off view names the cell ``iasi_scr_d1``, and the module
+of the netlist view is renamed to match, so that no name clashes with A0's
+or B0's views when a parent holds both blocks. The final netlist is flat and
+holds that one module.
+
+19.1 Outline
+------------
+
+The outline follows from 48% utilization including spares, with the core
+twice as long as it is high. D1's netlist is A0's with the two changes of
+section 18, and its macros are A0's, so A0's final cell area is its base
+(section 19.9). Table 26 gives the derivation. The cell and tap areas are
+those of run r11, from which A0's own outline was derived (Table 12).
+
+Table 26. Outline of D1.
+
+===================================  ==========================
+Quantity                             Value
+===================================  ==========================
+final cells and spares, A0 run r11   9,422.8 um2
+taps, A0 run r11                     169.8 um2
+macro area                           8,452.4 um2
+sum                                  18,045.0 um2
+core area needed at 48%              37,593.8 um2
+core, twice as long as high          274.2 x 137.1 um
+core                                 276.048 x 136.080 um
+core area                            37,564.6 um2 (48.0%)
+core aspect ratio                    2.03
+die, with a 2.16 um margin           280.368 x 140.400 um
+die area                             39,363.7 um2
+===================================  ==========================
+
+The length is a whole number of 0.216 um steps (1,278, four sites each) and
+the height a whole number of row pairs (252 of 0.54 um), as for A0. The
+height stays above the 84 um of the upright key macros. The die lies inside
+the locked goal of 38,600 to 40,200 um2.
+
+One point of utilization is 375.6 um2 of this core. A0's final database of
+run r18 (9,486.6 um2 of cells and spares, 172.0 um2 of taps) would stand at
+48.2% of it. The floorplan check judges utilization as in section 15.1,
+against 47% to 49% on the final database, and holds the core aspect ratio to
+1.9 to 2.1. D1's final database of run d1-3 stands at 48.3% (9,528.8 um2 of cells and
+spares and 180.0 um2 of taps with the macros), with an aspect ratio of 2.03.
+
+19.2 Pins
+---------
+
+Signal pins are placed by interface on the edge that faces the interface's
+partner, each group within a range along its edge. Pins on the west and east
+edges are on M4 and pins on the south edge on M5, at least 0.192 um apart
+and at least 2 um from a corner. The north edge has no signal pins. The flow
+places the pins within their ranges at the floorplan and again after global
+placement, next to their loads, as for A0.
+
+Table 27 gives the ranges in die coordinates, along y on the west and east
+edges and along x on the south edge. The core spans y = 2.16 to 138.24 um,
+so mid-height is at y = 70.20 um. Of the 19 scan inputs and controls, the
+first ten in port order go to the south end of the west edge and the other
+nine to its north end. The 17 scan outputs are split nine and eight in the
+same way on the east edge.
+
+Table 27. D1 pin ranges.
+
+=====  =====  ====  =============================================================  ====================
+Edge   Layer  Pins  Ports                                                          Range (um)
+=====  =====  ====  =============================================================  ====================
+west   M4     10    first ten scan inputs and controls                             y = 2.16 to 5.66
+west   M4     225   ``hdr_valid``, even bits of ``hdr_data``                       y = 6.16 to 68.20
+west   M4     2     ``clk``, ``rst_n``                                             y = 68.70 to 71.70
+west   M4     224   odd bits of ``hdr_data``                                       y = 72.20 to 134.24
+west   M4     9     other nine scan inputs and controls                            y = 134.74 to 138.24
+east   M4     9     first nine bits of ``scan_out``                                y = 2.16 to 5.66
+east   M4     332   ``res_*``, ``inst_*``, ``cmpl_*``                              y = 6.16 to 134.24
+east   M4     8     other eight bits of ``scan_out``                               y = 134.74 to 138.24
+south  M5     36    ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n``    x = 252.21 to 276.21
+=====  =====  ====  =============================================================  ====================
+
+The 449 header pins share 124.08 um in two ranges of 62.04 um, at a mean
+pitch of 0.276 um, 1.44 times the minimum distance. Each of the two ranges
+has room for 323 pins at 0.192 um and holds 225 or 224. The 332 result,
+install and completion pins have 128.08 um, a mean pitch of 0.386 um, and
+the 36 ring pins have 24 um, a mean pitch of 0.667 um. Ten scan pins in
+3.5 um come to 0.35 um. Neighbouring ranges on one edge are 0.5 um apart.
+The ring range ends 2 um short of the core's east edge, below the ring node
+and the registers in the south-east corner.
+
+19.3 Macro placement
+--------------------
+
+The floorplan script finds the macros by their masters and places them from
+the core edges in data-flow order, from west to east. Every SRAM has its
+pins on the west edge of its LEF. R0 keeps them west and MY turns them east,
+and both keep the macro upright. Facing pin edges stand 14 um apart, and
+macros whose pin edges face away from each other abut. Macros of one master
+are numbered in the order of their instance names. Each macro then moves by
+less than one M4 track pitch (0.048 um) toward the core, so that its pin
+centres lie on M4 tracks, as for A0. Table 28 gives each macro's extent in
+die coordinates before that move.
+
+Table 28. D1 macros from west to east.
+
+=============  ======================  =====  ================  ================  ======  ====
+Macro          Master                  Edge   x (um)            y (um)            Orient  Pins
+=============  ======================  =====  ================  ================  ======  ====
+key 0          ``fakeram_256x128``     north  22.16 to 38.88    54.24 to 138.24   MY      east
+key 1          ``fakeram_256x128``     north  52.88 to 69.60    54.24 to 138.24   R0      west
+key 2          ``fakeram_256x128``     north  69.60 to 86.32    54.24 to 138.24   MY      east
+key 3          ``fakeram_256x128``     north  100.32 to 117.04  54.24 to 138.24   R0      west
+rate 0         ``fakeram7_256x32``     south  119.04 to 127.40  2.16 to 44.16     MY      east
+rate 1         ``fakeram7_256x32``     south  141.40 to 149.76  2.16 to 44.16     R0      west
+meter 0        ``fakeregfile_128x64``  south  149.76 to 158.12  2.16 to 35.76     MY      east
+meter 1        ``fakeregfile_128x64``  south  172.12 to 180.48  2.16 to 35.76     R0      west
+meter 2        ``fakeregfile_128x64``  south  180.48 to 188.84  2.16 to 35.76     MY      east
+meter 3        ``fakeregfile_128x64``  south  202.84 to 211.20  2.16 to 35.76     R0      west
+install 0      ``fakeregfile_64x64``   south  211.20 to 219.56  2.16 to 30.16     MY      east
+context 0      ``fakeregfile_32x46``   north  217.20 to 223.28  121.44 to 138.24  MY      east
+install 1      ``fakeregfile_64x64``   south  233.56 to 241.92  2.16 to 30.16     R0      west
+context 1      ``fakeregfile_32x46``   north  237.28 to 243.36  121.44 to 138.24  MY      east
+install 2      ``fakeregfile_64x64``   south  241.92 to 250.28  2.16 to 30.16     MY      east
+context 2      ``fakeregfile_32x46``   north  257.36 to 263.44  121.44 to 138.24  MY      east
+=============  ======================  =====  ================  ================  ======  ====
+
+The key macros start 20 um in from the west core edge, which leaves the
+header register and the intake a strip of that width beside the header pins.
+They stand in two facing pairs against the north edge, keys 0 and 1 around
+the channel at x = 38.88 to 52.88 um and keys 2 and 3 around the one at
+x = 86.32 to 100.32 um, with the pairs back to back at x = 69.60 um. Each
+channel holds the key write data and half of the key select. The keys take
+84 of the 136.08 um of height and leave 52.08 um below them for the key
+select and the SipHash initialization.
+
+The two rate macros and the four meter-state macros stand against the south
+edge in three facing pairs. The row starts 2.0 um east of key 3, so that no
+rate macro stands under a key macro, where the 10.08 um between them would
+be a gap narrower than a channel. The meter logic and its forwarding lie
+above the channels, and the first SipHash stages in the north half.
+
+The install-queue macros follow on the south edge, a facing pair and a third
+macro whose pins face the south-east corner, where the install assembly, the
+registers and the ring node sit. The context macros stand against the north
+edge one channel apart, with their pins facing east toward the reply and the
+validator. The last SipHash stages, the fold, the reply, the validator and
+the filter lie in the 91.28 um between the context and install rows, and the
+filter grows west over the meter macros where it needs room. The result and
+install assembly lies along the east edge.
+
+The floorplan check holds the macros to the rows of Table 28, each within
+0.5 um of its edge, with the keys west of the meter row and the context and
+install macros east of it. It holds each macro to its orientation and pin
+side, each pin edge to 14 um of core free of other macros in front of it,
+and the two macros of each facing pair of keys, rates and meter state to a
+channel of 14 to 20 um.
+
+19.4 Channels and keep-outs
+---------------------------
+
+The rules of section 15.4 apply unchanged. Rows stop 1.08 um short of every
+macro. A gap narrower than a 14 um channel has no rows and is under a hard
+placement blockage. A soft blockage 2.16 um deep lies in front of every pin
+edge and keeps room for the hold buffers. Every gap of Table 28, between two
+macros or between a macro and the core edge, is either an abutment or at
+least 14 um wide. The gap rule therefore blocks only the slivers narrower
+than 0.048 um that the move onto the M4 tracks can open at the north and
+south core edges, and those lie inside the row cuts. Context 2 leaves
+14.77 um to the east core edge and install 2 leaves 27.93 um. The
+hold-buffer room of Table 15 holds for each macro, because the macros and
+the strip are A0's.
+
+19.5 Power grid
+---------------
+
+The grid is that of Table 16, with the same layers, widths and pitches.
+Rails run on M1 and M2 and stripes on M5 and M6, macro grids lie over the
+SRAMs, and the M7 straps are the supply pins, 51 of each net across the
+276.048 um core. The sign-off ir check feeds each strap where the parent's
+M8 straps cross it, one point every 10.8 um, counted from the south end of
+each VDD strap and from the north end of each VSS strap. The points are
+generated from D1's grid stage in the same way as A0's (section 15.5).
+
+The block's share of the 3% static drop is 2.0% (14 mV), and the parent
+takes the other 1.0% (7 mV) down to the M8 crossings. D1's locked limit is
+2.0%, as are A0's and B0's. The macros and their currents are A0's, so the
+register files set the drop again. A0 measured 1.69% on VDD and 1.67% on VSS
+in run r18. D1's sign-off of run d1-3 measured 10.3 mV (1.48%) on VDD and
+12.5 mV (1.78%) on VSS, both worst at a macro clock buffer in front of
+context macro 0. The figures rest on
+typical-only SRAM views and are estimates.
+
+19.6 Clock structure
+--------------------
+
+``clk`` enters at mid-height on the west edge. An entry buffer on the
+nearest free site beside the pin drives the trunk on M6 to the first split,
+on the nearest free site to the core centre. The first split feeds a north
+and a south node a quarter of the core height away. That level is vertical,
+and the router takes it on a vertical layer of the clock range (M5 to M7,
+section 16.1) between the supply straps, because M6 is horizontal. Each of
+those nodes feeds a west and an east node a quarter of the core length away,
+and each of those feeds two taps an eighth of the length away. The eight
+taps stand in two rows of four, one at the centre of each eighth of the
+core. The trunk buffers are LVT ``BUFx12`` cells, and all taps are reached
+through the same number of buffers. Table 29 gives the nominal centres for
+the core of Table 26.
+
+Table 29. Nominal trunk nodes.
+
+================  =======  ==================  ===============================================
+Level             Buffers  Offset from parent  Centres (um)
+================  =======  ==================  ===============================================
+entry buffer      1        --                  (3.9, 70.2)
+first split       1        --                  (140.2, 70.2)
+north and south   2        34.02 um in y       (140.2, 36.2), (140.2, 104.2)
+west and east     4        69.01 um in x       (71.2, 36.2), (209.2, 36.2), (71.2, 104.2), (209.2, 104.2)
+taps              8        34.51 um in x       x = 36.7, 105.7, 174.7 and 243.7, at y = 36.2 and 104.2
+================  =======  ==================  ===============================================
+
+Every node is placed from its parent on the nearest free row site, where the
+whole buffer lies in one row, outside the macros, their row cuts and the
+blocked gaps. A node that would fall inside a macro moves to the nearest
+legal site, and the other nodes of its level move with it, so that the
+branches of one level stay matched in length. The offset of a level is
+therefore scaled, within 0.5 to 1.2 times its nominal value, by the factor
+nearest to one at which no node of the level moves more than 0.6 um to reach
+a legal site, and the branches of the level then differ by 1.2 um at most.
+Where no factor meets that, the one with the smallest move is kept. Every
+tap stands at a legal site, and none lies inside a macro. The floorplan
+check holds each tap clear of the macros and their 1.08 um row cuts, and
+exactly one tap in each quarter of the length in each half of the height.
+
+In this arrangement six of the nominal points are not legal. The north row
+crosses the key macros, so the north-west node of the third level
+(71.2, 104.2) lies in key 2 and the two taps below it, (36.7, 104.2) and
+(105.7, 104.2), lie in key 0 and key 3. The south row at y = 36.2 um is
+0.42 um above the meter-state macros, which end at y = 35.76 um. The
+south-east node of the third level (209.2, 36.2) and the tap at
+(174.7, 36.2) therefore fall in the row cuts above meter 3 and meter 1, and
+the south node of the second level (140.2, 36.2) falls in the cut beside
+rate 1. The clock tree stage's log gives each level's offset, its largest
+move and its shortest and longest branch. In run d1-3 the vertical level keeps
+its nominal 34.02 um, the west-east level shrinks to 76.5% (52.79 um) to
+clear the keys, and the tap level grows to 118.5% (40.89 um), with every
+node within 1.1 um of its computed point. Table 29a gives the eight taps.
+
+Table 29a. Clock taps of D1, run d1-3.
+
+=====  ===============  =====  ===============
+Tap    Centre (um)      Tap    Centre (um)
+=====  ===============  =====  ===============
+0      (46.17, 36.05)   4      (46.98, 104.08)
+1      (128.95, 36.05)  5      (128.74, 104.08)
+2      (151.79, 37.12)  6      (152.12, 104.08)
+3      (233.55, 36.05)  7      (233.87, 104.08)
+=====  ===============  =====  ===============
+
+No tap lies in a macro or its halo, and the two north-west taps stand in
+the first key channel and east of the keys.
+
+Registers are assigned to the nearest tap. The clock gates of a tap hang on
+a gate feed, a second buffer beside the tap that the tap's parent drives, as
+in A0. The macro clock pins join the register tree as described in section
+16.2.
+
+The tap-to-tap skew must not exceed 15 ps at SS and at FF, and every port
+register must arrive within 5% of the period (41.7 ps) of the mean arrival,
+as for A0. The header registers lie under the westmost taps and the result
+and install registers under the eastmost taps, whose paths part at the first
+split or at the node below it. The wire up to the first split is common to
+all taps and adds no skew between them. Below the first split each tap is
+reached through 137.5 um of wire (34.02, 69.01 and 34.51 um). A0 reaches its
+taps through seven sixteenths of its die length below the first split,
+183.75 um for the 420 um of its plan and 191.1 um for its 436.752 um die.
+D1's path is a quarter shorter than the first and 28% shorter than the
+second. If the skew scales with this wire, A0's 15.4 ps at SS (run r13)
+becomes about 11 ps, and the 3.5 to 4 ps left under the limit is D1's
+margin. D1's tap-to-tap skew at SS and FF and its port-register spread are
+9.8 ps at SS and 5.4 ps at FF on the final parasitics of run d1-3,
+against 15 ps, and sign-off's port registers lie within 21.4 ps of the mean
+arrival against 41.7 ps.
+
+``ring_clk`` enters on the south edge among the ring pins and drives a small
+tree of its own in the south-east corner, for the ring node and its reset
+synchronizer. It has no timed relation to ``clk`` (section 16.3).
+
+19.7 Spare cells
+----------------
+
+Spare clusters follow section 15.6. They take about 2% of the cell area
+(1.5% to 2.5% in the floorplan check), all points of the core rows lie
+within 25 um of a cluster's centre, and each cluster holds the cells of
+Table 18, with its two scan flops on the ungated ``clk`` and stitched into
+the core chains by location. D1 carries B0's changes as logic, so all
+clusters are free for a later metal-only change of D1.
+
+On D1's core the grid has 10 columns and 5 levels, 27.60 by 27.22 um apart,
+and holds 50 clusters. The farthest point of an open grid cell lies half its
+diagonal, 19.4 um, from the four clusters at its corners. Where a macro
+pushes clusters apart, the spare stage adds clusters at the row points
+farthest from any cluster, as for A0. A cluster takes 4.0 um2 (195.8 um2
+over 49 clusters in run r13), so 50 clusters take 199.8 um2, 2.1% of the
+cell area. Run d1-3 places 50 clusters of 33 cells, 199.7 um2 or 2.10% of the cell
+area, and no row point lies more than 22.1 um from a cluster.
+
+19.8 Tie cells
+--------------
+
+A0's final database of run r18 has 621 tie cells, one for each constant
+input, and 607 of them drive SRAM inputs. D1 shares a tie cell among the
+constant pins of one macro and one polarity. Logic cells keep their own tie,
+as in A0.
+
+The kit's Liberty views give ``TIEHIx1`` and ``TIELOx1`` no capacitance,
+transition or fanout limit, since their output is a constant with no timing
+arc, and the block's constraints set none. The limit is therefore the
+specification's. A tie cell drives at most 64 pins, which is the width of
+one macro's write-mask word and the most constant pins of one polarity on
+one macro. Every pin lies within 12 um of its tie, measured from pin centre
+to tie centre along x and y (Manhattan), so that the shared net stays a
+short local wire along the pin edge. In A0 the tied pins of one macro span
+at most 9.1 um along its edge.
+
+The global placement stage first gives each constant input its own tie. It
+then groups the constant pins of each macro and polarity along the pin edge,
+in groups of at most 64 pins that span at most 22 um, and keeps one tie for
+each group, in front of the pin edge at the middle of the group. Its report
+gives the pins, span and reach of each shared tie. The floorplan check holds
+each tie cell on macro pins of the final database to the pins of one macro,
+to 64 pins and to 12 um. Table 30 gives the constant macro pins of A0 and
+the tie cells that D1 is expected to have on them.
+
+Table 30. Constant macro pins.
+
+======================  =====  =========================  ========  =======  =======================
+Macros                  Count  Constant pins a macro      Polarity  A0 ties  D1 ties
+======================  =====  =========================  ========  =======  =======================
+``fakeregfile_128x64``  4      64 (``wmask_in``)          high      256      4
+``fakeregfile_64x64``   3      64 (``wmask_in``)          high      192      3
+``fakeregfile_32x46``   3      46 (``wmask_in``)          high      138      3
+several macros          --     a few (``wdata_in``)       low       21       about 6, one a macro
+total                   --     --                         --        607      about 16
+======================  =====  =========================  ========  =======  =======================
+
+The shared ties remove about 590 cells of 0.0437 um2, 25.8 um2 in all. On
+D1's final database of run d1-3, 16 tie cells drive the 607 constant macro
+pins, at most 64 each, and the farthest pin lies 10.1 um from its tie. The
+logic keeps 64 ties of its own, one in each of the 50 spare clusters and
+14 on constant logic inputs.
+
+19.9 Size
+---------
+
+D1 is estimated at about 55,000 placed cells, counted without taps, fill and
+decap. Table 31 gives the derivation from A0's measured count.
+
+Table 31. Placed-cell estimate.
+
+===========================================  ===============
+Item                                         Cells
+===========================================  ===============
+A0, final database of run r18                55,328
+shared macro ties (607 become about 16)      about -590
+the two changes of section 18                at most +60
+D1                                           about 54,800
+===========================================  ===============
+
+A0's cells average 0.17 um2 (9,486.6 um2 over 55,328 cells in run r18), so
+54,800 cells come to about 9,400 um2, the cell area that the outline of
+Table 26 assumes. The planned ratio of section 17.1 (8,400 um2 for about
+45,000 placed cells, 0.187 um2 a cell) does not apply, and it would read
+that area as only about 50,400 cells. The floorplan check reads about 55,000
+as 49,500 to 60,500, within 10%, as it reads A0's about 50,000 as 45,000 to
+55,000. D1's final database of run d1-3 holds 55,764 placed cells.
+
+19.10 Repair of long nets
+-------------------------
+
+A0's worst setup path at SS (+12.6 ps, run r13) starts at the context ring's
+read register ``u_context_ring/s15_word[87]``, where a minimum-size RVT
+inverter (``INVx1``) drives 14.4 fF into the reply unit at a slew of 224 ps.
+D1's repair must size the driver of each long net rather than leave a
+minimum-size cell on it. D1's run records give the worst setup path at SS
+and the worst hold path at FF of the final database. In
+run d1-3 the placement stage upsized 20 of the 552 minimum-size drivers of
+nets longer than 25 um, those on paths within 100 ps of failing. The worst
+setup path at SS (+7.2 ps) runs from ``inst_ready`` through two hold
+buffers of the input to the enable of the install queue's skid gate, whose
+clock leaves the trunk on another branch. The worst hold path at FF
+(+0.8 ps) is a scan hop in the SipHash unit into a register behind one of
+the three clock-slew buffers of the ECO round. Both are given in full in
+the run records.
+
+19.11 Checks
+------------
+
+D1's function is B0's, so its testbench, coverage and mutants are B0's
+patched testbench run on D1's netlists. The sign-off command checks D1 as
+the level ``iasi_scr_d1`` against its locked limits.
+
+The project's own checks are A0's with D1's targets, and the floorplan check
+also covers D1's tie cells and clock taps. Signal routing stays on M2 to M7
+and clock routing on M5 to M7, no wire lies above M7, and the supply pins
+are on M7. The hand-off name check is added for D1. It reads D1's views together with A0's, and again with B0's (LEF, Liberty,
+netlist and GDS), and fails on a cell, module or layout structure name that
+occurs in both. A0 and B0 are two revisions of one cell and share its name,
+and no parent holds both, so they are not read together. Table 32 lists the
+checks, with the failing case that each must catch where it has one.
+
+Table 32. Project checks of D1.
+
+==============================  ==================================  ==================================================  =====
+Check                           Run by                              Failing case                                        Rule
+==============================  ==================================  ==================================================  =====
+scan shift through every chain  scan shift on the final database    one chain cut                                       16.4
+four-state reset run            four-state run on B0's sources      a control register without reset                    12.2
+utilization, aspect ratio       ``make check-floorplan-d1-final``   --                                                  19.1
+SLVT share, at most 35%         ``make check-floorplan-d1-final``   --                                                  17.1
+spare cells                     ``make check-floorplan-d1-final``   --                                                  19.7
+placed cells                    ``make check-floorplan-d1-final``   --                                                  19.9
+pin edges and ranges            ``make check-floorplan-d1-final``   ring pins on the north edge                         19.2
+macro rows and orientation      ``make check-floorplan-d1-final``   a key macro mirrored (MX)                           19.3
+tie cells                       ``make check-floorplan-d1-final``   two macros on one tie, a tie 30 um from its pins    19.8
+clock taps                      ``make check-floorplan-d1-final``   --                                                  19.6
+routing layers                  ``make check-floorplan-d1-final``   --                                                  19.11
+trunk skew, SS and FF           ``make d1-trunk-skew``              a tap buffer swapped to a weaker master             19.6
+port registers                  sign-off clocks check               --                                                  19.6
+hand-off names                  ``make handoff-names``              A0's views beside a copy of themselves              19.11
+==============================  ==================================  ==================================================  =====
+
+The failing cases of the floorplan check run with
+``make check-floorplan-d1-bad`` (pins and orientation) and
+``make check-floorplan-d1-ties-bad``, that of the trunk skew with
+``make d1-trunk-skew-bad``, and that of the hand-off names with
+``make handoff-names-bad``, which also stops the check on views without a
+netlist.

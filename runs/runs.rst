@@ -87,6 +87,14 @@ bccaa12, ``SIGNOFF PASS``), and ``signoff run signoff/iasi_scr_b0.toml
 PASS``, with the exception list of commit 1bf2938). The record check
 compares later runs with it.
 
+Runs d1-1 to d1-3 build D1 in build/d1 of the working checkout at D1's
+pinned six threads (runs/d1_closure.rst). d1-1 (``*``) ran the flow of
+commit 27342ea to placement and stopped at the clock tree stage; its hold
+column is empty because the clocks are ideal there. d1-2 ran the flow of
+commit 2acb9cc from placement to sign-off, and d1-3 repeated the ECO round
+of commit 5796d31 on d1-2's routed database. The setup and hold of d1-2
+and d1-3 are sign-off's, the hold of d1-2 in mode ``shift`` at TT.
+
 Table 1. Runs.
 
 ==========  ========  ==================  =========  =========  ========  ========  =====  =========  ======  ===================
@@ -143,4 +151,7 @@ b0-27       49aaeed   B0 sign-off         +12.6      0.0        +0.63     --    
 b0-28       1bf2938   B0 sign-off         +12.6      0.0        +0.63     --        0      --         --      b0_eco
 r18         1bf2938*  sign-off            +12.6      0.0        +0.45     0         0      9,486.6    55,328  release
 b0-29       1bf2938   B0 sign-off         +12.6      0.0        +0.63     --        0      --         --      release
+d1-1        27342ea*  D1 placement        +5.6       0.0        --        --        --     --         49,420  d1_closure
+d1-2        2acb9cc   D1 sign-off         +9.4       0.0        -3.2      0         0      9,526.4    55,733  d1_closure
+d1-3        5796d31   D1 sign-off         +7.2       0.0        +0.84     0         0      9,528.8    55,764  d1_closure
 ==========  ========  ==================  =========  =========  ========  ========  =====  =========  ======  ===================

@@ -1,10 +1,10 @@
 # Iasi-SCR
 
-Iasi-SCR is a per-VIP SYN-cookie responder for one 800G ingress pipe of a load-balancing switch. It takes one parsed IPv4/TCP header every cycle at 1.2 GHz, answers SYNs to a VIP with a SipHash-1-3 cookie under a per-VIP token-bucket meter, validates returning ACKs, and queues an install record for each new flow. It is one flat ASAP7 block with 16 SRAM macros and about 55,000 placed cells, built from hand-written SystemVerilog through OpenROAD-flow-scripts synthesis and the project's own Tcl stages. A0 is the first stepping. B0 is a metal-only change of A0 built from its placed spare cells.
+Iasi-SCR is a per-VIP SYN-cookie responder for one 800G ingress pipe of a load-balancing switch. It takes one parsed IPv4/TCP header every cycle at 1.2 GHz, answers SYNs to a VIP with a SipHash-1-3 cookie under a per-VIP token-bucket meter, validates returning ACKs, and queues an install record for each new flow. It is one flat ASAP7 block with 16 SRAM macros and about 55,000 placed cells, built from hand-written SystemVerilog through OpenROAD-flow-scripts synthesis and the project's own Tcl stages. A0 is the first stepping. B0 is a metal-only change of A0 built from its placed spare cells. D1 is the same function as B0 hardened again, as the cell `iasi_scr_d1`, for a second slot about twice as long as it is high, with its own outline, pins, grid, clock trunk, shared tie cells and hand-off names.
 
 ![routed layout of A0, run r13](runs/layout_r13.png)
 
-A0 and B0 pass sign-off. Run r18 is `make signoff` on a fresh clone of commit 1bf2938 in an empty build folder, and its `signoff run` ends `SIGNOFF PASS` for `iasi_scr` and for `iasi_scr_b0`, in modes `func` and `shift` at every corner, with the locked limits compared, and so does `signoff run --release` on both (runs/release.rst). A0's database is the same file as in runs r16 and r17. B0 signs off with the frozen check's exception list (signoff/iasi_scr_b0.except.toml): 99 nets whose every difference on V0 and M1 is a new VIA12 inside a pin of the net, a removed VIA12 inside its pin, or a removed VIA12 whose M1 enclosure is drawn again with the same box, a list generated from the change's own record and compared with the committed one in every `make signoff`. The check compares each net's vias as objects, so it sees those nets although the M1 mask is A0's; the layer comparison of the two GDS files finds no layer below V1 differing and fails on an M1 shape added to a listed net. The project's own floorplan check fails on one target, 55,328 placed cells against about 50,000.
+A0 and B0 pass sign-off. Run r18 is `make signoff` on a fresh clone of commit 1bf2938 in an empty build folder, and its `signoff run` ends `SIGNOFF PASS` for `iasi_scr` and for `iasi_scr_b0`, in modes `func` and `shift` at every corner, with the locked limits compared, and so does `signoff run --release` on both (runs/release.rst). A0's database is the same file as in runs r16 and r17. B0 signs off with the frozen check's exception list (signoff/iasi_scr_b0.except.toml): 99 nets whose every difference on V0 and M1 is a new VIA12 inside a pin of the net, a removed VIA12 inside its pin, or a removed VIA12 whose M1 enclosure is drawn again with the same box, a list generated from the change's own record and compared with the committed one in every `make signoff`. The check compares each net's vias as objects, so it sees those nets although the M1 mask is A0's; the layer comparison of the two GDS files finds no layer below V1 differing and fails on an M1 shape added to a listed net. The project's own floorplan check fails on one target, 55,328 placed cells against about 50,000. D1 passes sign-off in run d1-3 (commit 5796d31): `SIGNOFF PASS iasi_scr_d1` with its row of runs/signoff.csv recorded, and its own checks pass (runs/d1_closure.rst). A0 and B0 are checked against the 2.0% IR limit now locked for every level, and A0's and B0's final databases and layouts stay release 1.2's (`make levels-unchanged`).
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -18,7 +18,7 @@ A0 and B0 pass sign-off. Run r18 is `make signoff` on a fresh clone of commit 1b
 | slew at SS | 320 ps | 254 ps worst | r15, 6e0f22e |
 | port registers from the mean clock arrival | 41.7 ps (5%) | 18.3 ps | r15, 6e0f22e |
 | tap-to-tap skew of the core trunk | 15 ps | 15.4 ps SS, 13.2 ps FF (final parasitics) | r15, 6e0f22e |
-| static IR drop | 3% | 1.69% VDD, 1.67% VSS | r15, 6e0f22e |
+| static IR drop | 2.0% | 1.69% VDD, 1.67% VSS (measured against the earlier 3% limit) | r15, 6e0f22e |
 | DRC, LVS, routing | pass | pass (router: 0 violations) | r15, 6e0f22e |
 | RTL random comparison, equivalence | pass | pass | r15, 6e0f22e |
 | power on the bench workload | -- | 146.6 mW | r15, 6e0f22e |
@@ -38,6 +38,19 @@ A0 and B0 pass sign-off. Run r18 is `make signoff` on a fresh clone of commit 1b
 | B0 cells added, removed, moved, resized | 0 | 0 (99 nets rerouted) | b0-29 (r18), 1bf2938 |
 | B0 frozen check | pass | pass, with 99 nets on the generated exception list (248 new VIA12 inside pins, 120 removed inside pins, 77 removed with the enclosure drawn again) | b0-29 (r18), 1bf2938 |
 | B0 sign-off | `SIGNOFF PASS`, `--release` | `SIGNOFF PASS`, `--release` passes | b0-29 (r18), 1bf2938 |
+| D1 die area | 38,600 to 40,200 um2 | 39,363.7 um2 (280.368 x 140.400 um, core aspect 2.03) | d1-3, 5796d31 |
+| D1 utilization including spares | 47% to 49% | 48.3% | d1-3, 5796d31 |
+| D1 placed cells | about 55,000 | 55,764, of which 16 tie cells on the 607 constant SRAM pins | d1-3, 5796d31 |
+| D1 setup at SS, hold at FF | 0 ps | +7.2 ps, +0.8 ps | d1-3, 5796d31 |
+| D1 tap-to-tap skew of the trunk | 15 ps | 9.8 ps SS, 5.4 ps FF (final parasitics) | d1-3, 5796d31 |
+| D1 port registers from the mean clock arrival | 41.7 ps (5%) | 21.4 ps | d1-3, 5796d31 |
+| D1 clock-pin slew at TT | 60 ps | 56.3 ps | d1-3, 5796d31 |
+| D1 static IR drop | 2.0% | 1.48% VDD, 1.78% VSS | d1-3, 5796d31 |
+| D1 power on the bench workload | -- | 147.2 mW | d1-3, 5796d31 |
+| D1 SLVT share, spares | at most 35%; about 2%, 25 um | 11.3%; 2.10%, 22.1 um | d1-3, 5796d31 |
+| D1 scan chains shift, four-state reset run | pass | 17 chains pass, pass | d1-3, 5796d31 |
+| D1 hand-off names against A0's and B0's | distinct | distinct | d1-3, 5796d31 |
+| D1 sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` | d1-3, 5796d31 |
 
 Runs r16 (e40a8fc), r17 (49aaeed) and r18 (1bf2938), the release runs, gave the same A0 figures wherever their sign-off reports state them: slack, power, VDD IR drop, port-register skew, coverage, mutants, the bench figures, areas and the cell count. Timing, power and IR figures rest on the SRAMs' typical-only views and are estimates. Every run has a row in runs/runs.rst and a record beside it.
 
@@ -45,18 +58,23 @@ Runs r16 (e40a8fc), r17 (49aaeed) and r18 (1bf2938), the release runs, gave the 
 
 Closed: the specification, interface and integration documents and the review table; the reference model and its bench cases; the RTL of every unit with all 16 SRAMs at size, frozen at 2cad036 with one recorded change (97b8a17, the reply MSS decoded in cycle 17, from a sign-off report); the testbench; constraints for modes `func` and `shift`; the whole flow from synthesis through the fixed outline, the power grid with its macro grids, spares, placement, scan stitching, the clock tree with the designed trunk, global and detailed routing, a timing ECO round that reroutes only the changed nets, fill, extraction, GDS and the hand-off views; the scan shift simulation and the four-state reset run on the final database; A0's sign-off (`SIGNOFF PASS`, runs r13, r14 and r15); B0's slew (run b0-5) and setup (runs b0-10 and b0-23), closed by building its comparison beside the registers and joining it after A0's admission gate; B0's RTL, model and testbench patches, its bench, coverage and mutants, and its equivalence to the changed RTL; B0's base layers, closed by routing the changed nets with every other wire held and the routed pins shrunk to where a via fits inside them, and by mending the corner spacing faults that this routing leaves against held wires with short extensions of the changed nets' line ends (runs b0-26 and b0-27, runs/b0_eco.rst, section 10); B0's sign-off (`SIGNOFF PASS` and `--release`, runs b0-28 and b0-29), with the frozen check's exception list generated from the change's record of V0 and M1 (runs/b0_eco.rst, section 11); the layer comparison script and the spare-cell map.
 
+Closed for D1: its section of the specification (section 19) and its rows of the review table; the level-aware flow, in which D1 takes A0's stages with its own outline and macro rows, pin edges, shared tie cells, long-net drivers, eight-tap trunk and ECO hooks; its sign-off (`SIGNOFF PASS`, run d1-3); its own checks (floorplan with its failing cases, trunk skew with its failing case, scan shift, reset run, hand-off names with their failing case); its hand-off views under the cell name `iasi_scr_d1` (`make views-d1`) and its section of the integration notes.
+
 Open (placed cells also stand in signoff/pending with their figure):
 - Placed cells: 55,328 against about 50,000. They are what the function, scan, the clock trees and hold repair need (specification, section 17.1), so nothing is padded or cut. Of them, 621 are tie cells, one for each constant input, 607 of them on SRAM inputs (run r17's final database); sharing ties among the pins of one SRAM would change A0's placement and needs a closure run of its own.
 - The trunk's tap-to-tap skew is 15.4 ps at SS on the final parasitics, against the specification's 15 ps. Sign-off's port-register skew passes with 18.3 ps against 41.7 ps.
 - B0's exception list lets the frozen check pass every change of a listed net's wiring on V0 and M1. That no such change alters the masks rests on the generator, which lists a net only when each of its differences is an allowed kind, and on the layer comparison of the GDS (`make compare-layers`), which fails on an M1 shape added to a listed net (`make compare-layers-bad`); the generator reads the databases, not the GDS.
 
-There is one level, so flat timing across a hierarchy does not apply.
+- D1's clock tree stage is not bit-repeatable: the release run's D1 part gave two hold buffers at the core's west edge the other orientation than run d1-2 from the same placed database, so its later databases differ from d1-3's and its own sign-off stands for them. A0's tree stage did the same once, and its next run gave release 1.2's database. The cause was not found.
+- Release 1.3, `make signoff` on a fresh clone building A0, B0 and D1 with `signoff run --release` on each, is not recorded yet (runs/release.rst holds release 1.2).
+
+Each level is flat, and D1 is a separate cell rather than a partition of A0, so flat timing across a hierarchy does not apply.
 
 ## Release
 
 Release 1.2 is commit 3654f72, which carries runs/release.rst for run r18, `make signoff` on a fresh clone of commit 1bf2938 in an empty build folder. A0 and B0 are signed off: `SIGNOFF PASS` for each in the make and under `signoff run --release`, with the locked limits compared. A0's database is the same file as in releases 1.0 and 1.1, and B0's ECO database (run b0-29) the same file as release 1.1's (run b0-27); what changed is B0's sign-off configuration, which now includes the generated exception list of the frozen check. Release 1.1 (commit 83ed240, run r17) had B0 open on that item, and release 1.0 (commit c86487c, run r16) a B0 whose M1 differed from A0's in 118 shapes; release 1.2 replaces both. runs/release.rst gives each verdict.
 
-The hand-off views of each stepping (`make views`, `make views-b0`): GDS, LEF, the netlist, SPEF of the slow and fast corners, the SDC of modes `func` and `shift`, and one Liberty view a corner. doc/integration.rst says what the parent does with each, and holds the pin map, clocks, port budgets, supply pins and IR assumptions, the spare-cell map and B0's differences.
+The hand-off views of each level (`make views`, `make views-b0`, `make views-d1`): GDS, LEF, the netlist, SPEF of the slow and fast corners, the SDC of modes `func` and `shift`, and one Liberty view a corner. D1's views name the cell `iasi_scr_d1` throughout, so that a parent can read them beside B0's. doc/integration.rst says what the parent does with each, and holds the pin map, clocks, port budgets, supply pins and IR assumptions, the spare-cell map, B0's differences and D1's section.
 
 ## Use
 
@@ -64,10 +82,16 @@ The project needs the `signoff` command installed on the machine, with OpenROAD,
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model check, four-state reset run, `signoff` function checks of A0 (bench, coverage, mutants) and B0's bench, the failing cases of B0's gate count and exception-list generator, the flow to detailed placement with its constraint, early sign-off, floorplan and feed-point checks |
+| `make ci` | the test command. A0: model check, four-state reset run, `signoff` function checks (bench, coverage, mutants), the flow to detailed placement with its constraint, early sign-off, floorplan and feed-point checks. B0: synthesis, its bench, the failing cases of its gate count and exception-list generator. D1, beside A0: the flow to detailed placement from B0's netlist, its feed-point check, `signoff run --early` and the floorplan check with its two failing cases |
 | `make place`, `make cts`, `make route_global`, `make route`, `make eco`, `make final`, `make views` | the flow to a stage, restarting from the first stage whose inputs changed |
-| `make signoff` | every stage to GDS and the views, `signoff run` in full, the project's own checks of the final database (scan shift, four-state reset run, utilization, SLVT share, spares, placed cells, floorplan targets), then B0: its synthesis, ECO, views, `signoff run`, scan shift, the layer comparison with A0 and its failing cases, and the exception list generated again against the committed one |
+| `make signoff` | every stage to GDS and the views, `signoff run` in full, the project's own checks of the final database (scan shift, four-state reset run, utilization, SLVT share, spares, placed cells, floorplan targets), then B0: its synthesis, ECO, views, `signoff run`, scan shift, the layer comparison with A0 and its failing cases, the exception list generated again against the committed one, and A0's and B0's databases and layouts against release 1.2's; D1 (`make signoff-d1-all`) runs beside them, and the hand-off names of the three levels are compared last |
 | `make b0-sources`, `make b0`, `make signoff-b0` | B0's patched sources, its ECO on A0's final database, and its sign-off |
+| `make d1-place`, `make d1-cts`, `make d1-route_global`, `make d1-route`, `make d1-final`, `make views-d1` | D1 in build/d1 from B0's netlist, at its pinned six threads, to a stage and to its views |
+| `make signoff-d1-all` | D1's final database, views, feed-point check, `signoff run`, scan shift, reset run, floorplan check and trunk skew with its failing case |
+| `make check-floorplan-d1`, `make check-floorplan-d1-bad`, `make check-floorplan-d1-ties-bad`, `make d1-trunk-skew`, `make d1-trunk-skew-bad` | D1's floorplan targets on a database (`D1_ODB`, `D1_FINAL=1` on the final one), their failing cases, and the trunk skew at SS and FF |
+| `make handoff-names`, `make handoff-names-bad` | D1's LEF, Liberty, netlist and GDS views read with A0's and with B0's, failing on a name in two levels |
+| `make levels-unchanged` | A0's and B0's final databases and layouts compared with release 1.2's |
+| `make d1-power-sources`, `make d1-pin-map RUN=...`, `make d1-spare-map RUN=...`, `make d1-image` | D1's IR feed points, its tables of the integration notes and its layout picture |
 | `make scan-shift CHECKED_ODB=...` | scan shift simulation through every chain of a database |
 | `make power-sources` | regenerate the IR feed points from the grid stage |
 | `make model` | regenerate the bench cases from the reference model |
@@ -75,4 +99,4 @@ The project needs the `signoff` command installed on the machine, with OpenROAD,
 | `make b0-except-check`, `make b0-except-record`, `make b0-except-bad` | B0's exception list of the frozen check generated from the change's record: compared with signoff/iasi_scr_b0.except.toml (fails on a difference or a net left off), copied over it, and the generator's failing cases on a small record |
 | `make spare-map RUN=...`, `make pin-map RUN=...` | regenerate the spare-cell map and the pin tables of the integration notes from a final database |
 
-`THREADS` (default 8) pins the thread count of every tool.
+`THREADS` (default 8) pins the thread count of every tool of A0 and B0. D1's stages run at six threads whatever `THREADS` is, so that its runs repeat.
