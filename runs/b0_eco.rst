@@ -414,7 +414,7 @@ b0-10    enclosures kept clear of new vias     +12.5 ps    +0.7 ps    118     pa
 9 Runs b0-11 to b0-23: held wires
 =================================
 
-Run r16 rebuilt A0 from a fresh clone (runs/release.rst). Run b0-11 ran
+Run r16 rebuilt A0 from a fresh clone (runs/release_1.2.rst). Run b0-11 ran
 the script of commit 9999cd3 on its final database and repeated run b0-10:
 setup +12.5 ps at SS, hold +0.7 ps at FF, and 96 items under sign-off's
 frozen layer/M1. The first item it lists, a VIA12 of ``_0775_`` at
@@ -486,7 +486,7 @@ The trials ran on run r16's databases at four to eight threads:
 
 Commit 27b1fe0 took B0's ECO back to the routing of commit 9999cd3, which
 passes every check but the frozen M1, and the release carries it (run
-b0-23, runs/release.rst). The held-wire scripts stand in commit e50384c.
+b0-23, runs/release_1.2.rst). The held-wire scripts stand in commit e50384c.
 
 Table 6. B0 runs b0-11 to b0-23 on run r16's databases.
 
@@ -588,7 +588,7 @@ a via, although neither changes the M1 mask. That item now stands in
 signoff/pending as a ``tool:`` row, with the layer comparison in its place.
 
 Run b0-27 is the B0 part of the release run r17 (``make signoff`` on a
-fresh clone of commit 49aaeed, runs/release.rst), whose A0 database is
+fresh clone of commit 49aaeed, runs/release_1.2.rst), whose A0 database is
 the same file as run r16's. Its ECO log gave every figure of b0-26. Its sign-off in the make:
 
 .. code-block:: text

@@ -1,37 +1,49 @@
 .. ----------------------------------------------------------------------
 .. release.rst
-.. Release 1.2: the release run and what it hands over
+.. Release 1.3: the release run and what it hands over
 .. ----------------------------------------------------------------------
 
 ==================================
-Release 1.2: run r18 and hand-off
+Release 1.3: run r19 and hand-off
 ==================================
 
-Release 1.2 is the commit that adds this record. Run r18 is ``make signoff
-THREADS=8`` on a fresh clone of commit 1bf2938 in an empty build folder,
-with the locked limits beside the clone, and took 116 minutes. Its A0
-final database is the same file as that of runs r16 and r17, and its B0
-part (run b0-29) made an ECO database that is the same file as that of
-runs b0-27 and b0-28. What is new is B0's sign-off configuration, which
-includes the frozen check's exception list generated from the change's
-record (runs/b0_eco.rst, section 11). Between commit 1bf2938 and the
-commit of this record only the documents and the run records changed.
+Release 1.3 is the commit that adds this record. Run r19 is ``make signoff
+THREADS=8`` on a fresh clone of commit 5796d31 in an empty build folder,
+with the locked limits beside the clone, and took 131 minutes. It built A0
+and B0 and, beside them, D1 from B0's netlist at D1's pinned six threads.
+The clone was brought to commit 453d19e, which adds D1's row of
+runs/signoff.csv and changes nothing else, before D1's sign-off step ran.
+Between commit 453d19e and the commit of this record only the documents
+and the run records changed.
 
-A0
-==
-
-``signoff run`` of A0 in the make ended:
+``make signoff`` ended with an error (exit 2) for one reason, A0's
+placed-cell count, which stands in signoff/pending. Every sign-off run in
+the make passed:
 
 .. code-block:: text
 
    SIGNOFF PASS iasi_scr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS iasi_scr_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS iasi_scr_d1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Setup +12.6 ps at SS, hold +0.45 ps at FF, 146.6 mW on the bench
-workload, DRC, LVS and routing clean, equivalence and the RTL comparison
-passed, with the locked limits compared. The project's own checks of the
-final database: the scan shift passed through 17 chains of 13,054 flops,
-the four-state reset run passed, and the floorplan check failed on one
-target, which makes ``make signoff`` end with an error (exit 2):
+A0 and B0
+=========
+
+A0's and B0's final databases are the same files as in release 1.2, and
+their layouts the same but for the GDS timestamps:
+
+.. code-block:: text
+
+   build/flow/final.odb: OK
+   build/b0/final.odb: OK
+   GDS DIGEST MATCH: 2 layouts as in runs/release_1.2_digests.txt
+   gds_digest failed on the layout with a moved cell as expected
+
+Their figures are release 1.2's: setup +12.6 ps at SS for both, hold
++0.45 ps (A0) and +0.63 ps (B0) at FF, 146.6 mW on the bench workload.
+What is new is the IR limit, now 2.0% for every level, which both meet
+with 1.69% on VDD and 1.67% on VSS. A0's own checks give the same lines as
+in release 1.2, with the one failure of the placed-cell target:
 
 .. code-block:: text
 
@@ -39,82 +51,95 @@ target, which makes ``make signoff`` end with an error (exit 2):
    RESET XCHECK PASS: 20 control outputs known in 1087 samples after reset
    FAIL 55328 placed cells where about 50,000 are planned
 
-B0
+B0's own checks pass as in release 1.2: scan shift, ``BASE LAYERS MATCH``
+and the failing cases of the layer comparison, the exception list
+generated again (99 nets listed, none left off) and equal to the committed
+one, and the gate count of each change (30 and 22 spare cells).
+
+D1
 ==
 
-Run b0-29 is B0's change with the script of commit 1bf2938. Its ECO log
-gives the figures of b0-27 (91 nets routed with every other wire held,
-7 tie nets pruned, 25 corner spacing faults mended, none left) and the
-record of V0 and M1 holds 99 nets. Its sign-off in the make:
+D1's part of the run (d1-4 in the runs table, r19 below) repeated run d1-3's flow from the same placed
+database, but its clock tree stage gave two hold buffers at the core's west
+edge the other orientation, so its later databases differ from d1-3's
+(runs/d1_closure.rst, section 4). Its own sign-off in the make:
 
 .. code-block:: text
 
-   PASS  frozen       10 of 10 items passed
-         note: layer/M1: frozen.except allows 99 changes
-   SIGNOFF PASS iasi_scr_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS iasi_scr_d1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Setup +12.6 ps at SS and hold +0.63 ps at FF. Slew, equivalence, the RTL
-comparison, gate-level simulation, bench, coverage, mutants, DRC, LVS,
-routing, IR drop, the lock, the record and the goals pass. No cell was
-added, removed, moved or resized, and sign-off counts 99 nets rerouted;
-52 of 1,568 spare cells are used. The project's own checks of B0 in the
-make:
+Table 1 gives its figures beside those of run d1-3, against which sign-off's
+record check compared them (within 2%, a slack within 2% of the period).
+
+Table 1. D1 in runs d1-3 and r19.
+
+=======================================  ============  ============
+Figure                                   d1-3          r19
+=======================================  ============  ============
+setup at SS                              +7.2 ps       +9.6 ps
+hold at FF                               +0.84 ps      +0.87 ps
+worst hold, mode ``shift`` (TT)          +9.2 ps       +9.2 ps
+clock-pin slew at TT (limit 60 ps)       56.3 ps       56.3 ps
+port registers from the mean (41.7 ps)   21.4 ps       21.4 ps
+static drop VDD, VSS                     1.48%, 1.78%  1.48%, 1.78%
+power on the bench workload              147.2 mW      147.2 mW
+placed cells                             55,764        55,765
+utilization including spares             48.3%         48.3%
+tap-to-tap skew, SS and FF               9.8, 5.4 ps   9.8, 5.4 ps
+=======================================  ============  ============
+
+D1's own checks in the make:
 
 .. code-block:: text
 
-   SCAN SHIFT PASS: 17 chains, 13054 flops, 1592 edges at 10 ns
-   BASE LAYERS MATCH
-   compare_layers failed on the moved cells, on the missing layout and on an M1 shape on a net of B0's exception list, and passed the added wire, as expected
-   PASS: the generated list equals signoff/iasi_scr_b0.except.toml
-   nets differing on V0 and M1: 99; listed: 99; left off: 0
-   PASS change 2: 22 spare cells (1 flops), at most 30
-   PASS change 1: 30 spare cells (0 flops), at most 30
+   SCAN SHIFT PASS: 17 chains, 13057 flops, 1592 edges at 10 ns
+   RESET XCHECK PASS: 20 control outputs known in 1087 samples after reset
+   Tie cells: 16 on macro pins (607 pins, at most 64 a cell, farthest 10.1 um), 64 on logic
+   check_floorplan: all targets met
+   TRUNK SKEW PASS: tap to tap skew 9.8 ps at the slow corner against 15.0 ps
+   TRUNK SKEW PASS: tap to tap skew 5.4 ps at the fast corner against 15.0 ps
+   TRUNK SKEW FAIL: tap to tap skew 139.9 ps at the slow corner against 15.0 ps
+   clock_trunk_report failed on the weakened tap as expected
+   HANDOFF NAMES DISTINCT: 2 levels, 2 cell and module names and 4 library names, each in one level
+   HANDOFF NAMES DISTINCT: 2 levels, 2 cell and module names and 4 library names, each in one level
 
-The 99 listed nets differ on V0 and M1 by 248 new VIA12 inside pins of
-their nets, 120 removed VIA12 that lay inside their pins, and 77 removed
-VIA12 whose enclosures are drawn again with the same box (counted by net).
+The two name checks read D1's views with A0's and with B0's.
 
 Release bars
 ============
 
-``signoff run --release`` on A0's final database of run r18:
+``signoff run --release`` on each level's final database, each with its
+own output folder. D1's ran in the clone of run r19 on its D1 database.
+A0's and B0's ran in the working build on the same database files (the
+checksums of runs/release_1.2_digests.txt), since the clone's own build was
+busy with the make:
 
 .. code-block:: text
 
    SIGNOFF PASS iasi_scr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-``signoff run --release`` on B0's database of run b0-29:
-
-.. code-block:: text
-
    SIGNOFF PASS iasi_scr_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS iasi_scr_d1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Under the release bars an open item fails, and neither stepping has one:
-both are signed off. B0 goes out from its routed database of run b0-29.
+Under the release bars an open item fails, and no level has one. The
+placed-cell target of A0 is the project's own check, not sign-off's, and
+stays in signoff/pending with its figure.
 
 Hand-off
 ========
 
-``make views`` and ``make views-b0`` write, for each stepping, the GDS, the
-LEF abstract, the netlist, SPEF of the slow and fast corners, the SDC of
-modes ``func`` and ``shift`` and one Liberty view a corner, each corner
-written in a session of its own. Both ran in run r18, A0's on its final
-database and B0's on that of run b0-29; the fast Liberty view gives
-``res_valid`` 262 ps from the clock at its smallest load and the slow one
-459 ps; the Liberty views of both steppings are the same files as in run
-r17. The Iasi-SCR integration notes say what the parent does with each,
-and give the pin map, clocks, port budgets, supply pins and IR assumptions,
-the spare-cell map and B0's differences.
+``make views``, ``make views-b0`` and ``make views-d1`` ran in run r19. Each
+writes the GDS, the LEF abstract, the netlist, SPEF of the slow and fast
+corners, the SDC of modes ``func`` and ``shift`` and one Liberty view a
+corner, each corner in a session of its own. A0's and B0's views come from
+release 1.2's databases. D1's views, from run r19's D1 database, name the
+cell ``iasi_scr_d1`` in every file. The Iasi-SCR integration notes give
+D1's outline, pin map, clocks, supply pins and feed assumptions, port
+budgets, spare-cell map and differences in section 10, with the generated
+tables of run d1-3, whose pins, straps and spares are placed as in r19.
 
-Releases 1.1 and 1.0
-====================
+Earlier releases
+================
 
-Release 1.1 (commit 83ed240) carried run r17: the same A0, signed off,
-and B0's run b0-27, the same B0 database, whose sign-off was open on the
-frozen check's layer/M1 item (99 nets), then kept as a ``tool:`` row with
-the layer comparison in its place, so ``--release`` failed on it.
-Release 1.0 (commit c86487c) carried run r16: the same A0, signed off, and
-B0's run b0-23 with the routing of commit 9999cd3, whose M1 differed from
-A0's in 118 merged shapes where new VIA12 enclosures reached past their
-pins. Its B0 sign-off was open on the same frozen item, then not a
-``tool:`` row, since the mask itself differed. Release 1.2 replaces both.
+Release 1.2 (commit 3654f72, run r18) carried the same A0 and B0, both
+signed off against the earlier 3% IR limit, and no D1; its record is
+runs/release_1.2.rst.

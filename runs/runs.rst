@@ -77,7 +77,7 @@ session's own build on run r16's final database, and ``signoff run
 --record`` of B0 at five threads; its ECO database is the same file as
 b0-27's. Run r18 (``*``) is ``make signoff THREADS=8`` on a fresh clone of
 commit 1bf2938 in an empty build folder, with the locked limits beside it
-(runs/release.rst); its A0 database is the same file as run r17's, and
+(runs/release_1.2.rst); its A0 database is the same file as run r17's, and
 b0-29 is its B0 part, whose ECO database is the same file as b0-27's.
 
 runs/signoff.csv is generated: ``signoff run signoff/iasi_scr.toml --record``
@@ -93,7 +93,10 @@ commit 27342ea to placement and stopped at the clock tree stage; its hold
 column is empty because the clocks are ideal there. d1-2 ran the flow of
 commit 2acb9cc from placement to sign-off, and d1-3 repeated the ECO round
 of commit 5796d31 on d1-2's routed database. The setup and hold of d1-2
-and d1-3 are sign-off's, the hold of d1-2 in mode ``shift`` at TT.
+and d1-3 are sign-off's, the hold of d1-2 in mode ``shift`` at TT. Run r19
+(``*``) is ``make signoff THREADS=8`` on a fresh clone of commit 5796d31,
+brought to 453d19e before D1's sign-off step; b0-30 and d1-4 are its B0
+and D1 parts (runs/release.rst).
 
 Table 1. Runs.
 
@@ -154,4 +157,7 @@ b0-29       1bf2938   B0 sign-off         +12.6      0.0        +0.63     --    
 d1-1        27342ea*  D1 placement        +5.6       0.0        --        --        --     --         49,420  d1_closure
 d1-2        2acb9cc   D1 sign-off         +9.4       0.0        -3.2      0         0      9,526.4    55,733  d1_closure
 d1-3        5796d31   D1 sign-off         +7.2       0.0        +0.84     0         0      9,528.8    55,764  d1_closure
+r19         453d19e*  sign-off            +12.6      0.0        +0.45     0         0      9,486.6    55,328  release
+b0-30       453d19e   B0 sign-off         +12.6      0.0        +0.63     --        0      --         --      release
+d1-4        453d19e   D1 sign-off         +9.6       0.0        +0.87     0         0      9,528.8    55,765  release
 ==========  ========  ==================  =========  =========  ========  ========  =====  =========  ======  ===================

@@ -4,7 +4,7 @@ Iasi-SCR is a per-VIP SYN-cookie responder for one 800G ingress pipe of a load-b
 
 ![routed layout of A0, run r13](runs/layout_r13.png)
 
-A0 and B0 pass sign-off. Run r18 is `make signoff` on a fresh clone of commit 1bf2938 in an empty build folder, and its `signoff run` ends `SIGNOFF PASS` for `iasi_scr` and for `iasi_scr_b0`, in modes `func` and `shift` at every corner, with the locked limits compared, and so does `signoff run --release` on both (runs/release.rst). A0's database is the same file as in runs r16 and r17. B0 signs off with the frozen check's exception list (signoff/iasi_scr_b0.except.toml): 99 nets whose every difference on V0 and M1 is a new VIA12 inside a pin of the net, a removed VIA12 inside its pin, or a removed VIA12 whose M1 enclosure is drawn again with the same box, a list generated from the change's own record and compared with the committed one in every `make signoff`. The check compares each net's vias as objects, so it sees those nets although the M1 mask is A0's; the layer comparison of the two GDS files finds no layer below V1 differing and fails on an M1 shape added to a listed net. The project's own floorplan check fails on one target, 55,328 placed cells against about 50,000. D1 passes sign-off in run d1-3 (commit 5796d31): `SIGNOFF PASS iasi_scr_d1` with its row of runs/signoff.csv recorded, and its own checks pass (runs/d1_closure.rst). A0 and B0 are checked against the 2.0% IR limit now locked for every level, and A0's and B0's final databases and layouts stay release 1.2's (`make levels-unchanged`).
+A0, B0 and D1 pass sign-off. Run r19, the release run of release 1.3, is `make signoff` on a fresh clone in an empty build folder, and its `signoff run` ends `SIGNOFF PASS` for `iasi_scr`, `iasi_scr_b0` and `iasi_scr_d1`, in modes `func` and `shift` at every corner, with the locked limits compared, and so does `signoff run --release` on each (runs/release.rst). A0's database is the same file as in runs r16 to r18. B0 signs off with the frozen check's exception list (signoff/iasi_scr_b0.except.toml): 99 nets whose every difference on V0 and M1 is a new VIA12 inside a pin of the net, a removed VIA12 inside its pin, or a removed VIA12 whose M1 enclosure is drawn again with the same box, a list generated from the change's own record and compared with the committed one in every `make signoff`. The check compares each net's vias as objects, so it sees those nets although the M1 mask is A0's; the layer comparison of the two GDS files finds no layer below V1 differing and fails on an M1 shape added to a listed net. The project's own floorplan check fails on one target, 55,328 placed cells against about 50,000. D1 passes sign-off in run d1-3 (commit 5796d31): `SIGNOFF PASS iasi_scr_d1` with its row of runs/signoff.csv recorded, and its own checks pass (runs/d1_closure.rst). A0 and B0 are checked against the 2.0% IR limit now locked for every level, and A0's and B0's final databases and layouts stay release 1.2's (`make levels-unchanged`).
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -18,7 +18,7 @@ A0 and B0 pass sign-off. Run r18 is `make signoff` on a fresh clone of commit 1b
 | slew at SS | 320 ps | 254 ps worst | r15, 6e0f22e |
 | port registers from the mean clock arrival | 41.7 ps (5%) | 18.3 ps | r15, 6e0f22e |
 | tap-to-tap skew of the core trunk | 15 ps | 15.4 ps SS, 13.2 ps FF (final parasitics) | r15, 6e0f22e |
-| static IR drop | 2.0% | 1.69% VDD, 1.67% VSS (measured against the earlier 3% limit) | r15, 6e0f22e |
+| static IR drop | 2.0% | 1.69% VDD, 1.67% VSS | r19, 5796d31 |
 | DRC, LVS, routing | pass | pass (router: 0 violations) | r15, 6e0f22e |
 | RTL random comparison, equivalence | pass | pass | r15, 6e0f22e |
 | power on the bench workload | -- | 146.6 mW | r15, 6e0f22e |
@@ -50,7 +50,7 @@ A0 and B0 pass sign-off. Run r18 is `make signoff` on a fresh clone of commit 1b
 | D1 SLVT share, spares | at most 35%; about 2%, 25 um | 11.3%; 2.10%, 22.1 um | d1-3, 5796d31 |
 | D1 scan chains shift, four-state reset run | pass | 17 chains pass, pass | d1-3, 5796d31 |
 | D1 hand-off names against A0's and B0's | distinct | distinct | d1-3, 5796d31 |
-| D1 sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` | d1-3, 5796d31 |
+| D1 sign-off | `SIGNOFF PASS`, `--release` | `SIGNOFF PASS` (d1-3); `SIGNOFF PASS` and `--release` passes (r19, setup +9.6 ps, hold +0.87 ps) | d1-3 and r19, 5796d31 |
 
 Runs r16 (e40a8fc), r17 (49aaeed) and r18 (1bf2938), the release runs, gave the same A0 figures wherever their sign-off reports state them: slack, power, VDD IR drop, port-register skew, coverage, mutants, the bench figures, areas and the cell count. Timing, power and IR figures rest on the SRAMs' typical-only views and are estimates. Every run has a row in runs/runs.rst and a record beside it.
 
@@ -66,13 +66,12 @@ Open (placed cells also stand in signoff/pending with their figure):
 - B0's exception list lets the frozen check pass every change of a listed net's wiring on V0 and M1. That no such change alters the masks rests on the generator, which lists a net only when each of its differences is an allowed kind, and on the layer comparison of the GDS (`make compare-layers`), which fails on an M1 shape added to a listed net (`make compare-layers-bad`); the generator reads the databases, not the GDS.
 
 - D1's clock tree stage is not bit-repeatable: the release run's D1 part gave two hold buffers at the core's west edge the other orientation than run d1-2 from the same placed database, so its later databases differ from d1-3's and its own sign-off stands for them. A0's tree stage did the same once, and its next run gave release 1.2's database. The cause was not found.
-- Release 1.3, `make signoff` on a fresh clone building A0, B0 and D1 with `signoff run --release` on each, is not recorded yet (runs/release.rst holds release 1.2).
 
 Each level is flat, and D1 is a separate cell rather than a partition of A0, so flat timing across a hierarchy does not apply.
 
 ## Release
 
-Release 1.2 is commit 3654f72, which carries runs/release.rst for run r18, `make signoff` on a fresh clone of commit 1bf2938 in an empty build folder. A0 and B0 are signed off: `SIGNOFF PASS` for each in the make and under `signoff run --release`, with the locked limits compared. A0's database is the same file as in releases 1.0 and 1.1, and B0's ECO database (run b0-29) the same file as release 1.1's (run b0-27); what changed is B0's sign-off configuration, which now includes the generated exception list of the frozen check. Release 1.1 (commit 83ed240, run r17) had B0 open on that item, and release 1.0 (commit c86487c, run r16) a B0 whose M1 differed from A0's in 118 shapes; release 1.2 replaces both. runs/release.rst gives each verdict.
+Release 1.3 is the commit that adds runs/release.rst for run r19, `make signoff THREADS=8` on a fresh clone of commit 5796d31 (brought to 453d19e, which adds D1's row of runs/signoff.csv, before D1's sign-off step) in an empty build folder, 131 minutes. A0, B0 and D1 are signed off: `SIGNOFF PASS` for `iasi_scr`, `iasi_scr_b0` and `iasi_scr_d1` in the make and under `signoff run --release`, with the locked limits compared, the IR limit now 2.0% for every level. A0's and B0's final databases are the same files as in release 1.2 and their layouts the same but for the GDS timestamps (`make levels-unchanged`). D1's database of r19 differs from run d1-3's by the orientation of two hold buffers from the clock tree stage, and signs off with figures within sign-off's 2% of d1-3's (setup +9.6 ps, hold +0.87 ps). `make signoff` exits non-zero only on A0's placed-cell target, which stands in signoff/pending. Release 1.2 (commit 3654f72, run r18, runs/release_1.2.rst) carried the same A0 and B0 and no D1.
 
 The hand-off views of each level (`make views`, `make views-b0`, `make views-d1`): GDS, LEF, the netlist, SPEF of the slow and fast corners, the SDC of modes `func` and `shift`, and one Liberty view a corner. D1's views name the cell `iasi_scr_d1` throughout, so that a parent can read them beside B0's. doc/integration.rst says what the parent does with each, and holds the pin map, clocks, port budgets, supply pins and IR assumptions, the spare-cell map, B0's differences and D1's section.
 
