@@ -4,7 +4,7 @@ Iasi-SCR is a per-VIP SYN-cookie responder for one 800G ingress pipe of a load-b
 
 ![routed layout of A0, run r13](runs/layout_r13.png)
 
-A0, B0 and D1 pass sign-off. Run r19, the release run of release 1.3, is `make signoff` on a fresh clone in an empty build folder, and its `signoff run` ends `SIGNOFF PASS` for `iasi_scr`, `iasi_scr_b0` and `iasi_scr_d1`, in modes `func` and `shift` at every corner, with the locked limits compared, and so does `signoff run --release` on each (runs/release.rst). A0's database is the same file as in runs r16 to r18. B0 signs off with the frozen check's exception list (signoff/iasi_scr_b0.except.toml): 99 nets whose every difference on V0 and M1 is a new VIA12 inside a pin of the net, a removed VIA12 inside its pin, or a removed VIA12 whose M1 enclosure is drawn again with the same box, a list generated from the change's own record and compared with the committed one in every `make signoff`. The check compares each net's vias as objects, so it sees those nets although the M1 mask is A0's; the layer comparison of the two GDS files finds no layer below V1 differing and fails on an M1 shape added to a listed net. The project's own floorplan check fails on one target, 55,328 placed cells against about 50,000. D1 passes sign-off in run d1-3 (commit 5796d31): `SIGNOFF PASS iasi_scr_d1` with its row of runs/signoff.csv recorded, and its own checks pass (runs/d1_closure.rst). A0 and B0 are checked against the 2.0% IR limit now locked for every level, and A0's and B0's final databases and layouts stay release 1.2's (`make levels-unchanged`).
+A0, B0 and D1 pass sign-off. Run r19, the release run of release 1.3 (commit c68e426), is `make signoff` on a fresh clone in an empty build folder, and its `signoff run` ends `SIGNOFF PASS` for `iasi_scr`, `iasi_scr_b0` and `iasi_scr_d1`, in modes `func` and `shift` at every corner, with the locked limits compared, and so does `signoff run --release` on each (runs/release.rst). A0's database is the same file as in runs r16 to r18. B0 signs off with the frozen check's exception list (signoff/iasi_scr_b0.except.toml): 99 nets whose every difference on V0 and M1 is a new VIA12 inside a pin of the net, a removed VIA12 inside its pin, or a removed VIA12 whose M1 enclosure is drawn again with the same box, a list generated from the change's own record and compared with the committed one in every `make signoff`. The check compares each net's vias as objects, so it sees those nets although the M1 mask is A0's; the layer comparison of the two GDS files finds no layer below V1 differing and fails on an M1 shape added to a listed net. The project's own floorplan check fails on one target, 55,328 placed cells against about 50,000. D1 passes sign-off in run d1-3 (commit 5796d31): `SIGNOFF PASS iasi_scr_d1` with its row of runs/signoff.csv recorded, and its own checks pass (runs/d1_closure.rst). A0 and B0 are checked against the 2.0% IR limit now locked for every level, and A0's and B0's final databases and layouts stay release 1.2's (`make levels-unchanged`).
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -71,7 +71,7 @@ Each level is flat, and D1 is a separate cell rather than a partition of A0, so 
 
 ## Release
 
-Release 1.3 is the commit that adds runs/release.rst for run r19, `make signoff THREADS=8` on a fresh clone of commit 5796d31 (brought to 453d19e, which adds D1's row of runs/signoff.csv, before D1's sign-off step) in an empty build folder, 131 minutes. A0, B0 and D1 are signed off: `SIGNOFF PASS` for `iasi_scr`, `iasi_scr_b0` and `iasi_scr_d1` in the make and under `signoff run --release`, with the locked limits compared, the IR limit now 2.0% for every level. A0's and B0's final databases are the same files as in release 1.2 and their layouts the same but for the GDS timestamps (`make levels-unchanged`). D1's database of r19 differs from run d1-3's by the orientation of two hold buffers from the clock tree stage, and signs off with figures within sign-off's 2% of d1-3's (setup +9.6 ps, hold +0.87 ps). `make signoff` exits non-zero only on A0's placed-cell target, which stands in signoff/pending. Release 1.2 (commit 3654f72, run r18, runs/release_1.2.rst) carried the same A0 and B0 and no D1.
+Release 1.3 is commit c68e426, which carries runs/release.rst for run r19, `make signoff THREADS=8` on a fresh clone of commit 5796d31 (brought to 453d19e, which adds D1's row of runs/signoff.csv, before D1's sign-off step) in an empty build folder, 131 minutes. A0, B0 and D1 are signed off: `SIGNOFF PASS` for `iasi_scr`, `iasi_scr_b0` and `iasi_scr_d1` in the make and under `signoff run --release`, with the locked limits compared, the IR limit now 2.0% for every level. A0's and B0's final databases are the same files as in release 1.2 and their layouts the same but for the GDS timestamps (`make levels-unchanged`). D1's database of r19 differs from run d1-3's by the orientation of two hold buffers from the clock tree stage, and signs off with figures within sign-off's 2% of d1-3's (setup +9.6 ps, hold +0.87 ps). `make signoff` exits non-zero only on A0's placed-cell target, which stands in signoff/pending. Release 1.2 (commit 3654f72, run r18, runs/release_1.2.rst) carried the same A0 and B0 and no D1.
 
 The hand-off views of each level (`make views`, `make views-b0`, `make views-d1`): GDS, LEF, the netlist, SPEF of the slow and fast corners, the SDC of modes `func` and `shift`, and one Liberty view a corner. D1's views name the cell `iasi_scr_d1` throughout, so that a parent can read them beside B0's. doc/integration.rst says what the parent does with each, and holds the pin map, clocks, port budgets, supply pins and IR assumptions, the spare-cell map, B0's differences and D1's section.
 
