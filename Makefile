@@ -287,14 +287,15 @@ $(D1_VIEWS)/$(D1_CELL).gds: $(D1_STAMPS)/views
 
 views-d1: $(D1_VIEWS)/$(D1_CELL).gds
 
-# D1's cell and module names must differ from those of A0 and of B0 in
-# every view. A0 and B0 are two revisions of one cell that share its
-# name, and no parent holds both, so each is read with D1 alone.
+# D1's cell and module names must differ from those of A0, B0 and C0 in
+# every view. A0, B0 and C0 are revisions of one cell that share its
+# name, and no parent holds two of them, so each is read with D1 alone.
 handoff-names:
 	@mkdir -p $(D1_LOGS)
 	status=0; \
 	python3 scripts/check_handoff_names.py $(VIEWS) $(D1_VIEWS) 2>&1 | tee $(D1_LOGS)/handoff_names_a0.log || status=1; \
 	python3 scripts/check_handoff_names.py $(B0_VIEWS) $(D1_VIEWS) 2>&1 | tee $(D1_LOGS)/handoff_names_b0.log || status=1; \
+	python3 scripts/check_handoff_names.py $(C0_VIEWS) $(D1_VIEWS) 2>&1 | tee $(D1_LOGS)/handoff_names_c0.log || status=1; \
 	exit $$status
 
 # A0's views beside a copy of themselves must clash on the cell name, and
@@ -761,20 +762,24 @@ b0-function: $(B0)/design.json
 
 # Every level from a clean checkout to GDS and the views, then the
 # sign-off command and the project's own checks. D1 needs only B0's
-# netlist, so it is built and signed off beside A0 and B0 (its stages at
-# their pinned thread count), and the hand-off names of the three levels
-# are compared once all views exist. Each step runs even when an earlier
-# one fails, and the target fails if any did.
+# netlist and C0 only B0's sources, so each is built and signed off beside
+# A0 and B0 (their stages at their own pinned thread counts). C0's checks
+# against A0's abstract and clock arrivals, and the hand-off names of the
+# levels, follow once every level's views exist. Each step runs even when
+# an earlier one fails, and the target fails if any did.
 SIGNOFF_OUT := build/signoff/iasi_scr
 
 signoff:
-	mkdir -p $(D1_LOGS)
+	mkdir -p $(D1_LOGS) $(C0_LOGS)
 	$(MAKE) --no-print-directory b0-synth
 	status=0; \
 	$(MAKE) --no-print-directory signoff-d1-all > $(D1_LOGS)/signoff_d1_all.log 2>&1 & d1_job=$$!; \
+	$(MAKE) --no-print-directory signoff-c0-all > $(C0_LOGS)/signoff_c0_all.log 2>&1 & c0_job=$$!; \
 	$(MAKE) --no-print-directory signoff-a0-b0 || status=1; \
 	wait $$d1_job || status=1; \
-	cat $(D1_LOGS)/signoff_d1_all.log; \
+	wait $$c0_job || status=1; \
+	cat $(D1_LOGS)/signoff_d1_all.log $(C0_LOGS)/signoff_c0_all.log; \
+	$(MAKE) --no-print-directory c0-against-a0 || status=1; \
 	$(MAKE) --no-print-directory handoff-names || status=1; \
 	exit $$status
 
@@ -826,12 +831,15 @@ b0-gates-bad:
 b0-ci: $(B0)/design.json
 	signoff run signoff/iasi_scr_b0.toml -j 4 --only lock,design,bench --out build/signoff/b0_ci
 
-# B0's sources, synthesis and bench come first, because D1 starts from
-# B0's netlist. A0's checks and flow then run beside D1's, each in order
-# (A0's stages at THREADS, D1's at its own pinned count).
+# B0's sources, synthesis and bench and C0's synthesis come first,
+# because D1 starts from B0's netlist and C0 from B0's sources. A0's checks
+# and flow then run beside D1's and C0's, each in order (A0's stages at
+# THREADS, D1's and C0's at their own pinned counts), and C0's placed
+# abstract is compared with A0's once both are placed.
 ci:
-	$(MAKE) --no-print-directory -j1 model-check b0-synth b0-ci
-	$(MAKE) --no-print-directory -j2 ci-a0 ci-d1
+	$(MAKE) --no-print-directory -j1 model-check b0-synth b0-ci c0-synth
+	$(MAKE) --no-print-directory -j3 ci-a0 ci-d1 ci-c0
+	$(MAKE) --no-print-directory -j1 c0-dropin-placed c0-dropin-bad
 
 ci-a0:
 	$(MAKE) --no-print-directory -j1 reset-xcheck reset-xcheck-bad function b0-gates-bad b0-except-bad ci-flow
@@ -956,3 +964,9 @@ b0-except-bad:
 
 signoff-b0: b0
 	signoff run signoff/iasi_scr_b0.toml -j $(THREADS) --out build/signoff/iasi_scr_b0
+
+# ----------------------------------------------------------------------
+# C0 stepping
+# ----------------------------------------------------------------------
+
+include c0/c0.mk

@@ -21,12 +21,17 @@ set_wire_rc -clock -layer M5
 # Core clock trunk
 # ----------------------------------------------------------------------
 
+# A level whose SRAM clock pins have gates of their own lists them here
+# (C0's flow/c0_clock_trunk.tcl)
+set macro_gates     {}
+set macro_gate_nets {}
+set macro_gate_taps {}
 source [level_script clock_trunk]
 
 # Trunk buffers are legalized once and then held, so that the trees
 # below start from their final places.
 detailed_placement
-foreach inst $trunk_insts {
+foreach inst [concat $trunk_insts $macro_gates] {
     $inst setPlacementStatus FIRM
 }
 lappend cell_counts trunk [llength [$block getInsts]]
@@ -42,6 +47,7 @@ set gate_clock_pins [dict create]
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
         set net [[$inst findITerm GCLK] getNet]
+        if {[lsearch -exact $macro_gate_nets $net] >= 0} continue
         lappend gated_nets $net
         dict set gate_clock_pins [$net getName] "[$inst getName]/CLK"
     }
@@ -86,7 +92,8 @@ lappend cell_counts tree [llength [$block getInsts]]
 # Each SRAM gets one clock buffer beside its clock pins, fed from the tap
 # of its part of the length, ahead of the register tree. The early edge
 # covers the 50 ps hold time on the SRAM inputs, and the balance below
-# sees the load that the buffers put on their taps.
+# sees the load that the buffers put on their taps. A level whose SRAM
+# clock pins have gates of their own hangs each gate on its tap instead.
 set macro_pins [dict create]
 foreach entry $macro_clock_pins {
     lassign $entry iterm tap
@@ -108,6 +115,10 @@ dict for {key iterms} $macro_pins {
         $iterm connect $net
     }
     incr macro_count
+}
+foreach entry $macro_gate_taps {
+    lassign $entry iterm tap
+    $iterm connect [lindex $tap_nets $tap]
 }
 detailed_placement
 
@@ -133,6 +144,10 @@ proc sink_arrivals {root scene} {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# A level whose taps carry uneven loads sizes their buffers first
+# (C0's flow/c0_clock_trunk.tcl)
+if {[llength [info procs size_tap_buffers]]} { size_tap_buffers }
 
 # The trees differ in depth and wire, and the gated ones add the gate.
 # Each root whose registers are early on average gets delay buffers, up
@@ -229,8 +244,11 @@ global_connect
 foreach net $ndr_nets {
     set_dont_touch [get_nets [$net getName]]
 }
-foreach inst $trunk_insts {
+foreach inst [concat $trunk_insts $macro_gates] {
     set_dont_touch [get_cells [$inst getName]]
+}
+foreach net $macro_gate_nets {
+    set_dont_touch [get_nets [$net getName]]
 }
 
 # ----------------------------------------------------------------------

@@ -26,9 +26,13 @@ set density 0.50
 
 global_placement -skip_io -density $density
 
-# Pins move to their loads within their interface's range
+# Pins move to their loads within their interface's range, unless the
+# level's pin script fixes every pin (C0 keeps A0's)
+set pins_fixed 0
 source [level_script pins]
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 0.192
+if {!$pins_fixed} {
+    place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 0.192
+}
 
 global_placement -density $density -timing_driven -routability_driven
 

@@ -34,8 +34,12 @@ for replacement in "$@"; do
     printf '%s\n' "${sources[@]}" | grep -qx "$replacement" || fail "$replacement replaces no design file"
 done
 
+# Cell and macro models of the level (C0's copy has its own SRAM clock gate)
+models=${XCHECK_MODELS:-rtl/models}
+[ -d "$models" ] || fail "no model folder $models"
+
 # Icarus starts every variable at X and is given no random start
-iverilog -g2012 -o "$work/reset_xcheck" -s reset_xcheck_tb tb/reset_xcheck_tb.sv "${sources[@]}" rtl/models/*.v \
+iverilog -g2012 -o "$work/reset_xcheck" -s reset_xcheck_tb tb/reset_xcheck_tb.sv "${sources[@]}" "$models"/*.v \
     > "$work/build.log" 2>&1 || { grep -v 'sorry: constant selects' "$work/build.log" | head -20; fail "build"; }
 
 status=0
