@@ -98,7 +98,7 @@ $(C0_STAMPS)/12_extract: $(C0)/12_route.odb FORCE
 $(C0)/12_route.spef: $(C0_STAMPS)/12_extract
 	$(OPENROAD_C0) flow/extract.tcl > $(C0_LOGS)/12_extract.log 2>&1 || { tail -30 $(C0_LOGS)/12_extract.log; exit 1; }
 
-$(eval $(call c0_stage,13_eco,flow/eco.tcl,$(C0)/12_route.odb $(C0)/12_route.spef flow/stage_timing.tcl $(TIMING_INPUTS)))
+$(eval $(call c0_stage,13_eco,flow/eco.tcl,$(C0)/12_route.odb $(C0)/12_route.spef flow/c0_eco_hold.tcl flow/stage_timing.tcl $(TIMING_INPUTS)))
 $(eval $(call c0_stage,final,flow/finish.tcl,$(C0)/13_eco.odb flow/stage_timing.tcl $(TIMING_INPUTS)))
 
 c0-floorplan:    $(C0)/2_floorplan.odb
@@ -474,3 +474,22 @@ c0-against-a0:
 	$(MAKE) --no-print-directory c0-macro-clocks || status=1; \
 	$(MAKE) --no-print-directory c0-macro-clocks-bad || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------
+# Integration notes
+# ----------------------------------------------------------------------
+
+.PHONY: c0-spare-map
+
+# C0's spare tables of the integration notes and its spare picture, from
+# C0's final database of run RUN
+c0-spare-map:
+	$(if $(RUN),,$(error RUN must name the run that made $(C0)/final.odb))
+	mkdir -p $(C0)/reports
+	SPARE_DB=$(C0)/final.odb SPARE_RUN=$(RUN) SPARE_USED= SPARE_TABLE=doc/c0_spare_map.inc \
+	    SPARE_NUMBER=22 SPARE_TARGET=c0-spare-map \
+	    SPARE_SHAPES=$(C0)/reports/spare_shapes.txt $(OPENROAD_C0) scripts/spare_map.tcl > $(C0)/reports/spare_map.log 2>&1 \
+	    || { tail -20 $(C0)/reports/spare_map.log; exit 1; }
+	tail -1 $(C0)/reports/spare_map.log
+	klayout -b -r scripts/spare_map_image.py -rd shapes_file=$(C0)/reports/spare_shapes.txt \
+	    -rd png_file=runs/c0_spare_map.png -rd width=2400 -rd height=560
