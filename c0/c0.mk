@@ -70,14 +70,16 @@ c0-synth: $(C0)/1_synth.v
 # Floorplan to final database
 # ----------------------------------------------------------------------
 
+# $(1): stage, $(2): script, $(3): inputs besides the script, $(4): the
+# script's settings, if any
 define c0_stage
 $(C0_STAMPS)/$(1): $(3) FORCE
 	@mkdir -p $(C0_STAMPS) $(C0_LOGS)
-	$$(call stamp,$(2) $(3) flow/level.tcl,c0)
+	$$(call stamp,$(2) $(3) flow/level.tcl,c0 $(4))
 
 $(C0)/$(1).odb: $(C0_STAMPS)/$(1)
 	@mkdir -p $(C0)/reports
-	$(OPENROAD_C0) $(2) > $(C0_LOGS)/$(1).log 2>&1 || { tail -30 $(C0_LOGS)/$(1).log; exit 1; }
+	$(4) $(OPENROAD_C0) $(2) > $(C0_LOGS)/$(1).log 2>&1 || { tail -30 $(C0_LOGS)/$(1).log; exit 1; }
 endef
 
 $(eval $(call c0_stage,2_floorplan,flow/floorplan.tcl,$(C0)/1_synth.v flow/floorplan_common.tcl flow/keepouts.tcl flow/pins.tcl))
@@ -98,8 +100,22 @@ $(C0_STAMPS)/12_extract: $(C0)/12_route.odb FORCE
 $(C0)/12_route.spef: $(C0_STAMPS)/12_extract
 	$(OPENROAD_C0) flow/extract.tcl > $(C0_LOGS)/12_extract.log 2>&1 || { tail -30 $(C0_LOGS)/12_extract.log; exit 1; }
 
-$(eval $(call c0_stage,13_eco,flow/eco.tcl,$(C0)/12_route.odb $(C0)/12_route.spef flow/c0_eco_hold.tcl flow/stage_timing.tcl $(TIMING_INPUTS)))
-$(eval $(call c0_stage,final,flow/finish.tcl,$(C0)/13_eco.odb flow/stage_timing.tcl $(TIMING_INPUTS)))
+$(eval $(call c0_stage,13_eco,flow/eco.tcl,$(C0)/12_route.odb $(C0)/12_route.spef flow/stage_timing.tcl $(TIMING_INPUTS)))
+
+# A second ECO round on the first round's routed parasitics. Routing the
+# changed nets again takes up to 9 ps from the hold that a round leaves: in
+# run c0-4 a SipHash hop with 55 ps of clock skew at FF read +8.0 ps after
+# the repair and -0.5 ps on the final parasitics, while a wider margin in
+# the first round (15 ps, run c0-5) added 5,583 hold buffers. The second
+# round repairs only what the new wires moved.
+$(C0_STAMPS)/13_extract: $(C0)/13_eco.odb FORCE
+	$(call stamp,flow/extract.tcl $(C0)/13_eco.odb flow/libraries.tcl flow/level.tcl,c0 ROUTED_STAGE=13_eco)
+
+$(C0)/13_eco.spef: $(C0_STAMPS)/13_extract
+	ROUTED_STAGE=13_eco $(OPENROAD_C0) flow/extract.tcl > $(C0_LOGS)/13_extract.log 2>&1 || { tail -30 $(C0_LOGS)/13_extract.log; exit 1; }
+
+$(eval $(call c0_stage,14_eco,flow/eco.tcl,$(C0)/13_eco.odb $(C0)/13_eco.spef flow/stage_timing.tcl $(TIMING_INPUTS),ROUTED_STAGE=13_eco ECO_STAGE=14_eco))
+$(eval $(call c0_stage,final,flow/finish.tcl,$(C0)/14_eco.odb flow/stage_timing.tcl $(TIMING_INPUTS),ECO_STAGE=14_eco))
 
 c0-floorplan:    $(C0)/2_floorplan.odb
 c0-place_global: $(C0)/7_place_global.odb
@@ -107,7 +123,7 @@ c0-place:        $(C0)/9_place.odb
 c0-cts:          $(C0)/10_cts.odb
 c0-route_global: $(C0)/11_route_global.odb
 c0-route:        $(C0)/12_route.odb
-c0-eco:          $(C0)/13_eco.odb
+c0-eco:          $(C0)/14_eco.odb
 c0-final:        $(C0)/final.odb
 
 # ----------------------------------------------------------------------

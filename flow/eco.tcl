@@ -4,7 +4,12 @@
 # ----------------------------------------------------------------------
 
 source flow/level.tcl
-read_db $::flow_dir/12_route.odb
+
+# A round reads the routed database, or the first round's for a second
+# round (C0), and writes its own
+set routed    [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "12_route"}]
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "13_eco"}]
+read_db $::flow_dir/$routed.odb
 source flow/libraries.tcl
 source flow/layers.tcl
 source flow/dont_use.tcl
@@ -25,9 +30,9 @@ set block [ord::get_db_block]
 # a session after extraction, the router found most of the kept nets
 # broken, since the patches that joined their pins were gone.
 foreach corner {slow fast} {
-    read_spef -corner $corner $::flow_dir/12_route.spef
+    read_spef -corner $corner $::flow_dir/$routed.spef
 }
-report_stage_timing 12_route
+report_stage_timing $routed
 
 # ----------------------------------------------------------------------
 # Nets before the repair
@@ -131,7 +136,7 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-check_placement -verbose -report_file_name $reports/13_eco_placement.rpt
+check_placement -verbose -report_file_name $reports/${eco_stage}_placement.rpt
 
 # ----------------------------------------------------------------------
 # Changed nets
@@ -176,7 +181,7 @@ puts "ECO: $changed_cells new, resized or moved cells; $changed_nets changed net
 puts "ECO: $destroyed wires destroyed here; $unwired nets without a wire go to the router"
 
 global_route -end_incremental \
-    -congestion_report_file $reports/13_eco_overflow.rpt
+    -congestion_report_file $reports/${eco_stage}_overflow.rpt
 
 # ----------------------------------------------------------------------
 # Detailed routing
@@ -238,10 +243,10 @@ proc neighbour_nets {inst} {
 }
 
 for {set attempt 1} {1} {incr attempt} {
-    set log $reports/13_eco_route_$attempt.log
+    set log $reports/${eco_stage}_route_$attempt.log
     set failed [catch {
         tee -file $log [list detailed_route \
-            -output_drc      $reports/13_eco_drc.rpt \
+            -output_drc      $reports/${eco_stage}_drc.rpt \
             -droute_end_iter 25 \
             -verbose         1]
     } message]
@@ -274,7 +279,7 @@ if {![design_is_routed]} {
 
 # ASAP7's technology LEF states no antenna rules, so this check cannot
 # find a violation and no diodes are inserted
-check_antennas -report_file $reports/13_eco_antennas.rpt
+check_antennas -report_file $reports/${eco_stage}_antennas.rpt
 
 # Every net whose wire differs from the routed database's, the router's
 # own changes to neighbours included
@@ -287,11 +292,11 @@ foreach net [$block getNets] {
     }
 }
 puts "ECO: $rerouted nets rerouted"
-set out [open $reports/13_eco_nets.rpt w]
+set out [open $reports/${eco_stage}_nets.rpt w]
 puts $out "new, resized or moved cells  $changed_cells"
 puts $out "changed nets                 $changed_nets"
 puts $out "new nets                     $new_nets"
 puts $out "nets rerouted                $rerouted"
 close $out
 
-write_db $::flow_dir/13_eco.odb
+write_db $::flow_dir/$eco_stage.odb

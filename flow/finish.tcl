@@ -4,7 +4,10 @@
 # ----------------------------------------------------------------------
 
 source flow/level.tcl
-read_db $::flow_dir/13_eco.odb
+
+# The last ECO round's database (C0 runs two)
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "13_eco"}]
+read_db $::flow_dir/$eco_stage.odb
 source flow/libraries.tcl
 source flow/layers.tcl
 source flow/stage_timing.tcl
