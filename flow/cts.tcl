@@ -322,14 +322,11 @@ repair_timing -hold -hold_margin 5 -max_utilization 60
 set_input_delay {*}$core_arrival -min 0 $core_inputs
 lappend cell_counts hold [llength [$block getInsts]]
 
-# A0 keeps the tool's mirroring, so that its released database is rebuilt
-# as it is. The other levels take the pass in a fixed order.
+# Mirroring in a fixed order (flow/mirroring.tcl), in place of
+# optimize_mirroring, whose order of equal nets changes between runs. On
+# A0's placed database it gives release 1.2's tree-stage database exactly.
 detailed_placement
-if {$::flow_level eq "a0"} {
-    optimize_mirroring
-} else {
-    source flow/mirroring.tcl
-}
+source flow/mirroring.tcl
 check_placement -verbose
 
 global_connect
