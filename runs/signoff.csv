@@ -37,6 +37,25 @@ iasi_scr_b0,setup_slack_ns,0.012649
 iasi_scr_b0,synth_cells,46192
 iasi_scr_b0,timed_endpoints,55606
 iasi_scr_b0,wire_length_um,473610
+iasi_scr_c0,bench_cycles,101664
+iasi_scr_c0,bench_header_rate_pct,100
+iasi_scr_c0,bench_install_interval_cycles,2.385
+iasi_scr_c0,bench_latency_cycles,18
+iasi_scr_c0,bench_window_end_ns,82953
+iasi_scr_c0,bench_window_start_ns,66946
+iasi_scr_c0,cell_area_um2,9450.68
+iasi_scr_c0,core_area_um2,37595.6
+iasi_scr_c0,die_area_um2,39858
+iasi_scr_c0,excepted_endpoints,2678
+iasi_scr_c0,exceptions,24
+iasi_scr_c0,hold_slack_ns,5.2e-05
+iasi_scr_c0,max_delays_ns,0.833
+iasi_scr_c0,period_ns,0.8333
+iasi_scr_c0,power_mw,66.623
+iasi_scr_c0,setup_slack_ns,0.00985
+iasi_scr_c0,synth_cells,46218
+iasi_scr_c0,timed_endpoints,55660
+iasi_scr_c0,wire_length_um,468294
 iasi_scr_d1,bench_cycles,101664
 iasi_scr_d1,bench_header_rate_pct,100
 iasi_scr_d1,bench_install_interval_cycles,2.385
