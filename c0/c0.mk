@@ -503,7 +503,7 @@ c0-spare-map:
 	$(if $(RUN),,$(error RUN must name the run that made $(C0)/final.odb))
 	mkdir -p $(C0)/reports
 	SPARE_DB=$(C0)/final.odb SPARE_RUN=$(RUN) SPARE_USED= SPARE_TABLE=doc/c0_spare_map.inc \
-	    SPARE_NUMBER=22 SPARE_TARGET=c0-spare-map \
+	    SPARE_NUMBER=23 SPARE_TARGET=c0-spare-map \
 	    SPARE_SHAPES=$(C0)/reports/spare_shapes.txt $(OPENROAD_C0) scripts/spare_map.tcl > $(C0)/reports/spare_map.log 2>&1 \
 	    || { tail -20 $(C0)/reports/spare_map.log; exit 1; }
 	tail -1 $(C0)/reports/spare_map.log

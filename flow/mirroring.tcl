@@ -6,8 +6,8 @@
 # optimize_mirroring takes nets of equal length in an order that follows
 # their addresses in memory, and these differ between runs of a long
 # threaded session: four tree-stage runs of D1 from one placed database
-# mirrored up to nine buffers at the core's west edge differently (run
-# cts-rep-1). This is the same greedy pass with the nets ordered by length
+# mirrored up to nine buffers at the core's west edge differently (runs
+# rep-1 to rep-4). This is the same greedy pass with the nets ordered by length
 # and then by id, so that the stage repeats exactly.
 
 set mirror_nets {}
