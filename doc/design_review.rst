@@ -15,9 +15,10 @@ and its fixes were reviewed again in the same way. Table 1 lists every fault
 found, named by its failing case, with the fix as built in the Iasi-SCR block
 specification (section in parentheses) and the test or check that covers it.
 Rows 15 to 19 come from the second review and row 20 from B0's sign-off.
-The last five rows come from the review of the D1 derivative (specification,
-section 19), which was reviewed in the same way. The status gives the
-latest run of each test or check, named in the runs table.
+Rows 21 to 25 come from the review of the D1 derivative (specification,
+section 19), and the last six rows from the review of the C0 stepping
+(specification, section 20), each reviewed in the same way. The status
+gives the latest run of each test or check, named in the runs table.
 
 Table 1. Review findings.
 
@@ -234,3 +235,76 @@ Table 1. Review findings.
      - make check-floorplan-d1-final, and make check-floorplan-d1-bad (ring
        pins on the north edge, a key macro mirrored)
      - passes: run d1-3; both failing cases fail
+   * - A macro clock pin is 25 fF, and the register gates' ``ICGx1`` drives
+       it with 187 ps of slew at TT against the 60 ps limit and 144 ps of
+       delay at SS, where A0's ``BUFx12`` took about 45 ps, so every SRAM
+       clock loses most of its lead over the register trees. Repair cannot
+       resize the gate, because every clock gate cell is dont-use
+     - high
+     - Each SRAM clock pin has its own gate wrapper, ``scr_macro_gate``,
+       around ``ICGx8DC``, which gives 27 ps of slew at TT and 36 ps of delay
+       at SS into 25 fF (20.2).
+     - sign-off's clock slew check at TT on C0's final database, and the
+       SRAM clock arrivals against A0's at SS and FF in C0's run records
+     - passes: run c0-3, clock slew at TT 56.2 ps on the worst clock pin and
+       every SRAM clock 4.6 to 23.0 ps earlier than A0's at SS
+   * - A0's clock scripts hang every clock gate on a gate feed and delay
+       every gated tree to the late register arrival, so an SRAM gate
+       treated so would clock its macro with the registers that launch its
+       inputs and leave the hold of about 1,370 SRAM inputs to hold buffers
+       at FF
+     - high
+     - A gate that drives only an SRAM clock pin hangs on the tap that fed
+       A0's SRAM clock buffer, beside its pin, and its net is left out of
+       the register trees and their balance (20.3).
+     - the SRAM clock arrivals against A0's, pin by pin at SS and FF, and
+       the hold buffers of C0's tree stage against A0's, in C0's run records
+     - passes: run c0-3, every gate on the tap of A0's buffer and no hold
+       buffer on an SRAM input (2,892 tree-stage hold buffers, A0 2,566)
+   * - With gated SRAM clocks the power follows the traffic. The bench
+       workload, 12.9% of it hashed, gives about 67 mW and passes the
+       110 mW goal, while a SYN in every cycle draws about 110 mW, the
+       whole 160 mA a rail, which no check measures
+     - high
+     - The goal stays on the bench workload. Sign-off's power and ir checks
+       also run on the bench's SYN-flood window with only the power window
+       changed, and the integration notes give both supply currents, so that
+       the parent budgets the flood figure (20.5).
+     - sign-off's power and ir checks on the flood window, and the
+       integration notes' supply currents
+     - passes: run c0-3, 66.6 mW on the bench workload; the flood window
+       draws 121.4 mW (173 mA a rail, above the 160 mA of the supply plan)
+       with 1.70% IR drop, given in the integration notes
+   * - The meter unit has no ``scan_en``, so its two rate gates and eight
+       meter-state gates would have undriven test enables and the structure
+       check fails on undriven nets
+     - low
+     - ``scan_en`` is brought into the meter unit (20.2).
+     - sign-off's structure check, and scan shift through every chain of
+       C0's final database
+     - passes: run c0-3 (structure check); scan shift through every chain of
+       C0 in release run r20
+   * - The argument that C0 keeps B0's function assumed that the macros
+       behave alike with and without a clock edge. The kit's model of the
+       key and rate macros, which sign-off uses, sets the read data unknown
+       on an edge without ``ce``, so B0 and C0 differ inside the block after
+       idle cycles
+     - low
+     - The specification lists every user of each macro's read data and
+       shows that each takes it only in the cycle after an enabled read, or
+       only with the SYN or hashed-header bit that comes with an enabled
+       read, so that the ports agree (20.4).
+     - ``make c0-lockstep`` and its failing case (a context-file wrapper
+       whose read gate takes the write enable), and B0's bench on C0's RTL
+       and netlists in sign-off
+     - passes: ``make c0-lockstep``, 12 runs, and its failing case; bench and
+       gate-level runs on C0's RTL and netlists in run c0-3
+   * - B0 and C0 both define ``iasi_scr`` and the SRAM wrappers with
+       different bodies, so one simulation cannot hold both for the lockstep
+       run
+     - low
+     - C0's modules are renamed for the lockstep run, as D1's netlist
+       modules are for its views, and a module defined twice stops the
+       build (20.8).
+     - ``make c0-lockstep`` and its failing case
+     - passes: ``make c0-lockstep``; the failing case fails all 12 runs

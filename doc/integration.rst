@@ -31,6 +31,12 @@ slot of the parent about twice as long as it is high. It has its own
 outline, pins, grid and clock tree, and a parent can hold it beside B0
 (section 10).
 
+C0 is a full-layer stepping of the same slot with B0's function, in which
+every SRAM clock pin has a clock gate of its own. It has A0's outline, pins,
+supply pins and grid, and its views name the cell ``iasi_scr``, so it takes
+the place of A0 or B0 with no change to the parent's floorplan or power
+grid. Its supply current now follows the traffic (section 11).
+
 2 Pin map
 =========
 
@@ -358,8 +364,10 @@ Liberty          same pins, timing arcs written again from B0's database
 database, and ``make views-b0`` writes B0's into build/b0/views from the
 database of the ECO. Each view has the same file name in both folders.
 ``make views-d1`` writes D1's into build/d1/views from D1's final database,
-and every file name carries D1's cell name, ``iasi_scr_d1``. Table 13 lists
-the views and what the parent does with each.
+and every file name carries D1's cell name, ``iasi_scr_d1``. ``make
+views-c0`` writes C0's into build/c0/views from C0's final database, under
+A0's file names. Table 13 lists the views and what the parent does with
+each.
 
 Table 13. Hand-off views.
 
@@ -596,3 +604,137 @@ must keep these ties and drivers as they are.
 
 B0's spare-cell changes of section 8 and Table 11 do not apply to D1. D1
 carries both changes as logic, and its own spare cells are unused.
+
+11 C0 stepping
+==============
+
+C0 is a full-layer stepping of the main slot that takes the block within its
+power budget. It has B0's function and registers (section 8.1), and every
+SRAM clock pin has a clock gate of its own, so that a macro is clocked only
+in the cycles in which its port reads or writes (Iasi-SCR block
+specification, section 20). C0 keeps A0's outline, pins, supply pins, grid,
+port budgets, modes, clocks and floorplan, and its hand-off views name the
+cell ``iasi_scr``, so it takes the place of A0 or B0 with no change to the
+parent's floorplan, pin map or power grid. The measured figures of this
+section come from the sign-off of run c0-3.
+
+11.1 What the parent changes
+----------------------------
+
+No pin, outline, supply pin or grid feed point moves. The drop-in check
+compares C0's LEF abstract with A0's and finds the same size, class, 857
+pins, 1,015 pin shapes and 13 obstruction layers (``make
+c0-dropin-placed`` on the placed databases of runs c0-3 and r13; ``make
+c0-dropin`` compares the hand-off views), so the parent's
+placement, routing and M8 grid serve C0 as they are. The parent replaces
+the views of Table 13 with C0's, which ``make views-c0`` writes into
+build/c0/views under the same file names.
+
+The clock insertion delay changes, because the trees below the taps differ.
+Table 21 gives C0's mean insertion delay to its registers, as sign-off
+measured it on the final database of run c0-3, beside A0's. The parent
+clocks the port partners of the block at C0's delay.
+
+Table 21. Mean clock insertion delay of C0 and A0.
+
+============  ==============  ==============  ==============
+Clock         SS              TT              FF
+============  ==============  ==============  ==============
+``clk``       366 (369) ps    270 (273) ps    216 (219) ps
+``ring_clk``  194 (207) ps    146 (153) ps    119 (123) ps
+============  ==============  ==============  ==============
+
+A0's figures of Table 2a are in parentheses. ``clk`` arrives 3 ps earlier
+than in A0 at every corner, and ``ring_clk`` 4 to 13 ps earlier.
+
+C0 is a full-layer stepping, so its base layers differ from A0's and B0's,
+and its spare cells (section 11.4) are its own. A metal-only change of A0 or
+B0 does not apply to C0.
+
+11.2 Supply current
+-------------------
+
+C0's power now follows the traffic, because an SRAM's clock runs only in
+the cycles in which it is used. Table 22 gives the power that sign-off's
+power check measured at the typical corner on two windows of the bench, and
+the current that it draws from each rail at 0.7 V. The bench workload is
+the figure of the power goal. In the SYN flood a SYN arrives in every cycle
+(the ring run's SYN flood to rate macro 0, from 7,600 to 12,900 ns), which
+keeps the key, rate, meter and context macros clocked in every cycle. The
+parent budgets the supply of the block on the flood figure.
+
+Table 22. Power and supply current of C0, run c0-3.
+
+=======================================  ========  ==========  ===========
+Window                                   Power     Current     SRAM clock
+                                                   a rail      pins
+=======================================  ========  ==========  ===========
+bench workload, 84,788 ns                66.6 mW   95 mA       4.3 mW
+SYN flood, 7,600 to 12,900 ns of the     121.4 mW  173 mA      32.3 mW
+ring run
+=======================================  ========  ==========  ===========
+
+The flood current is above the 160 mA a rail that the supply plan gives
+the block, so the parent's plan must take 173 mA.
+
+Both figures include the fixed macro power of Table 6. The SRAM views are
+typical-only, so both are estimates.
+
+11.3 Static drop
+----------------
+
+The block's share of the static drop stays 2.0% (14 mV) of Table 5, on
+A0's grid and feed points (section 5.2). Sign-off's IR analysis at the
+power of each window gives 0.59% (4.1 mV) on the bench workload and 1.70%
+(11.9 mV) in the flood, both within 2.0%. The parent's share of 1.0% must hold
+at the flood current.
+
+11.4 Spare cells
+----------------
+
+C0 has A0's spare clusters (section 7), placed in its own base layers.
+Figure 3 shows the clusters of run c0-3, drawn as in Figure 1, and Tables
+23 and 24 list them. None is used.
+
+.. figure:: ../runs/c0_spare_map.png
+   :width: 100%
+
+   Figure 3. C0 spare clusters in the core, run c0-3.
+
+.. include:: c0_spare_map.inc
+
+The tables and the figure are generated from C0's final database by
+``make c0-spare-map RUN=<run>``.
+
+11.5 Differences from A0 and B0
+-------------------------------
+
+Table 25 lists what a parent sees differently in C0.
+
+Table 25. C0 against A0 and B0.
+
+==================================  ====================================  ====================================
+Item                                A0 and B0                             C0
+==================================  ====================================  ====================================
+function                            A0's RTL, with B0's two changes       B0's RTL, with every SRAM clock pin
+                                    built from placed spare cells         behind its own clock gate
+die, pins, supply pins, feed        section 1, Tables 1 and 4,            the same (drop-in check)
+points                              section 5.2
+clock insertion delay               Table 2a                              Table 21
+power on the bench workload, TT     146.6 mW                              66.6 mW
+tie cells on SRAMs                  one for each of the 607 constant      16 for the 607 constant SRAM pins,
+                                    SRAM pins                             at most 64 pins a tie
+long-net drivers                    sized by timing repair alone          minimum-size drivers of long nets
+                                                                          upsized
+cell name                           ``iasi_scr``                          ``iasi_scr``
+base layers                         A0's                                  C0's own
+spare cells                         1,568, of which B0 uses 52            1,568, none used
+==================================  ====================================  ====================================
+
+In C0, as in D1, one tie cell serves the constant pins of one macro and one
+polarity, and minimum-size drivers of long nets are upsized at placement
+(Iasi-SCR block specification, sections 19.8 and 19.10). The parent's flow
+must keep these ties, drivers and the 26 SRAM clock gates as they are.
+C0's views and A0's or B0's share the cell name ``iasi_scr``, because a
+parent holds one of them in the slot. The hand-off name check reads C0's
+views beside D1's, so that a parent can hold C0 and D1 together.

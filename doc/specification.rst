@@ -1876,3 +1876,713 @@ The failing cases of the floorplan check run with
 ``make d1-trunk-skew-bad``, and that of the hand-off names with
 ``make handoff-names-bad``, which also stops the check on views without a
 netlist.
+
+20 C0 stepping
+==============
+
+C0 is a full-layer stepping of the block in A0's slot that brings its power
+within the budget. Every SRAM clock pin gets a clock gate of its own, enabled
+by the enable that already drives its port, so that a macro is clocked only
+in the cycles in which it reads or writes. C0 is built from B0's sources,
+which are A0's RTL with the two changes of section 18, with new SRAM
+wrappers and a test enable brought into the meter unit. A0's RTL is not
+edited, and A0, B0 and D1 stay as released, so make rebuilds them
+unchanged.
+
+The top module stays ``iasi_scr``. The outline, pins, grid, supply pins,
+port budgets, modes, clocks, corners, IR limit and floorplan are A0's. C0 is
+built in build/c0 and signed off as the level ``iasi_scr_c0`` with its own
+locked limits, which hold its die to A0's and its power on the bench
+workload at the typical corner to at most 110 mW. Its hand-off views name
+the cell ``iasi_scr``, because C0 takes the place of A0 or B0 in the same
+slot and its abstract is theirs. C0 passes B0's testbench unchanged.
+
+20.1 Power budget
+-----------------
+
+The plan gives the block about 110 mW at the typical corner, and the parent's
+supply plan gives it 160 mA a rail on that figure. The sign-off power check of
+run r11 measured 146.6 mW on the bench workload, or 209.4 mA a rail at 0.7 V,
+31% over that supply (section 17.3). The macros take 134.0 mW of it. 48.0 mW
+is the fixed figure that the limits add for each macro, and 83.9 mW comes from
+the macros' Liberty views, which charge 1.345 pJ on each edge of every macro
+clock pin, 3.2 mW a pin at 1.2 GHz, whether or not the port is enabled.
+Table 33 lists the 26 pins. A0, B0 and D1 clock every one of them in every
+cycle.
+
+Table 33. SRAM clock pins and their power in A0.
+
+=============  ======================  ======  ==================  ====  ======
+Role           Macro                   Macros  Clock pins          Pins  mW
+=============  ======================  ======  ==================  ====  ======
+keys           ``fakeram_256x128``     4       ``clk``             4     12.9
+rates          ``fakeram7_256x32``     2       ``clk``             2     6.5
+meter state    ``fakeregfile_128x64``  4       ``rclk``, ``wclk``  8     25.8
+context        ``fakeregfile_32x46``   3       ``rclk``, ``wclk``  6     19.4
+install queue  ``fakeregfile_64x64``   3       ``rclk``, ``wclk``  6     19.4
+total          --                      16      --                  26    83.9
+=============  ======================  ======  ==================  ====  ======
+
+The Liberty views are the kit's placeholder models, so these figures, and
+every power figure of this section, are estimates.
+
+20.2 SRAM clock gates
+---------------------
+
+Each SRAM wrapper puts a gate in front of each macro clock pin: ``u_gate``
+in the key and rate wrappers, and ``u_read_gate`` and ``u_write_gate`` in
+the register-file wrappers. The gate is the macro gate wrapper
+``scr_macro_gate``, which holds one instance ``u_icg`` of
+``ICGx8DC_ASAP7_75t_L``, and the cell's simulation model stands beside that
+of the register gates' cell. A key or rate gate is enabled by the macro's
+``ce``, a read gate by ``ren`` and a write gate by ``wen``. The macro's own
+enable pins stay driven as in B0, so a port whose clock runs behaves exactly
+as in B0. The test enable is ``scan_en``, as for the register gates (section
+12.3). The meter unit had no ``scan_en`` port, because it has no register
+gate, and now takes one for its ten macro gates. No macro holds a reset
+flop, so the internal reset is not ORed into these enables.
+
+A macro clock pin loads its driver with 25 fF. Sign-off holds every register
+and SRAM clock pin to 60 ps of slew at TT (section 16.1), and A0's
+``BUFx12`` took about 45 ps from its tap to the pin at SS. Table 34 gives
+the kit's Liberty figures for the three sizes of the clock gate cell into
+25 fF at 40 ps of input slew. The register gates' ``ICGx1`` gives three
+times the slew limit, and at SS it would arrive about 100 ps later than
+A0's buffer, which is most of the macro clock's lead over the registers
+(section 20.3). ``ICGx5`` meets the slew limit but arrives 10 ps later than
+the buffer at SS. ``ICGx8DC`` leaves 33 ps of the slew limit unused at TT
+and arrives about 9 ps earlier than the buffer at SS, so it keeps the lead.
+Its clock pin loads the tap with 6.2 fF. The flow keeps every clock gate
+cell out of repair's choice of cells (dont-use), so repair cannot resize a
+gate, and the wrapper therefore fixes the cell.
+
+Table 34. Clock gate cells into 25 fF at 40 ps input slew.
+
+=================  ========  =======  ========  =======  ========  ========
+Cell               TT delay  TT slew  SS delay  SS slew  CLK pin   Area
+                   ps        ps       ps        ps       fF        um2
+=================  ========  =======  ========  =======  ========  ========
+``ICGx1``          94        187      144       291      2.3       0.262
+``ICGx5``          40        43       55        65       2.3       0.321
+``ICGx8DC``        26        27       36        41       6.2       0.700
+``BUFx12``, A0     --        --       about 45  --       1.25      0.233
+=================  ========  =======  ========  =======  ========  ========
+
+Table 35 lists the 26 gates by their instance names in C0's netlist, with
+the tap that clocks each (section 20.3), its enable and the cycle of the
+header in which the enable is computed.
+
+Table 35. SRAM clock gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 6 40 5 13 6 10
+
+   * - Macro
+     - Pin
+     - Gate
+     - Tap
+     - Enable
+     - Cycle
+     - Slack at SS
+   * - ``u_key_store/u_ram_key0/u_macro``
+     - ``clk``
+     - ``u_key_store/u_ram_key0/u_gate/u_icg``
+     - 0
+     - ``macro_enable[0]``
+     - 2
+     - +108.0 ps
+   * - ``u_key_store/u_ram_key1/u_macro``
+     - ``clk``
+     - ``u_key_store/u_ram_key1/u_gate/u_icg``
+     - 0
+     - ``macro_enable[1]``
+     - 2
+     - +100.1 ps
+   * - ``u_key_store/u_ram_key2/u_macro``
+     - ``clk``
+     - ``u_key_store/u_ram_key2/u_gate/u_icg``
+     - 1
+     - ``macro_enable[2]``
+     - 2
+     - +142.3 ps
+   * - ``u_key_store/u_ram_key3/u_macro``
+     - ``clk``
+     - ``u_key_store/u_ram_key3/u_gate/u_icg``
+     - 1
+     - ``macro_enable[3]``
+     - 2
+     - +157.7 ps
+   * - ``u_meter/u_ram_rate0/u_macro``
+     - ``clk``
+     - ``u_meter/u_ram_rate0/u_gate/u_icg``
+     - 1
+     - ``rate_ce[0]``
+     - 2
+     - +129.4 ps
+   * - ``u_meter/u_ram_rate1/u_macro``
+     - ``clk``
+     - ``u_meter/u_ram_rate1/u_gate/u_icg``
+     - 2
+     - ``rate_ce[1]``
+     - 2
+     - +124.5 ps
+   * - ``u_meter/u_ram_state0/u_macro``
+     - ``rclk``
+     - ``u_meter/u_ram_state0/u_read_gate/u_icg``
+     - 2
+     - ``state_read[0]``
+     - 2
+     - +150.3 ps
+   * - ``u_meter/u_ram_state0/u_macro``
+     - ``wclk``
+     - ``u_meter/u_ram_state0/u_write_gate/u_icg``
+     - 2
+     - ``state_write[0]``
+     - 5
+     - +227.1 ps
+   * - ``u_meter/u_ram_state1/u_macro``
+     - ``rclk``
+     - ``u_meter/u_ram_state1/u_read_gate/u_icg``
+     - 3
+     - ``state_read[1]``
+     - 2
+     - +163.1 ps
+   * - ``u_meter/u_ram_state1/u_macro``
+     - ``wclk``
+     - ``u_meter/u_ram_state1/u_write_gate/u_icg``
+     - 3
+     - ``state_write[1]``
+     - 5
+     - +241.3 ps
+   * - ``u_meter/u_ram_state2/u_macro``
+     - ``rclk``
+     - ``u_meter/u_ram_state2/u_read_gate/u_icg``
+     - 3
+     - ``state_read[2]``
+     - 2
+     - +140.9 ps
+   * - ``u_meter/u_ram_state2/u_macro``
+     - ``wclk``
+     - ``u_meter/u_ram_state2/u_write_gate/u_icg``
+     - 3
+     - ``state_write[2]``
+     - 5
+     - +230.9 ps
+   * - ``u_meter/u_ram_state3/u_macro``
+     - ``rclk``
+     - ``u_meter/u_ram_state3/u_read_gate/u_icg``
+     - 3
+     - ``state_read[3]``
+     - 2
+     - +156.3 ps
+   * - ``u_meter/u_ram_state3/u_macro``
+     - ``wclk``
+     - ``u_meter/u_ram_state3/u_write_gate/u_icg``
+     - 3
+     - ``state_write[3]``
+     - 5
+     - +234.0 ps
+   * - ``u_context_ring/u_ram_context0/u_macro``
+     - ``rclk``
+     - ``u_context_ring/u_ram_context0/u_read_gate/u_icg``
+     - 5
+     - ``s13_read``
+     - 13
+     - +361.4 ps
+   * - ``u_context_ring/u_ram_context0/u_macro``
+     - ``wclk``
+     - ``u_context_ring/u_ram_context0/u_write_gate/u_icg``
+     - 5
+     - ``s2_write``
+     - 2
+     - +261.8 ps
+   * - ``u_context_ring/u_ram_context1/u_macro``
+     - ``rclk``
+     - ``u_context_ring/u_ram_context1/u_read_gate/u_icg``
+     - 5
+     - ``s13_read``
+     - 13
+     - +273.4 ps
+   * - ``u_context_ring/u_ram_context1/u_macro``
+     - ``wclk``
+     - ``u_context_ring/u_ram_context1/u_write_gate/u_icg``
+     - 5
+     - ``s2_write``
+     - 2
+     - +248.6 ps
+   * - ``u_context_ring/u_ram_context2/u_macro``
+     - ``rclk``
+     - ``u_context_ring/u_ram_context2/u_read_gate/u_icg``
+     - 6
+     - ``s13_read``
+     - 13
+     - +264.2 ps
+   * - ``u_context_ring/u_ram_context2/u_macro``
+     - ``wclk``
+     - ``u_context_ring/u_ram_context2/u_write_gate/u_icg``
+     - 6
+     - ``s2_write``
+     - 2
+     - +245.1 ps
+   * - ``u_install_queue/g_slice[0].u_ram_queue/u_macro``
+     - ``rclk``
+     - ``u_install_queue/g_slice[0].u_ram_queue/u_read_gate/u_icg``
+     - 6
+     - ``read_issue``
+     - any
+     - +117.1 ps
+   * - ``u_install_queue/g_slice[0].u_ram_queue/u_macro``
+     - ``wclk``
+     - ``u_install_queue/g_slice[0].u_ram_queue/u_write_gate/u_icg``
+     - 6
+     - ``s17_push``
+     - 17
+     - +329.0 ps
+   * - ``u_install_queue/g_slice[1].u_ram_queue/u_macro``
+     - ``rclk``
+     - ``u_install_queue/g_slice[1].u_ram_queue/u_read_gate/u_icg``
+     - 6
+     - ``read_issue``
+     - any
+     - +121.0 ps
+   * - ``u_install_queue/g_slice[1].u_ram_queue/u_macro``
+     - ``wclk``
+     - ``u_install_queue/g_slice[1].u_ram_queue/u_write_gate/u_icg``
+     - 6
+     - ``s17_push``
+     - 17
+     - +332.0 ps
+   * - ``u_install_queue/g_slice[2].u_ram_queue/u_macro``
+     - ``rclk``
+     - ``u_install_queue/g_slice[2].u_ram_queue/u_read_gate/u_icg``
+     - 7
+     - ``read_issue``
+     - any
+     - +174.7 ps
+   * - ``u_install_queue/g_slice[2].u_ram_queue/u_macro``
+     - ``wclk``
+     - ``u_install_queue/g_slice[2].u_ram_queue/u_write_gate/u_icg``
+     - 7
+     - ``s17_push``
+     - 17
+     - +321.4 ps
+
+The key and rate macros are numbered by the macro index of Table 11
+(``{epoch, vip[8]}`` for a key, ``vip[8]`` for a rate) and the meter-state
+macros by ``vip[8:7]``. In the netlist ``g_slice[k].u_ram_queue`` is one
+escaped name. A write to a key or rate macro enables its one clock as well.
+Table 36 traces each enable to the registers that launch it.
+
+Table 36. Gate enables and the registers that launch them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Enable
+     - Module
+     - Asserted for
+     - Registers
+   * - ``macro_enable[k]``
+     - ``scr_key_store``
+     - a hashed header (``s2_read``) whose ``{s2_epoch, s2_vip[8]}`` is k,
+       or a key commit (``commit_write``) to macro k
+     - ``u_intake``: ``s2_syn``, ``s2_ack``, ``s2_key_epoch``,
+       ``s2_vip[8]``. ``u_key_store``: ``commit_req``, ``commit_served``,
+       ``commit_epoch``, ``commit_vip[8]``
+   * - ``rate_ce[k]``
+     - ``scr_meter``
+     - a SYN (``s2_syn``) whose ``s2_vip[8]`` is k, or a buffered rate
+       write that takes port k (``rate_we[k]``)
+     - ``u_intake``: ``s2_syn``, ``s2_vip[8]``. ``u_meter``:
+       ``buffer_valid``, ``buffer_vip[8]``, ``buffer_age``
+   * - ``state_read[k]``
+     - ``scr_meter``
+     - a SYN whose ``s2_vip[8:7]`` is k
+     - ``u_intake``: ``s2_syn``, ``s2_vip[8:7]``
+   * - ``state_write[k]``
+     - ``scr_meter``
+     - a SYN in cycle 5 whose ``s5_vip[8:7]`` is k, or every cycle of the
+       reset sweep (``sweep_write``)
+     - ``u_meter``: ``s5_syn``, ``s5_vip[8:7]``, ``sweep_busy``.
+       ``u_core_reset_sync``: ``retime_n[1]`` (``rst_sync``)
+   * - ``s2_write``
+     - ``scr_context_ring``
+     - a hashed header in cycle 2 (``s2_hashed`` of ``iasi_scr``)
+     - ``u_intake``: ``s2_syn``, ``s2_ack``
+   * - ``s13_read``
+     - ``scr_context_ring``
+     - a hashed header in cycle 13 (``s13_hashed`` of ``iasi_scr``)
+     - ``iasi_scr``: ``stage_syn[13]``, ``stage_ack[13]``
+   * - ``s17_push``
+     - ``scr_install_queue``
+     - an admitted ACK in cycle 17 (``s17_installed``)
+     - ``u_filter``: ``s17_installed``
+   * - ``read_issue``
+     - ``scr_install_queue``
+     - a stored record and room for it in the output register, the skid
+       entries and the read in flight
+     - ``u_install_queue``: ``write_pointer``, ``read_pointer``,
+       ``inst_valid``, ``skid_count``, ``read_pending``
+
+Every enable is decoded through a few gates from pipeline registers or
+registers of its own unit, and none depends on an input port. ``read_issue``
+does not look at ``inst_ready``. Each enable is an OR of products, and every
+product holds a register that the internal core reset clears (``s2_syn``,
+``s2_ack``, ``commit_req``, ``buffer_valid``, ``s5_syn``, the stage bits,
+``s17_installed``, the queue's pointers and counts) or, in the sweep term, the
+synchronized reset itself. No gate enable is therefore unknown once the
+internal reset is asserted.
+
+A gate latches its enable while its clock is low, so the enable must settle
+before the gate's clock rises, less the cell's setup time. The gate hangs on
+its tap, while the registers that launch its enable are clocked from the
+register tree below a tap, one tree level later (section 20.3). The enable
+therefore has the period less the depth of that tree and the clock to output
+of its register. For the register gates, which hang on gate feeds, section
+16.5 gives that lead with the gate's delay as 110 to 193 ps at SS in run r11.
+The hold check at the gate gains the same lead. The enables are repaired
+against the period less 60 ps, as for the register gates. An enable that
+missed this check at SS would be computed one cycle earlier and registered
+beside its gate, and this section would then show that the registered enable
+equals the one of Table 36. Every enable meets the check without that in run
+c0-3, with the slacks at SS of Table 35, and its hold at FF with at least
+144.4 ps.
+
+20.3 Clock tree
+---------------
+
+In A0 each SRAM has one clock buffer beside its clock pins, fed from the tap
+of its eighth of the length, one level ahead of the register trees (section
+16.2). The early edge covers most of the 50 ps hold requirement of the SRAM
+inputs. In C0 the gates take the place of that buffer. The tree stage
+connects each gate's clock to the tap that fed A0's buffer, which it finds
+by the same rule from the position of the pin along the length, places the
+gate at its pin and holds it there. Each gate drives its one pin. The gate
+and its net are left out of the register trees and out of their balance,
+and are not touched by repair, so the macro clock pins stay one level ahead
+of the register trees. Table 35 gives each gate's tap. A gate feed that is
+left without a register gate is removed.
+
+A0's clock scripts would not build this by themselves. The trunk script
+hangs every clock gate on a gate feed, and the tree stage gives every gated
+net a root buffer and delay buffers until its sinks reach the late register
+arrival. A macro gate treated so would clock its SRAM with the registers
+that launch its inputs, and the hold of about 1,370 SRAM inputs that logic
+drives (the inputs of Table 15 less the 607 constant pins of Table 30)
+would be left to hold buffers at FF.
+
+Each gate's clock pin loads its tap with 6.2 fF, where A0's buffer loaded
+it with 1.25 fF. Taps 3 and 6 hold six gates each in place of three
+buffers, about 33 fF more, and tap 4 holds none. With every tap on
+``BUFx12``, taps 3 and 6 arrived 10.6 and 15.0 ps after tap 4 at SS already
+at the tree stage (run c0-2), as A0's SRAM buffers had made the same two
+taps A0's latest. The tree stage therefore sizes the tap buffers once the
+gates hang on their taps and before the register trees are balanced. A tap
+more than 3 ps behind the earliest takes the next stronger buffer
+(``BUFx16f``, then ``BUFx24``) for as long as that brings it closer. In run
+c0-3 taps 2, 3, 5, 6 and 7 took ``BUFx16f``, and the tree-stage skew fell
+from 14.9 to 8.4 ps at SS.
+
+C0's run records compare the clock arrival and slew at each SRAM clock pin
+with A0's, pin by pin, at SS and FF on the final parasitics (``make
+c0-macro-clocks``). In run c0-3 every pin arrives 4.6 to 23.0 ps earlier
+than in A0 at SS (14.0 ps on average), against the 9 ps that the gate's
+36 ps and the buffer's 45 ps would give, and 0.1 to 14.1 ps earlier at FF,
+and every gate hangs on the tap that fed A0's buffer for its pin. C0's tree
+stage adds 2,892 hold buffers, against 2,566 in A0's run r13, and none of
+them ends on an SRAM input in either.
+
+20.4 Read data
+--------------
+
+A closed gate gives its macro no clock edge, so the macro's read data keep
+the last word read. The enable pins are driven as in B0, and a gate is open
+in every cycle in which its port reads or writes, so C0 can differ from B0
+only where a macro's read data are taken in a cycle that does not follow an
+enabled read. Table 37 lists every user of each macro's read data in C0's
+RTL. Each register loads on the edge that ends the cycle given, in which the
+read data of the edge before are at the macro's output.
+
+Table 37. Users of the SRAM read data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 34 14 26
+
+   * - Macros
+     - Read in cycle
+     - User
+     - Loads in cycle
+     - Value used only with
+   * - key
+     - 2
+     - ``scr_siphash``: stage-4 state ``g_state[4].q`` (v0 to v3), from
+       ``s3_key`` through the key initialization
+     - 3, on ``stage_clk[4]``
+     - ``stage_valid[3]``, a hashed header, whose ``s2_read`` enabled the
+       key read
+   * - rate
+     - 2
+     - ``scr_meter``: ``s4_interval``, ``s4_tolerance_end`` and
+       ``s4_limit_end``, from ``rate``
+     - 3, every cycle
+     - ``s4_syn``, a SYN, whose ``s2_syn`` enabled the rate read, unless the
+       buffered rate replaces the read (``s3_buffer_hit``)
+   * - meter state
+     - 2
+     - ``scr_meter``: ``s4_older``, from ``read_state``
+     - 3, every cycle
+     - ``s4_syn``, unless an older SYN to the same VIP forwards its state
+   * - context
+     - 13
+     - ``scr_context_ring``: ``s15_word``
+     - 14, on ``output_clk``
+     - ``s14_read``, which is ``s13_read`` one cycle later
+   * - install queue
+     - any
+     - ``scr_install_queue``: ``inst_data`` (through ``output_next`` while
+       the skid is empty), ``skid_data_0`` and ``skid_data_1``
+     - the next, on ``output_clk`` and ``skid_clk``
+     - ``read_pending``, which is ``read_issue`` one cycle later
+
+The key, context and install-queue users load only in the cycle after an
+enabled read. The meter's cycle-3 registers load in every cycle, so in a
+cycle without a SYN they take whatever the macros show, but such a value
+never leaves the meter's own pipeline. It reaches the state write-back only
+with ``s5_syn``, and the forwarding only through matches that require a SYN
+in the older stage (``s3_match_s4``, ``s3_match_s5``, ``s3_match_s6``). It
+reaches the result and the counters through ``s5_conform`` and
+``s5_refusals``, which the SipHash side band carries for every hashed
+header, ACKs included, and which the verdict, the ``refusals`` field and the
+SYN counters take only while ``s17_syn`` is set. A closed gate therefore
+cannot change any output.
+
+A key commit or a rate write enables its port with ``we`` set, so that
+macro is clocked in C0 as in B0, and the read that it displaces is reported
+as in sections 7.3 and 11.3.
+
+Note that the kit's model of the key and rate macros, which sign-off's
+simulations use, sets the read data unknown on a clock edge without ``ce``.
+In B0, whose macro clocks run in every cycle, the rate data are therefore
+unknown after every cycle without a rate read, and so are the meter's
+cycle-3 registers, ``s5_state`` and ``s6_state`` in cycles without a SYN
+and, for ACKs, the meter side band up to ``s17_conform`` and
+``s17_refusals``. C0 holds the last word read in the same places. The key
+data are unknown in B0 after a cycle without a key read as well, but no
+register loads them then. The register-file models hold their read data
+while ``ren`` is low, so B0 and C0 agree on them. B0 and C0 therefore
+differ inside the block after idle cycles and never at the ports, and the
+lockstep run of section 20.8 shows it.
+
+The reset sweep writes through the write gates. While ``rst_sync`` is
+asserted, ``sweep_write`` is low and the write gates stay closed. From the
+first cycle after its release, ``sweep_write`` is high for 128 cycles with
+``sweep_address`` counting from 0 to 127, and every ``state_write[k]``
+contains it, so each of the four write gates is open in each of those
+cycles and every bank writes all 128 entries. ``sweep_busy`` falls after
+entry 127. The internal core reset is held until then (section 12.2), so no
+SYN meets the sweep at the write port.
+
+20.5 Power estimate
+-------------------
+
+After gating, a pin costs 3.2 mW times the share of cycles in which its port
+is enabled. The key and context ports are enabled only for hashed headers
+(SYNs and stateless ACKs), the rate and meter ports only for SYNs, and the
+install-queue ports only for records. On the bench workload 12.9% of the
+headers are hashed (the SipHash gates' enable, Table 25), and the install
+queue's register gates are enabled in 1.2% of the cycles. Table 38 gives the
+estimate, which counts every hashed header as a SYN for the rate and meter
+ports.
+
+Table 38. SRAM clock power of C0 on the bench workload, estimate.
+
+=============  ====  ================================================  ======
+Macros         Pins  Enabled                                           mW
+=============  ====  ================================================  ======
+keys           4     one pin for each hashed header, 12.9%             0.42
+rates          2     one pin for each SYN, at most 12.9%               0.42
+meter state    8     a read and a write pin for each SYN, at most      0.83
+                     12.9%
+context        6     every pin for each hashed header, 12.9%           2.50
+install queue  6     about 1.2% each                                   0.23
+total          26    --                                                4.4
+=============  ====  ================================================  ======
+
+The 26 pins then cost about 4.4 mW in place of 83.9 mW, and the gates and
+their enables add well under 1 mW. C0 is therefore expected at about 67 mW
+on the bench workload, 96 mA a rail at 0.7 V, against A0's 146.6 mW. C0's
+run records give each gate's enable share from the activity of the power
+check, beside the power of its pin, so that a figure far from this estimate
+is explained. The sign-off power check of run c0-3 measured 66.6 mW on the
+bench workload, of which 54.4 mW is the macros' (48.0 mW fixed), and the
+26 pins cost 4.30 mW at an average share of 5.1% of the cycles.
+
+The saving follows the traffic, so the bench figure no longer bounds the
+supply current. With a SYN in every cycle each header reads a key and a
+rate, reads and writes a meter bank, and writes and reads the three context
+files, which keeps ten pins' worth of SRAM clock running, about 32 mW. The
+SipHash logic rises from 0.9 mW to about 7 mW, and the 4,627 registers
+behind the SipHash, carry, context and reply gates (Table 25) clock in
+every cycle. The block then draws about 110 mW, the whole of its 160 mA a
+rail. C0 therefore also runs sign-off's power and ir checks on a window of
+the locked bench in which a SYN arrives in every cycle (the SYN flood to
+rate macro 0 of the ring run), with only the power window changed in its
+configuration (signoff/iasi_scr_c0_flood.toml, from 7,600 to 12,900 ns).
+In run c0-3 the flood draws 121.4 mW, 173 mA a rail, with a static drop of
+1.70% against the 2.0% limit. Its SRAM clock pins cost 32.3 mW as
+estimated, but the logic outside the macros draws 39 mW, not the 7 mW of
+the SipHash increment alone, so the flood exceeds the 160 mA a rail of the
+parent's supply plan. The integration notes give both supply currents, and
+the parent budgets the flood figure.
+
+20.6 Size
+---------
+
+C0 is estimated at about 55,000 placed cells, counted without taps, fill
+and decap. Table 39 gives the derivation from A0's measured count.
+
+Table 39. Placed-cell estimate of C0.
+
+===========================================  ===============
+Item                                         Cells
+===========================================  ===============
+A0, final database of run r18                55,328
+shared macro ties (607 become about 16)      about -590
+the two changes of section 18                at most +60
+SRAM clock gates                             +26
+SRAM clock buffers of A0                     -16
+C0                                           about 54,800
+===========================================  ===============
+
+The 26 gates take 18.2 um2 where A0's 16 buffers took 3.7 um2, and the
+difference of 14.5 um2 is about 4% of one point of utilization (376 um2 of
+A0's core). A0's final database of run r18 stands at 48.2% of its core
+(9,486.6 um2 of cells and spares, 172.0 um2 of taps and the macros), and the
+shared ties (25.8 um2) and the gates together change that by less than 0.1
+point, so C0 is expected at about 48.2%, inside the floorplan check's 47% to
+49%. The check reads about 55,000 cells as 49,500 to 60,500, as for D1. C0's
+final database of run c0-3 holds 54,593 placed cells at 48.1% utilization.
+
+20.7 What C0 corrects from A0
+-----------------------------
+
+A0's run records leave items open that a new layout can fix at their cause,
+and C0 does so as D1 did:
+
+- Tie cells are shared among the constant pins of one macro and one
+  polarity, at most 64 pins a tie cell, every pin within 12 um of it
+  (section 19.8). C0 is expected to have about 16 tie cells on the 607
+  constant macro pins. Run c0-3 has 16, with at most 64 pins each and
+  every pin within 9.9 um.
+- Drivers of long nets are sized at placement (section 19.10), and C0's run
+  records give the worst setup path at SS and the worst hold path at FF of
+  the final database.
+- The tap-to-tap skew is held to 15 ps at SS and at FF on the final
+  parasitics, against A0's 15.4 ps at SS (run r13, section 16.1). A0's
+  late taps were 3 and 6, whose SRAM clock buffers loaded them most, and
+  its trunk's second level took a 44 um detour on its west branch. C0
+  keeps A0's trunk and sizes the tap buffers to their loads (section
+  20.3). Run c0-3 measures 11.8 ps at SS and 8.8 ps at FF, with the second
+  level routed without the detour.
+- The clock tree stage must give the same database from the same placed
+  database. C0's stages run at a pinned six threads, whatever thread count
+  the rest of the build takes. In release 1.3 D1's tree stage gave two hold
+  buffers the other orientation from the same placed database. The cause is
+  ``optimize_mirroring``, which takes nets of equal length in the order of
+  their addresses in memory, and these differ between runs of a long
+  threaded session. The tree stage of every level makes the same greedy
+  pass with the nets ordered by length and then by id. Four tree stages of
+  D1 at six threads and two of A0 at eight gave identical databases (runs
+  rep-5 to rep-10), and A0's are release 1.2's. The placement stage also
+  ends with ``optimize_mirroring``, and it has not been run twice to show
+  whether it repeats.
+
+20.8 Checks
+-----------
+
+C0's function is B0's, so its testbench, coverage and mutants are B0's
+patched testbench, unchanged, run on C0's RTL and netlists. The sign-off
+command checks C0 as the level ``iasi_scr_c0`` against its locked limits.
+A lockstep run of B0's and C0's RTL drives both with the bench's stimulus
+and compares every output port in every cycle. Both designs define
+``iasi_scr`` and the SRAM wrappers, so C0's modules are renamed for that run,
+as D1's netlist modules are for its views, and a module defined twice stops
+the build. The drop-in check reads C0's LEF abstract beside A0's and fails
+unless the size, pin names, layers and shapes are the same.
+
+The project's own checks are A0's with C0's targets. Table 40 lists the
+checks, with the failing case that each must catch where it has one.
+
+Table 40. Project checks of C0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 34 12
+
+   * - Check
+     - Run by
+     - Failing case
+     - Rule
+   * - sign-off
+     - ``signoff run signoff/iasi_scr_c0.toml``
+     - --
+     - 20
+   * - B0 and C0 in lockstep
+     - ``make c0-lockstep``
+     - a context-file wrapper whose read gate takes the write enable
+     - 20.4
+   * - drop-in abstract
+     - ``make c0-dropin``
+     - one pin of the abstract moved
+     - 20
+   * - scan shift through every chain
+     - scan shift on the final database
+     - one chain cut
+     - 16.4
+   * - four-state reset run
+     - four-state run on C0's sources
+     - a control register without reset
+     - 12.2
+   * - floorplan targets, utilization, SLVT share, spares, placed cells,
+       tie cells
+     - ``make check-floorplan-c0-final``
+     - a key macro turned away from its channel, another rotated, a header
+       pin on the south edge; two macros on one tie cell and a tie cell
+       30 um from its pins
+     - 15, 17.1, 20.6, 20.7
+   * - trunk skew, SS and FF
+     - ``make c0-trunk-skew``
+     - a tap buffer swapped to a weaker master
+     - 20.7
+   * - port registers
+     - sign-off clocks check
+     - --
+     - 16.1
+   * - enable share and power of each SRAM clock pin
+     - ``make c0-gate-power``
+     - a sign-off folder with one SRAM's power row removed
+     - 20.5
+   * - SRAM clock arrivals at SS and FF against A0's
+     - ``make c0-macro-clocks``
+     - an SRAM clock pin taken off its net
+     - 20.3
+   * - power and static drop in a SYN flood
+     - sign-off power and ir checks on the flood window
+     - --
+     - 20.5
+
+The failing cases run with ``make c0-lockstep-bad``, ``make
+c0-dropin-bad``, ``make check-floorplan-c0-bad``, ``make
+check-floorplan-c0-ties-bad``, ``make c0-trunk-skew-bad``, ``make
+c0-gate-power-bad`` and ``make c0-macro-clocks-bad``. The scan shift and the
+four-state reset run are A0's scripts, whose failing cases run on A0
+(``make scan-shift-bad``, ``make reset-xcheck-bad``). make signoff builds and
+signs off C0 beside A0, B0 and D1, and C0 has its hand-off views and its
+section of the integration notes, with both supply currents. Continuous
+integration builds C0 to detailed placement beside A0 and D1 and runs its
+feed-point check, sign-off's early checks, the floorplan check and the
+placed drop-in check with their failing cases, and the lockstep run on the
+workload and core-reset runs with its failing case.

@@ -98,6 +98,26 @@ and d1-3 are sign-off's, the hold of d1-2 in mode ``shift`` at TT. Run r19
 brought to 453d19e before D1's sign-off step; b0-30 and d1-4 are its B0
 and D1 parts (runs/release.rst).
 
+Runs c0-1 to c0-6 build C0 at its pinned six threads (runs/c0_closure.rst).
+c0-1 and c0-2 (``*``) ran the working tree's scripts before commit 6402c3d
+and stopped after the clock tree stage, whose figures they give; c0-1's
+slacks are those after the tree, before repair. c0-3 ran commit 6402c3d
+from global placement to sign-off in the working build. c0-4 to c0-6 ran
+in a clone from c0-3's placed database: c0-4 the tree stage of commit
+52dc125 and the stages after it, with the flow's own final report; c0-5
+(``*``) the ECO of commit 31e58c8 on c0-4's routed database, stopped; c0-6
+(``*``) the two ECO rounds of commit 239c632 on the same database, ended
+by the kernel's out-of-memory handler in its second round. Runs rep-1 to
+rep-11 (``*``) ran the tree stage of commit 453d19e, instrumented to dump
+every step, from copies of D1's and A0's placed databases, rep-5 to rep-10
+with the mirroring pass that commit 52dc125 adopted. rep-12 ran the tree
+stage of commit b8a4f67 on A0's placed database. Run r20 (``*``) is ``make
+signoff THREADS=8`` on a fresh clone of commit 239c632, with
+runs/signoff.csv taken from commit d90db90 before C0's sign-off step;
+b0-31, d1-5 and c0-7 are its B0, D1 and C0 parts, and d1-5's stages from
+the ECO round on were run again in the same clone after the out-of-memory
+handler ended its ECO round (runs/run_r20.rst).
+
 Table 1. Runs.
 
 ==========  ========  ==================  =========  =========  ========  ========  =====  =========  ======  ===================
@@ -160,4 +180,26 @@ d1-3        5796d31   D1 sign-off         +7.2       0.0        +0.84     0     
 r19         453d19e*  sign-off            +12.6      0.0        +0.45     0         0      9,486.6    55,328  release
 b0-30       453d19e   B0 sign-off         +12.6      0.0        +0.63     --        0      --         --      release
 d1-4        453d19e   D1 sign-off         +9.6       0.0        +0.87     0         0      9,528.8    55,765  release
+c0-1        6402c3d*  C0 clock tree       -317.0     --         -432.0    --        --     --         --      c0_closure
+c0-2        6402c3d*  C0 clock tree       +25.2      0.0        -0.6      --        --     --         --      c0_closure
+c0-3        6402c3d   C0 sign-off         +9.9       0.0        +0.05     0         0      9,450.7    54,593  c0_closure
+c0-4        52dc125   C0 final timing     +11.3      0.0        -0.5      0         0      --         --      c0_closure
+c0-5        31e58c8*  C0 ECO              --         --         --        --        --     --         --      c0_closure
+c0-6        239c632*  C0 second ECO       --         --         --        --        --     --         --      c0_closure
+rep-1       453d19e*  D1 clock tree       --         --         --        --        --     --         --      c0_closure
+rep-2       453d19e*  D1 clock tree       --         --         --        --        --     --         --      c0_closure
+rep-3       453d19e*  D1 clock tree       --         --         --        --        --     --         --      c0_closure
+rep-4       453d19e*  D1 clock tree       --         --         --        --        --     --         --      c0_closure
+rep-5       453d19e*  D1 clock tree       --         --         --        --        --     --         --      c0_closure
+rep-6       453d19e*  D1 clock tree       --         --         --        --        --     --         --      c0_closure
+rep-7       453d19e*  D1 clock tree       --         --         --        --        --     --         --      c0_closure
+rep-8       453d19e*  D1 clock tree       --         --         --        --        --     --         --      c0_closure
+rep-9       453d19e*  A0 clock tree       --         --         --        --        --     --         --      c0_closure
+rep-10      453d19e*  A0 clock tree       --         --         --        --        --     --         --      c0_closure
+rep-11      453d19e*  A0 clock tree       --         --         --        --        --     --         --      c0_closure
+rep-12      b8a4f67   A0 clock tree       --         --         --        --        --     --         --      c0_closure
+r20         239c632*  sign-off            +12.6      0.0        +0.45     0         0      9,486.6    55,328  run_r20
+b0-31       239c632   B0 sign-off         +12.6      0.0        +0.63     --        0      --         --      run_r20
+d1-5        239c632   D1 sign-off         +7.2       0.0        +0.84     0         0      --         55,764  run_r20
+c0-7        239c632   C0 sign-off         +11.3      0.0        -0.75     0         0      9,451.2    54,603  run_r20
 ==========  ========  ==================  =========  =========  ========  ========  =====  =========  ======  ===================

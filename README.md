@@ -1,10 +1,10 @@
 # Iasi-SCR
 
-Iasi-SCR is a per-VIP SYN-cookie responder for one 800G ingress pipe of a load-balancing switch. It takes one parsed IPv4/TCP header every cycle at 1.2 GHz, answers SYNs to a VIP with a SipHash-1-3 cookie under a per-VIP token-bucket meter, validates returning ACKs, and queues an install record for each new flow. It is one flat ASAP7 block with 16 SRAM macros and about 55,000 placed cells, built from hand-written SystemVerilog through OpenROAD-flow-scripts synthesis and the project's own Tcl stages. A0 is the first stepping. B0 is a metal-only change of A0 built from its placed spare cells. D1 is the same function as B0 hardened again, as the cell `iasi_scr_d1`, for a second slot about twice as long as it is high, with its own outline, pins, grid, clock trunk, shared tie cells and hand-off names.
+Iasi-SCR is a per-VIP SYN-cookie responder for one 800G ingress pipe of a load-balancing switch. It takes one parsed IPv4/TCP header every cycle at 1.2 GHz, answers SYNs to a VIP with a SipHash-1-3 cookie under a per-VIP token-bucket meter, validates returning ACKs, and queues an install record for each new flow. It is one flat ASAP7 block with 16 SRAM macros and about 55,000 placed cells, built from hand-written SystemVerilog through OpenROAD-flow-scripts synthesis and the project's own Tcl stages. A0 is the first stepping. B0 is a metal-only change of A0 built from its placed spare cells. D1 is the same function as B0 hardened again, as the cell `iasi_scr_d1`, for a second slot about twice as long as it is high, with its own outline, pins, grid, clock trunk, shared tie cells and hand-off names. C0 is a full-layer stepping of A0's slot with B0's function, in which every SRAM clock pin has a clock gate of its own, so that the block draws 66.6 mW on the bench workload against its 110 mW budget, where A0 draws 146.6 mW. C0 keeps A0's outline, pins, grid and floorplan, and its hand-off views name the cell `iasi_scr`.
 
-![routed layout of A0, run r13](runs/layout_r13.png)
+![routed layout of C0, run c0-3](runs/layout_c0-3.png)
 
-A0, B0 and D1 pass sign-off. Run r19, the release run of release 1.3 (commit c68e426), is `make signoff` on a fresh clone in an empty build folder, and its `signoff run` ends `SIGNOFF PASS` for `iasi_scr`, `iasi_scr_b0` and `iasi_scr_d1`, in modes `func` and `shift` at every corner, with the locked limits compared, and so does `signoff run --release` on each (runs/release.rst). A0's database is the same file as in runs r16 to r18. B0 signs off with the frozen check's exception list (signoff/iasi_scr_b0.except.toml): 99 nets whose every difference on V0 and M1 is a new VIA12 inside a pin of the net, a removed VIA12 inside its pin, or a removed VIA12 whose M1 enclosure is drawn again with the same box, a list generated from the change's own record and compared with the committed one in every `make signoff`. The check compares each net's vias as objects, so it sees those nets although the M1 mask is A0's; the layer comparison of the two GDS files finds no layer below V1 differing and fails on an M1 shape added to a listed net. The project's own floorplan check fails on one target, 55,328 placed cells against about 50,000. D1 passes sign-off in run d1-3 (commit 5796d31): `SIGNOFF PASS iasi_scr_d1` with its row of runs/signoff.csv recorded, and its own checks pass (runs/d1_closure.rst). A0 and B0 are checked against the 2.0% IR limit now locked for every level, and A0's and B0's final databases and layouts stay release 1.2's (`make levels-unchanged`).
+A0, B0, D1 and C0 pass sign-off. Release 1.3 (commit c68e426, run r19, runs/release.rst) is the latest release: `make signoff` on a fresh clone gave `SIGNOFF PASS` for `iasi_scr`, `iasi_scr_b0` and `iasi_scr_d1`, in the make and under `signoff run --release`, and A0's and B0's databases stayed release 1.2's. C0 passes sign-off in run c0-3 (commit 6402c3d): `SIGNOFF PASS iasi_scr_c0` with `--record`, which wrote its row of runs/signoff.csv, and its own checks pass (runs/c0_closure.rst). Run r20 (runs/run_r20.rst), the release run with C0, gave `SIGNOFF PASS` for `iasi_scr`, `iasi_scr_b0` and `iasi_scr_d1` (D1's ECO round run again after the kernel ended it for lack of memory), and `SIGNOFF FAIL` for `iasi_scr_c0` on one SipHash hold path at FF, 0.75 ps short, whose repair by C0's second ECO round did not reach the final database. It is not release 1.4, because its A0 and B0 databases differ from release 1.2's by the orientation of one hold buffer, which the tool's mirroring in A0's tree stage turned; commit b8a4f67 gives A0 the fixed-order pass, which rebuilds release 1.2's tree-stage database bit for bit, and no full run of it has been made. The project's own floorplan check fails on A0's placed-cell target, which stands in signoff/pending.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -51,6 +51,21 @@ A0, B0 and D1 pass sign-off. Run r19, the release run of release 1.3 (commit c68
 | D1 scan chains shift, four-state reset run | pass | 17 chains pass, pass | d1-3, 5796d31 |
 | D1 hand-off names against A0's and B0's | distinct | distinct | d1-3, 5796d31 |
 | D1 sign-off | `SIGNOFF PASS`, `--release` | `SIGNOFF PASS` (d1-3); `SIGNOFF PASS` and `--release` passes (r19, setup +9.6 ps, hold +0.87 ps) | d1-3 and r19, 5796d31 |
+| C0 power on the bench workload, TT | at most 110 mW | 66.6 mW (SRAM clock pins 4.3 mW, against A0's 83.9 mW) | c0-3, 6402c3d |
+| C0 power and IR drop in a SYN flood | -- (budgeted by the parent) | 121.4 mW (173 mA a rail, above the 160 mA of the supply plan), IR drop 1.70% | c0-3, 6402c3d |
+| C0 die area, pins, abstract | A0's | 39,858.0 um2; placed abstract equal to A0's (857 pins, 1,015 pin shapes, 13 obstruction layers) | c0-3, 6402c3d |
+| C0 setup at SS, hold at FF | 0 ps | +9.9 ps, +0.05 ps | c0-3, 6402c3d |
+| C0 tap-to-tap skew of the trunk | 15 ps | 11.8 ps SS, 8.8 ps FF (final parasitics) | c0-3, 6402c3d |
+| C0 SRAM clock arrival against A0's | ahead of the registers | 4.6 to 23.0 ps earlier than A0's at SS, every gate on A0's tap | c0-3, 6402c3d |
+| C0 SRAM gate enables, clock-gating checks | 0 ps | +100.1 ps setup at SS, +144.4 ps hold at FF, worst | c0-3, 6402c3d |
+| C0 port registers from the mean clock arrival | 41.7 ps (5%) | 34.8 ps | c0-3, 6402c3d |
+| C0 clock-pin slew at TT | 60 ps | 56.2 ps | c0-3, 6402c3d |
+| C0 static IR drop, bench workload | 2.0% | 0.59% | c0-3, 6402c3d |
+| C0 placed cells | about 55,000 | 54,593, of which 16 tie cells on the 607 constant SRAM pins | c0-3, 6402c3d |
+| C0 utilization, SLVT share, spares | 48%; at most 35%; about 2%, 25 um | 48.1%; 11.6%; 2.07%, 23.5 um | c0-3, 6402c3d |
+| C0 RTL in lockstep with B0's | every output equal in every cycle | 12 bench runs equal; the failing case fails | `make c0-lockstep`, 239c632 |
+| C0 bench, coverage, mutants, equivalence, gate-level runs | pass | pass (B0's testbench unchanged) | c0-3, 6402c3d |
+| C0 sign-off | `SIGNOFF PASS`, `--release` | `SIGNOFF PASS` with `--record` (c0-3); `SIGNOFF FAIL` in r20 on one hold path, -0.75 ps at FF | c0-3 and r20 |
 
 Runs r16 (e40a8fc), r17 (49aaeed) and r18 (1bf2938), the release runs, gave the same A0 figures wherever their sign-off reports state them: slack, power, VDD IR drop, port-register skew, coverage, mutants, the bench figures, areas and the cell count. Timing, power and IR figures rest on the SRAMs' typical-only views and are estimates. Every run has a row in runs/runs.rst and a record beside it.
 
@@ -60,20 +75,26 @@ Closed: the specification, interface and integration documents and the review ta
 
 Closed for D1: its section of the specification (section 19) and its rows of the review table; the level-aware flow, in which D1 takes A0's stages with its own outline and macro rows, pin edges, shared tie cells, long-net drivers, eight-tap trunk and ECO hooks; its sign-off (`SIGNOFF PASS`, run d1-3); its own checks (floorplan with its failing cases, trunk skew with its failing case, scan shift, reset run, hand-off names with their failing case); its hand-off views under the cell name `iasi_scr_d1` (`make views-d1`) and its section of the integration notes.
 
+Closed for C0: its section of the specification (section 20) and its rows of the review table; its sources, B0's with c0/c0_rtl.patch (26 SRAM clock gates in the five SRAM wrappers, the gate's own wrapper around `ICGx8DC` with its simulation model, and `scan_en` brought into the meter unit); its flow level (`FLOW_LEVEL=c0`), with A0's floorplan, grid, spares and trunk, every pin at A0's place, D1's shared ties and long-net drivers, the gates hung on their taps after the register trees and kept out of their balance, the tap buffers sized to their loads, and a second ECO round on the first round's parasitics (whose repair of one hop does not yet reach the final database, below); its sign-off (`SIGNOFF PASS` with `--record`, run c0-3); its own checks (lockstep run against B0's RTL, drop-in abstract against A0's, floorplan targets, trunk skew, SRAM clock arrivals against A0's and the SRAM gate power table, each with its failing case; scan shift and the four-state reset run); the power and IR drop of a SYN flood; its hand-off views under the cell name `iasi_scr` (`make views-c0`) and its section of the integration notes. The clock tree stage now repeats exactly (runs/c0_closure.rst, section 5): `optimize_mirroring` took nets of equal length in memory-address order, and a pass in a fixed order replaces it, which on A0's placed database gives release 1.2's tree-stage database bit for bit.
+
 Open (placed cells also stand in signoff/pending with their figure):
 - Placed cells: 55,328 against about 50,000. They are what the function, scan, the clock trees and hold repair need (specification, section 17.1), so nothing is padded or cut. Of them, 621 are tie cells, one for each constant input, 607 of them on SRAM inputs (run r17's final database); sharing ties among the pins of one SRAM would change A0's placement and needs a closure run of its own.
-- The trunk's tap-to-tap skew is 15.4 ps at SS on the final parasitics, against the specification's 15 ps. Sign-off's port-register skew passes with 18.3 ps against 41.7 ps.
+- A0's trunk has 15.4 ps of tap-to-tap skew at SS on the final parasitics, against the specification's 15 ps. Sign-off's port-register skew passes with 18.3 ps against 41.7 ps. A0's database is frozen; the cause, the load of the SRAM clock buffers on taps 3 and 6 and a detour of the trunk's second level, is fixed in C0 (11.8 ps at SS, run c0-3).
 - B0's exception list lets the frozen check pass every change of a listed net's wiring on V0 and M1. That no such change alters the masks rests on the generator, which lists a net only when each of its differences is an allowed kind, and on the layer comparison of the GDS (`make compare-layers`), which fails on an M1 shape added to a listed net (`make compare-layers-bad`); the generator reads the databases, not the GDS.
+- The placement stage of every level ends with `optimize_mirroring`, the command that made the tree stage differ between runs (runs/c0_closure.rst, section 5), and it has not been run twice to show whether it repeats.
+- C0's port registers lie 34.8 ps from the mean clock arrival (run c0-3), within sign-off's 41.7 ps but about twice A0's 18.3 ps, and its tree stage adds 2,892 hold buffers against A0's 2,566. Neither cause was looked into.
+- C0's second ECO round does not yet hold its repair: in run r20 it reported a SipHash hop (`u_siphash/g_tuple[3].q[63]` to `g_tuple[4].q[63]`) fixed, but the final database has no hold buffer on it and sign-off's hold at FF misses by 0.75 ps (`SIGNOFF FAIL iasi_scr_c0` in r20). Run c0-3 passed on the same hop with +0.05 ps, and C0 is signed off on that database.
+- C0 draws 121.4 mW in a SYN flood (run c0-3, `make c0-flood`), 173 mA a rail, above the 160 mA that the parent's supply plan gives the block and above the plan's estimate of about 110 mW, because the logic outside the SRAMs draws 39 mW there. The power goal on the bench workload passes (66.6 mW); the integration notes give both currents for the parent's budget.
 
-- D1's clock tree stage is not bit-repeatable: the release run's D1 part gave two hold buffers at the core's west edge the other orientation than run d1-2 from the same placed database, so its later databases differ from d1-3's and its own sign-off stands for them. A0's tree stage did the same once, and its next run gave release 1.2's database. The cause was not found.
-
-Each level is flat, and D1 is a separate cell rather than a partition of A0, so flat timing across a hierarchy does not apply.
+Each level is flat, and D1 and C0 are separate cells rather than partitions of A0, so flat timing across a hierarchy does not apply.
 
 ## Release
 
-Release 1.3 is commit c68e426, which carries runs/release.rst for run r19, `make signoff THREADS=8` on a fresh clone of commit 5796d31 (brought to 453d19e, which adds D1's row of runs/signoff.csv, before D1's sign-off step) in an empty build folder, 131 minutes. A0, B0 and D1 are signed off: `SIGNOFF PASS` for `iasi_scr`, `iasi_scr_b0` and `iasi_scr_d1` in the make and under `signoff run --release`, with the locked limits compared, the IR limit now 2.0% for every level. A0's and B0's final databases are the same files as in release 1.2 and their layouts the same but for the GDS timestamps (`make levels-unchanged`). D1's database of r19 differs from run d1-3's by the orientation of two hold buffers from the clock tree stage, and signs off with figures within sign-off's 2% of d1-3's (setup +9.6 ps, hold +0.87 ps). `make signoff` exits non-zero only on A0's placed-cell target, which stands in signoff/pending. Release 1.2 (commit 3654f72, run r18, runs/release_1.2.rst) carried the same A0 and B0 and no D1.
+Release 1.3 is commit c68e426, which carries runs/release.rst for run r19, `make signoff THREADS=8` on a fresh clone of commit 5796d31 (brought to 453d19e, which adds D1's row of runs/signoff.csv, before D1's sign-off step) in an empty build folder, 131 minutes. A0, B0 and D1 are signed off there: `SIGNOFF PASS` for `iasi_scr`, `iasi_scr_b0` and `iasi_scr_d1` in the make and under `signoff run --release`, with the IR limit 2.0% for every level. A0's and B0's final databases are the same files as in release 1.2 (`make levels-unchanged`). Release 1.2 (commit 3654f72, run r18, runs/release_1.2.rst) carried the same A0 and B0 and no D1.
 
-The hand-off views of each level (`make views`, `make views-b0`, `make views-d1`): GDS, LEF, the netlist, SPEF of the slow and fast corners, the SDC of modes `func` and `shift`, and one Liberty view a corner. D1's views name the cell `iasi_scr_d1` throughout, so that a parent can read them beside B0's. doc/integration.rst says what the parent does with each, and holds the pin map, clocks, port budgets, supply pins and IR assumptions, the spare-cell map, B0's differences and D1's section.
+Release 1.4, the release with C0, is not made. Run r20 on commit 239c632 (runs/run_r20.rst) gave `SIGNOFF PASS` for A0, B0 and D1 in the make and `SIGNOFF FAIL` for C0's database on one hold path (-0.75 ps at FF), and `make levels-unchanged` failed on one hold buffer's orientation in A0's tree stage, which commit b8a4f67 fixes. C0 is signed off on run c0-3's database. `signoff run --release` was not run on r20's databases.
+
+The hand-off views of each level (`make views`, `make views-b0`, `make views-d1`, `make views-c0`): GDS, LEF, the netlist, SPEF of the slow and fast corners, the SDC of modes `func` and `shift`, and one Liberty view a corner. D1's views name the cell `iasi_scr_d1` throughout, so that a parent can read them beside B0's, and C0's name the cell `iasi_scr`, because C0 takes A0's or B0's place. doc/integration.rst says what the parent does with each, and holds the pin map, clocks, port budgets, supply pins and IR assumptions, the spare-cell map, B0's differences and the sections of D1 and C0.
 
 ## Use
 
@@ -81,14 +102,19 @@ The project needs the `signoff` command installed on the machine, with OpenROAD,
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command. A0: model check, four-state reset run, `signoff` function checks (bench, coverage, mutants), the flow to detailed placement with its constraint, early sign-off, floorplan and feed-point checks. B0: synthesis, its bench, the failing cases of its gate count and exception-list generator. D1, beside A0: the flow to detailed placement from B0's netlist, its feed-point check, `signoff run --early` and the floorplan check with its two failing cases |
+| `make ci` | the test command. A0: model check, four-state reset run, `signoff` function checks (bench, coverage, mutants), the flow to detailed placement with its constraint, early sign-off, floorplan and feed-point checks. B0: synthesis, its bench, the failing cases of its gate count and exception-list generator. D1, beside A0: the flow to detailed placement from B0's netlist, its feed-point check, `signoff run --early` and the floorplan check with its two failing cases. C0, beside A0 and D1: its sources and synthesis, the flow to detailed placement, its feed-point check, `signoff run --early`, the floorplan check with its two failing cases, the lockstep run against B0 on two bench runs with its failing case, and its placed abstract against A0's with the drop-in check's failing cases |
 | `make place`, `make cts`, `make route_global`, `make route`, `make eco`, `make final`, `make views` | the flow to a stage, restarting from the first stage whose inputs changed |
-| `make signoff` | every stage to GDS and the views, `signoff run` in full, the project's own checks of the final database (scan shift, four-state reset run, utilization, SLVT share, spares, placed cells, floorplan targets), then B0: its synthesis, ECO, views, `signoff run`, scan shift, the layer comparison with A0 and its failing cases, the exception list generated again against the committed one, and A0's and B0's databases and layouts against release 1.2's; D1 (`make signoff-d1-all`) runs beside them, and the hand-off names of the three levels are compared last |
+| `make signoff` | every stage to GDS and the views, `signoff run` in full, the project's own checks of the final database (scan shift, four-state reset run, utilization, SLVT share, spares, placed cells, floorplan targets), then B0: its synthesis, ECO, views, `signoff run`, scan shift, the layer comparison with A0 and its failing cases, the exception list generated again against the committed one, and A0's and B0's databases and layouts against release 1.2's; D1 (`make signoff-d1-all`) and C0 (`make signoff-c0-all`) run beside them, and C0's checks against A0 and the hand-off names of the levels follow last |
 | `make b0-sources`, `make b0`, `make signoff-b0` | B0's patched sources, its ECO on A0's final database, and its sign-off |
 | `make d1-place`, `make d1-cts`, `make d1-route_global`, `make d1-route`, `make d1-final`, `make views-d1` | D1 in build/d1 from B0's netlist, at its pinned six threads, to a stage and to its views |
+| `make c0-sources`, `make c0-place`, `make c0-cts`, `make c0-route`, `make c0-eco`, `make c0-final`, `make views-c0` | C0 in build/c0 from B0's sources with c0/c0_rtl.patch, at its pinned six threads, to a stage and to its views |
+| `make signoff-c0-all`, `make c0-against-a0` | C0's final database, views, feed-point check, `signoff run`, the SYN-flood power and IR run (`make c0-flood`), the SRAM gate power table, the lockstep run against B0, scan shift, reset run, floorplan check and trunk skew, each with its failing case; then the drop-in abstract and SRAM clock arrivals against A0's |
+| `make c0-lockstep`, `make c0-lockstep-short`, `make c0-lockstep-bad` | B0's and C0's RTL in lockstep on every bench run (or on two), and the failing case with a read gate on the write enable |
+| `make check-floorplan-c0`, `make check-floorplan-c0-bad`, `make check-floorplan-c0-ties-bad`, `make c0-trunk-skew`, `make c0-trunk-skew-bad`, `make c0-dropin`, `make c0-dropin-placed`, `make c0-dropin-bad`, `make c0-macro-clocks`, `make c0-gate-power` | C0's own checks one by one (`C0_ODB`, `C0_FINAL=1` on the final database) |
+| `make c0-pin-places RUN=...`, `make c0-spare-map RUN=...`, `make c0-image` | A0's pin places for C0's pin script, generated from A0's final database, and C0's spare tables and layout picture |
 | `make signoff-d1-all` | D1's final database, views, feed-point check, `signoff run`, scan shift, reset run, floorplan check and trunk skew with its failing case |
 | `make check-floorplan-d1`, `make check-floorplan-d1-bad`, `make check-floorplan-d1-ties-bad`, `make d1-trunk-skew`, `make d1-trunk-skew-bad` | D1's floorplan targets on a database (`D1_ODB`, `D1_FINAL=1` on the final one), their failing cases, and the trunk skew at SS and FF |
-| `make handoff-names`, `make handoff-names-bad` | D1's LEF, Liberty, netlist and GDS views read with A0's and with B0's, failing on a name in two levels |
+| `make handoff-names`, `make handoff-names-bad` | D1's LEF, Liberty, netlist and GDS views read with A0's, B0's and C0's, failing on a name in two levels |
 | `make levels-unchanged` | A0's and B0's final databases and layouts compared with release 1.2's |
 | `make d1-power-sources`, `make d1-pin-map RUN=...`, `make d1-spare-map RUN=...`, `make d1-image` | D1's IR feed points, its tables of the integration notes and its layout picture |
 | `make scan-shift CHECKED_ODB=...` | scan shift simulation through every chain of a database |
@@ -98,4 +124,4 @@ The project needs the `signoff` command installed on the machine, with OpenROAD,
 | `make b0-except-check`, `make b0-except-record`, `make b0-except-bad` | B0's exception list of the frozen check generated from the change's record: compared with signoff/iasi_scr_b0.except.toml (fails on a difference or a net left off), copied over it, and the generator's failing cases on a small record |
 | `make spare-map RUN=...`, `make pin-map RUN=...` | regenerate the spare-cell map and the pin tables of the integration notes from a final database |
 
-`THREADS` (default 8) pins the thread count of every tool of A0 and B0. D1's stages run at six threads whatever `THREADS` is, so that its runs repeat.
+`THREADS` (default 8) pins the thread count of every tool of A0 and B0. D1's and C0's stages run at six threads whatever `THREADS` is, so that their runs repeat.
