@@ -101,10 +101,34 @@ repair's fix of this endpoint does not reach the final database was not
 found in this session. Run c0-3 passed on the same hop with +0.05 ps, so C0
 stands signed off by run c0-3 alone.
 
-The flood window, the SRAM gate power table, the lockstep run, scan shift,
-the reset run, the floorplan and trunk-skew checks on C0's final database,
-the checks against A0 and the hand-off names ran after sign-off; their
-results were not in when this record was written.
+C0's own checks in the make pass, with their failing cases, and its
+flood window repeats run c0-3's:
+
+.. code-block:: text
+
+   figures: power_mw=121.39                      (SYN-flood window, power and ir pass)
+   LOCKSTEP PASS 12 runs, 63 s
+   the lockstep run failed on C0 with the context read gate on wen, as expected
+   macro_gate_power failed on the missing SRAM row as expected
+   SCAN SHIFT PASS: 17 chains, 13055 flops, 1592 edges at 10 ns
+   RESET XCHECK PASS: 20 control outputs known in 1087 samples after reset
+   check_floorplan: all targets met
+   TRUNK SKEW PASS: tap to tap skew 12.3 ps at the slow corner against 15.0 ps
+   TRUNK SKEW PASS: tap to tap skew 9.2 ps at the fast corner against 15.0 ps
+   clock_trunk_report failed on the weakened C0 tap as expected
+   DROP-IN PASS: build/c0/views/iasi_scr.lef (C0) matches build/flow/views/iasi_scr.lef (A0):
+     SIZE 436.752 BY 91.26, 857 pins, 1015 pin shapes, obstructions on 13 layers
+   check_dropin failed on the moved pin and stopped on the unreadable and missing abstracts as expected
+   MACRO CLOCK TABLE: 26 pins, C0 less A0 at SS from -22.6 to -4.2 ps, mean -13.9 ps
+   MACRO CLOCK TABLE: 0 pins fed from another net than A0's driver
+   macro_clock_arrivals and macro_clock_table failed on the SRAM clock pin without a clock as expected
+   HANDOFF NAMES DISTINCT: 2 levels, 2 cell and module names and 4 library names, each in one level
+
+The three name checks read D1's views with A0's, B0's and C0's. ``make
+signoff`` ended with an error (exit 2) after 192 minutes: on A0's
+placed-cell target (pending), on ``make levels-unchanged`` (pending), on
+D1's first ECO round, ended by the out-of-memory handler, and on C0's
+hold.
 
 Release bars
 ============

@@ -4,7 +4,7 @@ Iasi-SCR is a per-VIP SYN-cookie responder for one 800G ingress pipe of a load-b
 
 ![routed layout of C0, run c0-3](runs/layout_c0-3.png)
 
-A0, B0, D1 and C0 pass sign-off. Release 1.3 (commit c68e426, run r19, runs/release.rst) is the latest release: `make signoff` on a fresh clone gave `SIGNOFF PASS` for `iasi_scr`, `iasi_scr_b0` and `iasi_scr_d1`, in the make and under `signoff run --release`, and A0's and B0's databases stayed release 1.2's. C0 passes sign-off in run c0-3 (commit 6402c3d): `SIGNOFF PASS iasi_scr_c0` with `--record`, which wrote its row of runs/signoff.csv, and its own checks pass (runs/c0_closure.rst). Run r20 (runs/run_r20.rst), the release run with C0, gave `SIGNOFF PASS` for `iasi_scr`, `iasi_scr_b0` and `iasi_scr_d1` (D1's ECO round run again after the kernel ended it for lack of memory), and `SIGNOFF FAIL` for `iasi_scr_c0` on one SipHash hold path at FF, 0.75 ps short, whose repair by C0's second ECO round did not reach the final database. It is not release 1.4, because its A0 and B0 databases differ from release 1.2's by the orientation of one hold buffer, which the tool's mirroring in A0's tree stage turned; commit b8a4f67 gives A0 the fixed-order pass, which rebuilds release 1.2's tree-stage database bit for bit, and no full run of it has been made. The project's own floorplan check fails on A0's placed-cell target, which stands in signoff/pending.
+A0, B0, D1 and C0 pass sign-off. Release 1.3 (commit c68e426, run r19, runs/release.rst) is the latest release: `make signoff` on a fresh clone gave `SIGNOFF PASS` for `iasi_scr`, `iasi_scr_b0` and `iasi_scr_d1`, in the make and under `signoff run --release`, and A0's and B0's databases stayed release 1.2's. C0 passes sign-off in run c0-3 (commit 6402c3d): `SIGNOFF PASS iasi_scr_c0` with `--record`, which wrote its row of runs/signoff.csv, and its own checks pass (runs/c0_closure.rst; scan shift through C0's chains ran in r20). Run r20 (runs/run_r20.rst), the release run with C0, gave `SIGNOFF PASS` for `iasi_scr`, `iasi_scr_b0` and `iasi_scr_d1` (D1's ECO round run again after the kernel ended it for lack of memory), and `SIGNOFF FAIL` for `iasi_scr_c0` on one SipHash hold path at FF, 0.75 ps short, whose repair by C0's second ECO round did not reach the final database. It is not release 1.4, because its A0 and B0 databases differ from release 1.2's by the orientation of one hold buffer, which the tool's mirroring in A0's tree stage turned; commit b8a4f67 gives A0 the fixed-order pass, which rebuilds release 1.2's tree-stage database bit for bit, and no full run of it has been made. The project's own floorplan check fails on A0's placed-cell target, which stands in signoff/pending.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -50,7 +50,7 @@ A0, B0, D1 and C0 pass sign-off. Release 1.3 (commit c68e426, run r19, runs/rele
 | D1 SLVT share, spares | at most 35%; about 2%, 25 um | 11.3%; 2.10%, 22.1 um | d1-3, 5796d31 |
 | D1 scan chains shift, four-state reset run | pass | 17 chains pass, pass | d1-3, 5796d31 |
 | D1 hand-off names against A0's and B0's | distinct | distinct | d1-3, 5796d31 |
-| D1 sign-off | `SIGNOFF PASS`, `--release` | `SIGNOFF PASS` (d1-3); `SIGNOFF PASS` and `--release` passes (r19, setup +9.6 ps, hold +0.87 ps) | d1-3 and r19, 5796d31 |
+| D1 sign-off | `SIGNOFF PASS`, `--release` | `SIGNOFF PASS` (d1-3); `SIGNOFF PASS` and `--release` passes (r19, setup +9.6 ps, hold +0.87 ps); `SIGNOFF PASS` in r20 (d1-5, +7.2 ps, +0.84 ps) | d1-3 and r19, 5796d31 |
 | C0 power on the bench workload, TT | at most 110 mW | 66.6 mW (SRAM clock pins 4.3 mW, against A0's 83.9 mW) | c0-3, 6402c3d |
 | C0 power and IR drop in a SYN flood | -- (budgeted by the parent) | 121.4 mW (173 mA a rail, above the 160 mA of the supply plan), IR drop 1.70% | c0-3, 6402c3d |
 | C0 die area, pins, abstract | A0's | 39,858.0 um2; placed abstract equal to A0's (857 pins, 1,015 pin shapes, 13 obstruction layers) | c0-3, 6402c3d |
@@ -65,6 +65,8 @@ A0, B0, D1 and C0 pass sign-off. Release 1.3 (commit c68e426, run r19, runs/rele
 | C0 utilization, SLVT share, spares | 48%; at most 35%; about 2%, 25 um | 48.1%; 11.6%; 2.07%, 23.5 um | c0-3, 6402c3d |
 | C0 RTL in lockstep with B0's | every output equal in every cycle | 12 bench runs equal; the failing case fails | `make c0-lockstep`, 239c632 |
 | C0 bench, coverage, mutants, equivalence, gate-level runs | pass | pass (B0's testbench unchanged) | c0-3, 6402c3d |
+| C0 scan chains shift, four-state reset run | pass | 17 chains, 13,055 flops pass; pass | c0-7 (r20), 239c632 |
+| C0 drop-in views and hand-off names against D1's | A0's abstract; distinct | `DROP-IN PASS` on the hand-off LEF; distinct | c0-7 (r20), 239c632 |
 | C0 sign-off | `SIGNOFF PASS`, `--release` | `SIGNOFF PASS` with `--record` (c0-3); `SIGNOFF FAIL` in r20 on one hold path, -0.75 ps at FF | c0-3 and r20 |
 
 Runs r16 (e40a8fc), r17 (49aaeed) and r18 (1bf2938), the release runs, gave the same A0 figures wherever their sign-off reports state them: slack, power, VDD IR drop, port-register skew, coverage, mutants, the bench figures, areas and the cell count. Timing, power and IR figures rest on the SRAMs' typical-only views and are estimates. Every run has a row in runs/runs.rst and a record beside it.
