@@ -134,6 +134,10 @@ Release bars
 ============
 
 ``signoff run --release`` was not run on r20's databases, since C0's failed
-sign-off and A0's and B0's differ from release 1.2's. Its run on run c0-3's
-database, with which C0 is signed off, had not ended when this record was
-written.
+sign-off and A0's and B0's differ from release 1.2's. On run c0-3's
+database, with which C0 is signed off, it passes, the record check
+included:
+
+.. code-block:: text
+
+   SIGNOFF PASS iasi_scr_c0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -4,7 +4,7 @@ Iasi-SCR is a per-VIP SYN-cookie responder for one 800G ingress pipe of a load-b
 
 ![routed layout of C0, run c0-3](runs/layout_c0-3.png)
 
-A0, B0, D1 and C0 pass sign-off. Release 1.3 (commit c68e426, run r19, runs/release.rst) is the latest release: `make signoff` on a fresh clone gave `SIGNOFF PASS` for `iasi_scr`, `iasi_scr_b0` and `iasi_scr_d1`, in the make and under `signoff run --release`, and A0's and B0's databases stayed release 1.2's. C0 passes sign-off in run c0-3 (commit 6402c3d): `SIGNOFF PASS iasi_scr_c0` with `--record`, which wrote its row of runs/signoff.csv, and its own checks pass (runs/c0_closure.rst; scan shift through C0's chains ran in r20). Run r20 (runs/run_r20.rst), the release run with C0, gave `SIGNOFF PASS` for `iasi_scr`, `iasi_scr_b0` and `iasi_scr_d1` (D1's ECO round run again after the kernel ended it for lack of memory), and `SIGNOFF FAIL` for `iasi_scr_c0` on one SipHash hold path at FF, 0.75 ps short, whose repair by C0's second ECO round did not reach the final database. It is not release 1.4, because its A0 and B0 databases differ from release 1.2's by the orientation of one hold buffer, which the tool's mirroring in A0's tree stage turned; commit b8a4f67 gives A0 the fixed-order pass, which rebuilds release 1.2's tree-stage database bit for bit, and no full run of it has been made. The project's own floorplan check fails on A0's placed-cell target, which stands in signoff/pending.
+A0, B0, D1 and C0 pass sign-off. Release 1.3 (commit c68e426, run r19, runs/release.rst) is the latest release: `make signoff` on a fresh clone gave `SIGNOFF PASS` for `iasi_scr`, `iasi_scr_b0` and `iasi_scr_d1`, in the make and under `signoff run --release`, and A0's and B0's databases stayed release 1.2's. C0 passes sign-off in run c0-3 (commit 6402c3d): `SIGNOFF PASS iasi_scr_c0` with `--record`, which wrote its row of runs/signoff.csv, and under `signoff run --release`, and its own checks pass (runs/c0_closure.rst; scan shift through C0's chains ran in r20). Run r20 (runs/run_r20.rst), the release run with C0, gave `SIGNOFF PASS` for `iasi_scr`, `iasi_scr_b0` and `iasi_scr_d1` (D1's ECO round run again after the kernel ended it for lack of memory), and `SIGNOFF FAIL` for `iasi_scr_c0` on one SipHash hold path at FF, 0.75 ps short, whose repair by C0's second ECO round did not reach the final database. It is not release 1.4, because its A0 and B0 databases differ from release 1.2's by the orientation of one hold buffer, which the tool's mirroring in A0's tree stage turned; commit b8a4f67 gives A0 the fixed-order pass, which rebuilds release 1.2's tree-stage database bit for bit, and no full run of it has been made. The project's own floorplan check fails on A0's placed-cell target, which stands in signoff/pending.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -67,7 +67,7 @@ A0, B0, D1 and C0 pass sign-off. Release 1.3 (commit c68e426, run r19, runs/rele
 | C0 bench, coverage, mutants, equivalence, gate-level runs | pass | pass (B0's testbench unchanged) | c0-3, 6402c3d |
 | C0 scan chains shift, four-state reset run | pass | 17 chains, 13,055 flops pass; pass | c0-7 (r20), 239c632 |
 | C0 drop-in views and hand-off names against D1's | A0's abstract; distinct | `DROP-IN PASS` on the hand-off LEF; distinct | c0-7 (r20), 239c632 |
-| C0 sign-off | `SIGNOFF PASS`, `--release` | `SIGNOFF PASS` with `--record` (c0-3); `SIGNOFF FAIL` in r20 on one hold path, -0.75 ps at FF | c0-3 and r20 |
+| C0 sign-off | `SIGNOFF PASS`, `--release` | `SIGNOFF PASS` with `--record`, and `--release` passes (c0-3); `SIGNOFF FAIL` in r20 on one hold path, -0.75 ps at FF | c0-3 and r20 |
 
 Runs r16 (e40a8fc), r17 (49aaeed) and r18 (1bf2938), the release runs, gave the same A0 figures wherever their sign-off reports state them: slack, power, VDD IR drop, port-register skew, coverage, mutants, the bench figures, areas and the cell count. Timing, power and IR figures rest on the SRAMs' typical-only views and are estimates. Every run has a row in runs/runs.rst and a record beside it.
 
@@ -94,7 +94,7 @@ Each level is flat, and D1 and C0 are separate cells rather than partitions of A
 
 Release 1.3 is commit c68e426, which carries runs/release.rst for run r19, `make signoff THREADS=8` on a fresh clone of commit 5796d31 (brought to 453d19e, which adds D1's row of runs/signoff.csv, before D1's sign-off step) in an empty build folder, 131 minutes. A0, B0 and D1 are signed off there: `SIGNOFF PASS` for `iasi_scr`, `iasi_scr_b0` and `iasi_scr_d1` in the make and under `signoff run --release`, with the IR limit 2.0% for every level. A0's and B0's final databases are the same files as in release 1.2 (`make levels-unchanged`). Release 1.2 (commit 3654f72, run r18, runs/release_1.2.rst) carried the same A0 and B0 and no D1.
 
-Release 1.4, the release with C0, is not made. Run r20 on commit 239c632 (runs/run_r20.rst) gave `SIGNOFF PASS` for A0, B0 and D1 in the make and `SIGNOFF FAIL` for C0's database on one hold path (-0.75 ps at FF), and `make levels-unchanged` failed on one hold buffer's orientation in A0's tree stage, which commit b8a4f67 fixes. C0 is signed off on run c0-3's database. `signoff run --release` was not run on r20's databases.
+Release 1.4, the release with C0, is not made. Run r20 on commit 239c632 (runs/run_r20.rst) gave `SIGNOFF PASS` for A0, B0 and D1 in the make and `SIGNOFF FAIL` for C0's database on one hold path (-0.75 ps at FF), and `make levels-unchanged` failed on one hold buffer's orientation in A0's tree stage, which commit b8a4f67 fixes. C0 is signed off on run c0-3's database, where `signoff run --release` passes. `--release` was not run on r20's databases.
 
 The hand-off views of each level (`make views`, `make views-b0`, `make views-d1`, `make views-c0`): GDS, LEF, the netlist, SPEF of the slow and fast corners, the SDC of modes `func` and `shift`, and one Liberty view a corner. D1's views name the cell `iasi_scr_d1` throughout, so that a parent can read them beside B0's, and C0's name the cell `iasi_scr`, because C0 takes A0's or B0's place. doc/integration.rst says what the parent does with each, and holds the pin map, clocks, port budgets, supply pins and IR assumptions, the spare-cell map, B0's differences and the sections of D1 and C0.
 
