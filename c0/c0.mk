@@ -100,21 +100,21 @@ $(C0_STAMPS)/12_extract: $(C0)/12_route.odb FORCE
 $(C0)/12_route.spef: $(C0_STAMPS)/12_extract
 	$(OPENROAD_C0) flow/extract.tcl > $(C0_LOGS)/12_extract.log 2>&1 || { tail -30 $(C0_LOGS)/12_extract.log; exit 1; }
 
-$(eval $(call c0_stage,13_eco,flow/eco.tcl,$(C0)/12_route.odb $(C0)/12_route.spef flow/stage_timing.tcl $(TIMING_INPUTS)))
+$(eval $(call c0_stage,13_eco,flow/eco.tcl,$(C0)/12_route.odb $(C0)/12_route.spef flow/c0_eco_hold.tcl flow/stage_timing.tcl $(TIMING_INPUTS)))
 
-# A second ECO round on the first round's routed parasitics. Routing the
-# changed nets again takes up to 9 ps from the hold that a round leaves: in
-# run c0-4 a SipHash hop with 55 ps of clock skew at FF read +8.0 ps after
-# the repair and -0.5 ps on the final parasitics, while a wider margin in
-# the first round (15 ps, run c0-5) added 5,583 hold buffers. The second
-# round repairs only what the new wires moved.
+# A second ECO round on the first round's routed parasitics repairs what
+# the new wires moved. Each round ends with flow/c0_eco_hold.tcl, which
+# reads the routed parasitics again after the repair: in runs c0-4 and c0-7
+# a SipHash hop read +8 to +9 ps in the repair's own view and -0.5 ps on
+# the routed parasitics, while a wider margin (15 ps, run c0-5) added
+# 5,583 hold buffers.
 $(C0_STAMPS)/13_extract: $(C0)/13_eco.odb FORCE
 	$(call stamp,flow/extract.tcl $(C0)/13_eco.odb flow/libraries.tcl flow/level.tcl,c0 ROUTED_STAGE=13_eco)
 
 $(C0)/13_eco.spef: $(C0_STAMPS)/13_extract
 	ROUTED_STAGE=13_eco $(OPENROAD_C0) flow/extract.tcl > $(C0_LOGS)/13_extract.log 2>&1 || { tail -30 $(C0_LOGS)/13_extract.log; exit 1; }
 
-$(eval $(call c0_stage,14_eco,flow/eco.tcl,$(C0)/13_eco.odb $(C0)/13_eco.spef flow/stage_timing.tcl $(TIMING_INPUTS),ROUTED_STAGE=13_eco ECO_STAGE=14_eco))
+$(eval $(call c0_stage,14_eco,flow/eco.tcl,$(C0)/13_eco.odb $(C0)/13_eco.spef flow/c0_eco_hold.tcl flow/stage_timing.tcl $(TIMING_INPUTS),ROUTED_STAGE=13_eco ECO_STAGE=14_eco))
 $(eval $(call c0_stage,final,flow/finish.tcl,$(C0)/14_eco.odb flow/stage_timing.tcl $(TIMING_INPUTS),ECO_STAGE=14_eco))
 
 c0-floorplan:    $(C0)/2_floorplan.odb
