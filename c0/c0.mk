@@ -103,11 +103,12 @@ $(C0)/12_route.spef: $(C0_STAMPS)/12_extract
 $(eval $(call c0_stage,13_eco,flow/eco.tcl,$(C0)/12_route.odb $(C0)/12_route.spef flow/c0_eco_hold.tcl flow/stage_timing.tcl $(TIMING_INPUTS)))
 
 # A second ECO round on the first round's routed parasitics repairs what
-# the new wires moved. Each round ends with flow/c0_eco_hold.tcl, which
-# reads the routed parasitics again after the repair: in runs c0-4 and c0-7
-# a SipHash hop read +8 to +9 ps in the repair's own view and -0.5 ps on
-# the routed parasitics, while a wider margin (15 ps, run c0-5) added
-# 5,583 hold buffers.
+# the new wires moved: in runs c0-4 and c0-7 the first round's router drew
+# a SipHash hop's net again and took 8.5 and 11 ps of hold from it. Each
+# round ends with flow/c0_eco_hold.tcl, which reads the routed parasitics
+# again, because the repair can leave a net on estimated parasitics (run
+# c0-7). A wider margin in one round (15 ps, run c0-5) added 5,583 hold
+# buffers.
 $(C0_STAMPS)/13_extract: $(C0)/13_eco.odb FORCE
 	$(call stamp,flow/extract.tcl $(C0)/13_eco.odb flow/libraries.tcl flow/level.tcl,c0 ROUTED_STAGE=13_eco)
 

@@ -20,6 +20,8 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::flow_dir/$routed.spef
 }
 
+# Instance names must start with a letter to stay legal in the netlist
+set hold_prefix  eco[regsub -all {[^0-9]} $eco_stage {}]_hold
 set dbu          [$block getDefUnits]
 set hold_added   0
 set hold_skipped {}
@@ -56,9 +58,8 @@ for {set pass 1} {$pass <= $hold_passes} {incr pass} {
         set box [[$iterm getInst] getBBox]
         insert_buffer -load_pins $pin -buffer_cell $hold_buffer \
             -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-            -buffer_name ${eco_stage}_hold_$hold_added -net_name ${eco_stage}_hold_net_$hold_added
-        puts $hold_report [format "%-4d %-6s %-60s %9.2f %9.2f  buffer ${eco_stage}_hold_$hold_added" \
-            $pass $corner $name $slack $setup]
+            -buffer_name ${hold_prefix}_buffer -net_name ${hold_prefix}_net
+        puts $hold_report [format "%-4d %-6s %-60s %9.2f %9.2f  buffered" $pass $corner $name $slack $setup]
     }
 }
 
