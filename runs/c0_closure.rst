@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------
 .. c0_closure.rst
-.. Runs c0-1 to c0-6 and rep-1 to rep-12, C0 closure
+.. Runs c0-1 to c0-9 and rep-1 to rep-12, C0 closure
 .. ----------------------------------------------------------------------
 
 =================================================
-Runs c0-1 to c0-6 and rep-1 to rep-12: C0 closure
+Runs c0-1 to c0-9 and rep-1 to rep-12: C0 closure
 =================================================
 
 C0 gates each of the 26 SRAM clock pins with its own ``ICGx8DC`` and keeps
@@ -13,8 +13,9 @@ section 20). Its sources are B0's with c0/c0_rtl.patch applied, and it
 builds in build/c0 at a pinned six threads. Runs c0-1 to c0-3 ran in the
 working build, c0-4 to c0-6 in a clone that took c0-3's placed database.
 Runs rep-1 to rep-12 ran the tree stage again and again from one placed
-database to find why it did not repeat. Release run r20 builds C0 from a
-fresh clone with every fix below but the last (runs/run_r20.rst).
+database to find why it did not repeat. Release runs r20 to r22 build C0
+from fresh clones as c0-7 to c0-9 (runs/run_r20.rst and
+runs/run_r22.rst).
 
 1 Run c0-1: gates inside the register trees
 ===========================================
@@ -130,8 +131,8 @@ SRAM pins (at most 64 a cell, farthest 9.9 um) and 63 on logic. Its
 placed abstract matches A0's in size, class, all 857 pins and 1,015 pin
 shapes and the 13 obstruction layers (``make c0-dropin-placed``).
 
-4 Run c0-4: tree stage in a fixed order
-=======================================
+4 Runs c0-4 to c0-8: hold after the ECO rounds
+==============================================
 
 Run c0-4 ran the tree stage of commit 52dc125, with the mirroring pass of
 section 5, and the stages after it, in a clone from c0-3's placed
@@ -149,10 +150,10 @@ whose repair had left +8.0 ps:
      255.4   data required time
       -0.5   slack (VIOLATED)
 
-The ECO round repairs hold to 8 ps and then routes the changed nets again,
-and those new wires moved this hop by 8.5 ps. Run c0-3's database had
-passed sign-off's hold with +0.05 ps, so either run could land on either
-side. The sign-off of c0-4 was stopped once the cause was clear.
+The ECO round repairs hold to 8 ps and then routes the changed nets again.
+Those new wires moved this hop by 8.5 ps. Run c0-3's database had passed
+sign-off's hold with +0.05 ps, so either run could land on either side.
+The sign-off of c0-4 was stopped once the cause was clear.
 
 Run c0-5 (commit 31e58c8) repaired hold once more to 15 ps in the same
 round. It added 5,583 hold buffers, since the first repair leaves most
@@ -167,6 +168,59 @@ buffers, 10 changed cells in all. The kernel's out-of-memory handler ended
 c0-6 while its second round routed, with three detailed routes of release
 run r20 sharing the machine, so c0-6 has no final database. Release run r20
 carries both rounds.
+
+Run c0-7, release run r20's C0 part, ran both rounds from a fresh clone
+and failed sign-off's hold at FF by 0.75 ps on the same hop
+(runs/run_r20.rst). Its second round read the hop at -0.48 ps and
+reported every endpoint at +8.0 ps or more after six hold buffers, none of
+them on the hop. The second round's script was then run on c0-7's
+first-round database up to the end of its repair, with the hop's slack
+printed after each step:
+
+.. code-block:: text
+
+   after reading the routed parasitics     -0.48 ps
+   after repair_design                     -0.48 ps
+   after the setup repair                  -0.48 ps
+   after the hold repair                   +9.01 ps
+   after reading the parasitics again      -0.48 ps
+
+No cell of the hop changed in either round. The launching flop's QN net
+(``u_siphash/_03898_``, to the inverter, an XNOR and the next flop's scan
+input) read 10.53 fF on the routed database and +10.5 ps on the hop. The
+first round's router drew that net again as a neighbour of changed cells,
+with the same pins, and its wire came out at 6.97 fF, so the hop lost
+11.0 ps. In the second round the hold repair then gave the net 9.94 fF,
+close to its old wire, so the flop's delay rose from 44.7 to 50.3 ps and
+the inverter's from 16.0 to 19.8 ps in the repair's view. The repair had
+evidently tried a move on that net and left it on estimated parasitics
+once the move was undone (inferred from the load, since the move itself
+is not logged).
+
+Commit 5d63e4e ends each C0 ECO round with flow/c0_eco_hold.tcl. It reads
+the routed parasitics again, lists every endpoint below 4 ps of hold at SS
+or FF, and puts a ``BUFx2_ASAP7_75t_R`` ahead of each one whose setup
+slack at SS exceeds 40 ps, in up to three passes. On c0-7's first-round
+database it found the hop alone and buffered it, which read +13.1 ps there
+and left +7.55 ps as the worst hold at FF.
+
+Run c0-8, release run r21's C0 part on a fresh clone of commit 5d63e4e,
+repeated c0-7 bit for bit up to the first round's database, in which the
+check found no endpoint below 4 ps. The second round's check buffered the
+hop as above, and the flow's final report read +7.6 ps of hold at FF.
+Sign-off's timing checks agreed (setup +11.3 ps, hold +7.3 ps), but every
+check that reads the netlist failed, because the check had named its
+buffer ``14_eco_hold_19604`` and a Verilog name cannot begin with a digit:
+
+.. code-block:: text
+
+   error run: yosys exited with 1: .../layout/final.v:53983: ERROR: syntax error, unexpected TOK_CONSTVAL
+   SIGNOFF FAIL iasi_scr_c0 (not signed off): 20 passed; failed: gatesim, equiv, rtl, structure,
+     crossings, power, ir, goals, record
+
+Commit b2d1195 names the buffers ``eco13_hold_buffer`` and
+``eco14_hold_buffer`` (the tool appends a number), and release run r22
+builds C0 with it (runs/run_r22.rst).
 
 5 Runs rep-1 to rep-12: tree-stage repeatability
 ================================================
@@ -292,7 +346,7 @@ static IR drop, VDD                        1.69%           1.48%           0.59%
 setup at SS                                +12.6 ps        +7.2 ps         +9.9 ps
 hold at FF                                 +0.45 ps        +0.84 ps        +0.05 ps
 tap-to-tap skew, SS and FF                 15.4, 13.2 ps   9.8, 5.4 ps     11.8, 8.8 ps
-port registers from the mean arrival       18.3 ps         21.4 ps         34.8 ps
+port registers from the mean arrival       18.3 ps         21.4 ps         18.4 ps
 clock-pin slew at TT                       40.3 ps         56.3 ps         56.2 ps
 placed cells                               55,328          55,764          54,593
 tie cells on SRAM pins                     607             16              16
@@ -301,25 +355,52 @@ utilization including spares               48.2%           48.3%           48.1%
 SLVT share                                 12.4%           11.3%           11.6%
 =========================================  ==============  ==============  ==============
 
+The port-register figures are sign-off's functional mode. C0's shift mode
+reads 34.8 ps, against 500 ps in that mode (section 8).
+
 8 Not run or not closed
 =======================
 
-- The port registers lie 34.8 ps from the mean clock arrival in c0-3,
-  within sign-off's 41.7 ps but nearly twice A0's 18.3 ps. The cause was
-  not looked into.
+- The port-register figure of 34.8 ps in c0-3 is sign-off's shift mode,
+  whose port registers include the scan chains' first and last flops and
+  whose window is 500 ps. In the functional mode C0 reads 18.4 ps against
+  41.7 ps (``res_data[89]``), where A0 reads 18.3 ps in both modes:
+
+  .. code-block:: text
+
+     port_skew/func/SS/clk   0.018445 ns (at most 0.041665), res_data[89]$_DFF_P_/CLK at 0.3478, mean 0.3662
+     port_skew/shift/SS/clk  0.034755 ns (at most 0.5), u_siphash/g_state[4].q[190]$_DFF_P_/CLK at 0.401, mean 0.3662
+
+  Five of C0's sixteen core chains begin on SipHash stage-4 flops, whose
+  clock arrives 32 ps later than A0's at SS. The cause is the key-commit
+  gate ``u_key_store/u_commit_gate``. Placement left one of its 137
+  registers (``commit_vip[8]``) about 96 um east of the others, next to the
+  gate's enable driver, so the trunk hung the gate on tap 3's gate feed.
+  The tree stage then moved the gate to the centre of its registers' box,
+  79 um west of that feed, and 43 um of ``ICGx1`` output wire now lie
+  between the gate and its root buffer. The long branch slows the feed
+  that the stage-4 gate shares (31.3 ps of feed wire against 17.3 ps), and
+  the commit registers arrive 42 ps later than A0's at SS (mean 450.8 ps
+  at the tree stage against A0's 409.0 ps). Hanging each register gate
+  again on the feed beside its root buffer after the tree builder, in C0's
+  trunk script, would remove both. It was found on c0-3's databases by
+  query alone and has not been run.
 - C0's tree stage adds 2,892 hold buffers where A0's added 2,566. The
-  split by end pin (SI 668, D 752, other 889 against A0's 642, 692 and 823)
-  shows no single cause, and none was looked for. The SRAM inputs need
-  none in either.
+  late commit registers account for the difference: the hold buffers on
+  the paths from ``u_regs`` into the commit registers number 448 in C0
+  against 110 in A0, with a mean hold skew of 30.6 ps at FF against
+  4.6 ps, and the other modules roughly cancel. The tree stage's cell
+  report misses hold buffers with a hierarchical name (it counts 2,309 of
+  C0's and 2,157 of A0's), so its split by end pin (SI 668, D 752, other
+  889 against A0's 642, 692 and 823) is short. The pattern in
+  flow/clock_reports.tcl has not been corrected, since that script is an
+  input of A0's released tree stage.
 - The placement stage ends with ``optimize_mirroring`` after threaded
-  repair, the same hazard as the tree stage had. It was not run twice.
-- Run c0-6 did not finish, so the second ECO round was first seen whole in
-  release run r20.
-- Release run r20, the first whole run with both ECO rounds, failed
-  sign-off's hold at FF by 0.75 ps on the SipHash hop of section 4, with
-  no hold buffer on it, although the second round's repair reported it
-  fixed (runs/run_r20.rst). Why that repair does not reach the final
-  database was not found, so the second round does not yet do its job.
+  repair, the same hazard as the tree stage had. It has not been run twice
+  from one database. The placed databases of the fresh clones agree bit
+  for bit at each level (A0 in release 1.2's build and runs r20 to r22,
+  D1 and C0 in runs r20 to r22), which shows no difference but does not
+  prove that the pass repeats.
 - The SYN flood draws 121.4 mW, 173 mA a rail, above the parent's 160 mA
   (section 6). The goal on the bench workload passes, and the parent must
   budget the flood figure.

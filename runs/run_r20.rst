@@ -12,7 +12,7 @@ an empty build folder, with the locked limits beside the clone, started at
 00:14. It built A0 and B0 and, beside them, D1 from B0's netlist and C0
 from B0's sources, each at its pinned six threads. It is not release 1.4:
 its A0 and B0 databases are not release 1.2's, and D1's part needed a
-second start (below). Release 1.3 (runs/release.rst) stays the latest
+second start (below). Release 1.3 (runs/release_1.3.rst) stays the latest
 release.
 
 Three detailed routes and the ECO rounds of three levels did not fit in

@@ -96,7 +96,7 @@ of commit 5796d31 on d1-2's routed database. The setup and hold of d1-2
 and d1-3 are sign-off's, the hold of d1-2 in mode ``shift`` at TT. Run r19
 (``*``) is ``make signoff THREADS=8`` on a fresh clone of commit 5796d31,
 brought to 453d19e before D1's sign-off step; b0-30 and d1-4 are its B0
-and D1 parts (runs/release.rst).
+and D1 parts (runs/release_1.3.rst).
 
 Runs c0-1 to c0-6 build C0 at its pinned six threads (runs/c0_closure.rst).
 c0-1 and c0-2 (``*``) ran the working tree's scripts before commit 6402c3d
@@ -116,7 +116,14 @@ signoff THREADS=8`` on a fresh clone of commit 239c632, with
 runs/signoff.csv taken from commit d90db90 before C0's sign-off step;
 b0-31, d1-5 and c0-7 are its B0, D1 and C0 parts, and d1-5's stages from
 the ECO round on were run again in the same clone after the out-of-memory
-handler ended its ECO round (runs/run_r20.rst).
+handler ended its ECO round (runs/run_r20.rst). Run r21 (``*``) is ``make
+signoff THREADS=8`` on a fresh clone of commit 5d63e4e; b0-32, d1-6 and
+c0-8 are its parts, and c0-8's sign-off failed on the netlist's names
+(runs/c0_closure.rst, section 4). Run r22 (``*``) is the same on a fresh
+clone of commit b2d1195, started again in the same clone after a full disk
+and the out-of-memory handler had ended steps of it; b0-33, d1-7 and c0-9
+are its parts, and b0-33's sign-off failed on a GDS that the full disk had
+cut short (runs/run_r22.rst).
 
 Table 1. Runs.
 
@@ -202,4 +209,11 @@ r20         239c632*  sign-off            +12.6      0.0        +0.45     0     
 b0-31       239c632   B0 sign-off         +12.6      0.0        +0.63     --        0      --         --      run_r20
 d1-5        239c632   D1 sign-off         +7.2       0.0        +0.84     0         0      --         55,764  run_r20
 c0-7        239c632   C0 sign-off         +11.3      0.0        -0.75     0         0      9,451.2    54,603  run_r20
+r21         5d63e4e*  sign-off            +12.6      0.0        +0.45     0         0      9,486.6    55,328  run_r22
+b0-32       5d63e4e   B0 sign-off         +12.6      0.0        +0.63     --        0      --         --      run_r22
+d1-6        5d63e4e   D1 sign-off         +7.2       0.0        +0.84     0         0      --         55,764  run_r22
+c0-8        5d63e4e   C0 sign-off         +11.3      0.0        +7.3      0         0      9,451.2    54,604  c0_closure
+r22         b2d1195*  sign-off            +12.6      0.0        +0.45     0         0      9,486.6    55,328  run_r22
+b0-33       b2d1195*  B0 sign-off         +12.6      0.0        +0.63     --        --     --         --      run_r22
+d1-7        b2d1195   D1 sign-off         +7.2       0.0        +0.84     0         0      --         55,764  run_r22
 ==========  ========  ==================  =========  =========  ========  ========  =====  =========  ======  ===================

@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------
-.. release.rst
+.. release_1.3.rst
 .. Release 1.3: the release run and what it hands over
 .. ----------------------------------------------------------------------
 
