@@ -220,7 +220,9 @@ buffer ``14_eco_hold_19604`` and a Verilog name cannot begin with a digit:
 
 Commit b2d1195 names the buffers ``eco13_hold_buffer`` and
 ``eco14_hold_buffer`` (the tool appends a number), and release run r22
-builds C0 with it (runs/run_r22.rst).
+builds C0 with it (runs/run_r22.rst). Its C0 part (c0-9), started again
+alone after the machine had ended it twice, gives ``SIGNOFF PASS
+iasi_scr_c0`` with setup +11.3 ps at SS and hold +7.3 ps at FF.
 
 5 Runs rep-1 to rep-12: tree-stage repeatability
 ================================================

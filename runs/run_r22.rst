@@ -99,7 +99,21 @@ D1's own checks in r22 pass, with the failing case of its trunk check:
    TRUNK SKEW PASS: tap to tap skew 5.4 ps at the fast corner against 15.0 ps
    clock_trunk_report failed on the weakened tap as expected
 
-C0's part of r22 (c0-9) was started again alone from its second ECO round.
+C0's part (c0-9), started again alone from its second ECO round, took
+the hold check's one buffer on the SipHash hop, as in r21, and signs off:
+
+.. code-block:: text
+
+   SIGNOFF PASS iasi_scr_c0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   setup_slack_ns=0.01134 hold_slack_ns=0.007295 power_mw=66.622 ir_drop_pct=0.592
+   placed_cells=54604 port_skew_ns=0.0350 clock_slew_ps=55.71 utilisation_pct=48.08
+
+B0's release bar, run again on r21's B0 database (release 1.2's file),
+passes:
+
+.. code-block:: text
+
+   SIGNOFF PASS iasi_scr_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 3 Repeats
 =========

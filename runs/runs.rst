@@ -216,4 +216,5 @@ c0-8        5d63e4e   C0 sign-off         +11.3      0.0        +7.3      0     
 r22         b2d1195*  sign-off            +12.6      0.0        +0.45     0         0      9,486.6    55,328  run_r22
 b0-33       b2d1195*  B0 sign-off         +12.6      0.0        +0.63     --        --     --         --      run_r22
 d1-7        b2d1195   D1 sign-off         +7.2       0.0        +0.84     0         0      --         55,764  run_r22
+c0-9        b2d1195*  C0 sign-off         +11.3      0.0        +7.3      0         0      9,451.2    54,604  run_r22
 ==========  ========  ==================  =========  =========  ========  ========  =====  =========  ======  ===================
