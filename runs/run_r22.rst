@@ -108,11 +108,12 @@ the hold check's one buffer on the SipHash hop, as in r21, and signs off:
    setup_slack_ns=0.01134 hold_slack_ns=0.007295 power_mw=66.622 ir_drop_pct=0.592
    placed_cells=54604 port_skew_ns=0.0350 clock_slew_ps=55.71 utilisation_pct=48.08
 
-B0's release bar, run again on r21's B0 database (release 1.2's file),
-passes:
+``signoff run --release`` passes on c0-9's database, and B0's release
+bar, run again on r21's B0 database (release 1.2's file), passes too:
 
 .. code-block:: text
 
+   SIGNOFF PASS iasi_scr_c0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS iasi_scr_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 3 Repeats

@@ -4,7 +4,7 @@ Iasi-SCR is a per-VIP SYN-cookie responder for one 800G ingress pipe of a load-b
 
 ![routed layout of C0, run c0-3](runs/layout_c0-3.png)
 
-A0, B0, D1 and C0 pass sign-off. Release 1.3 (commit c68e426, run r19, runs/release_1.3.rst) is the latest release: `make signoff` on a fresh clone gave `SIGNOFF PASS` for `iasi_scr`, `iasi_scr_b0` and `iasi_scr_d1`, in the make and under `signoff run --release`, and A0's and B0's databases stayed release 1.2's. C0 passes sign-off in run c0-3 (commit 6402c3d): `SIGNOFF PASS iasi_scr_c0` with `--record`, which wrote its row of runs/signoff.csv, and under `signoff run --release`, and its own checks pass (runs/c0_closure.rst). Release 1.4, with C0, is not made. Release runs r20 to r22 (runs/run_r20.rst, runs/run_r22.rst) rebuilt A0, B0 and D1 with `SIGNOFF PASS`, and since commit b8a4f67 A0's and B0's databases are release 1.2's files again (`make levels-unchanged` passes in r21). C0's release-run sign-off failed in r20 on one SipHash hold path, which commit 5d63e4e's hold check mends, and in r21 on the name of that check's buffer, which commit b2d1195 mends; r22 was cut short by a full disk and by the kernel's out-of-memory handler. C0's part of r22 (run c0-9), started again alone from its second ECO round in the same clone, gives `SIGNOFF PASS iasi_scr_c0` (setup +11.3 ps at SS, hold +7.3 ps at FF, 66.6 mW, IR drop 0.59%, 54,604 placed cells), so C0's release-run failures are closed, but no single run of the make has yet passed all four levels. The project's own floorplan check fails on A0's placed-cell target, which stands in signoff/pending.
+A0, B0, D1 and C0 pass sign-off. Release 1.3 (commit c68e426, run r19, runs/release_1.3.rst) is the latest release: `make signoff` on a fresh clone gave `SIGNOFF PASS` for `iasi_scr`, `iasi_scr_b0` and `iasi_scr_d1`, in the make and under `signoff run --release`, and A0's and B0's databases stayed release 1.2's. C0 passes sign-off in run c0-3 (commit 6402c3d): `SIGNOFF PASS iasi_scr_c0` with `--record`, which wrote its row of runs/signoff.csv, and under `signoff run --release`, and its own checks pass (runs/c0_closure.rst). Release 1.4, with C0, is not made. Release runs r20 to r22 (runs/run_r20.rst, runs/run_r22.rst) rebuilt A0, B0 and D1 with `SIGNOFF PASS`, and since commit b8a4f67 A0's and B0's databases are release 1.2's files again (`make levels-unchanged` passes in r21). C0's release-run sign-off failed in r20 on one SipHash hold path, which commit 5d63e4e's hold check mends, and in r21 on the name of that check's buffer, which commit b2d1195 mends; r22 was cut short by a full disk and by the kernel's out-of-memory handler. C0's part of r22 (run c0-9), started again alone from its second ECO round in the same clone, gives `SIGNOFF PASS iasi_scr_c0` (setup +11.3 ps at SS, hold +7.3 ps at FF, 66.6 mW, IR drop 0.59%, 54,604 placed cells), and `signoff run --release` passes on its database, so C0's release-run failures are closed, but no single run of the make has yet passed all four levels. The project's own floorplan check fails on A0's placed-cell target, which stands in signoff/pending.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -67,7 +67,7 @@ A0, B0, D1 and C0 pass sign-off. Release 1.3 (commit c68e426, run r19, runs/rele
 | C0 bench, coverage, mutants, equivalence, gate-level runs | pass | pass (B0's testbench unchanged) | c0-3, 6402c3d |
 | C0 scan chains shift, four-state reset run | pass | 17 chains, 13,055 flops pass; pass | c0-7 (r20), 239c632 |
 | C0 drop-in views and hand-off names against D1's | A0's abstract; distinct | `DROP-IN PASS` on the hand-off LEF; distinct | c0-7 (r20), 239c632 |
-| C0 sign-off | `SIGNOFF PASS`, `--release` | `SIGNOFF PASS` with `--record`, and `--release` passes (c0-3); `SIGNOFF FAIL` in r20 on one hold path, -0.75 ps at FF, and in r21 on a buffer name; `SIGNOFF PASS` in r22 (c0-9, setup +11.3 ps, hold +7.3 ps) | c0-3, r20 to r22 |
+| C0 sign-off | `SIGNOFF PASS`, `--release` | `SIGNOFF PASS` with `--record`, and `--release` passes (c0-3); `SIGNOFF FAIL` in r20 on one hold path, -0.75 ps at FF, and in r21 on a buffer name; `SIGNOFF PASS` and `--release` passes in r22 (c0-9, setup +11.3 ps, hold +7.3 ps) | c0-3, r20 to r22 |
 
 Runs r16 (e40a8fc), r17 (49aaeed) and r18 (1bf2938), the release runs, gave the same A0 figures wherever their sign-off reports state them: slack, power, VDD IR drop, port-register skew, coverage, mutants, the bench figures, areas and the cell count. Timing, power and IR figures rest on the SRAMs' typical-only views and are estimates. Every run has a row in runs/runs.rst and a record beside it.
 
@@ -93,7 +93,7 @@ Each level is flat, and D1 and C0 are separate cells rather than partitions of A
 
 Release 1.3 is commit c68e426, which carries runs/release_1.3.rst for run r19, `make signoff THREADS=8` on a fresh clone of commit 5796d31 (brought to 453d19e, which adds D1's row of runs/signoff.csv, before D1's sign-off step) in an empty build folder, 131 minutes. A0, B0 and D1 are signed off there: `SIGNOFF PASS` for `iasi_scr`, `iasi_scr_b0` and `iasi_scr_d1` in the make and under `signoff run --release`, with the IR limit 2.0% for every level. A0's and B0's final databases are the same files as in release 1.2 (`make levels-unchanged`). Release 1.2 (commit 3654f72, run r18, runs/release_1.2.rst) carried the same A0 and B0 and no D1.
 
-Release 1.4, the release with C0, is not made. Runs r20 (commit 239c632), r21 (5d63e4e) and r22 (b2d1195) are fresh-clone runs of `make signoff` toward it (runs/run_r20.rst, runs/run_r22.rst). A0 and D1 pass in each and under `signoff run --release` on r21's databases, B0 passes in r20 and r21, and since commit b8a4f67 A0's and B0's databases are release 1.2's files again. C0 failed sign-off in r20 (hold, -0.75 ps) and r21 (the netlist's names), and r22 was cut short. C0's part of r22 (c0-9), started again alone after them, gives `SIGNOFF PASS iasi_scr_c0` with setup +11.3 ps and hold +7.3 ps, and `signoff run --release` passes on B0's r21 database, the same file as release 1.2's. One uninterrupted fresh-clone run of all four levels is what release 1.4 still needs.
+Release 1.4, the release with C0, is not made. Runs r20 (commit 239c632), r21 (5d63e4e) and r22 (b2d1195) are fresh-clone runs of `make signoff` toward it (runs/run_r20.rst, runs/run_r22.rst). A0 and D1 pass in each and under `signoff run --release` on r21's databases, B0 passes in r20 and r21, and since commit b8a4f67 A0's and B0's databases are release 1.2's files again. C0 failed sign-off in r20 (hold, -0.75 ps) and r21 (the netlist's names), and r22 was cut short. C0's part of r22 (c0-9), started again alone after them, gives `SIGNOFF PASS iasi_scr_c0` with setup +11.3 ps and hold +7.3 ps, `signoff run --release` passes on it, and on B0's r21 database, the same file as release 1.2's. One uninterrupted fresh-clone run of all four levels is what release 1.4 still needs.
 
 The hand-off views of each level (`make views`, `make views-b0`, `make views-d1`, `make views-c0`): GDS, LEF, the netlist, SPEF of the slow and fast corners, the SDC of modes `func` and `shift`, and one Liberty view a corner. D1's views name the cell `iasi_scr_d1` throughout, so that a parent can read them beside B0's, and C0's name the cell `iasi_scr`, because C0 takes A0's or B0's place. doc/integration.rst says what the parent does with each, and holds the pin map, clocks, port budgets, supply pins and IR assumptions, the spare-cell map, B0's differences and the sections of D1 and C0.
 
