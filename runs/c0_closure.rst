@@ -13,9 +13,9 @@ section 20). Its sources are B0's with c0/c0_rtl.patch applied, and it
 builds in build/c0 at a pinned six threads. Runs c0-1 to c0-3 ran in the
 working build, c0-4 to c0-6 in a clone that took c0-3's placed database.
 Runs rep-1 to rep-12 ran the tree stage again and again from one placed
-database to find why it did not repeat. Release runs r20 to r22 build C0
-from fresh clones as c0-7 to c0-9 (runs/run_r20.rst and
-runs/run_r22.rst).
+database to find why it did not repeat. Release runs r20 to r23 build C0
+from fresh clones as c0-7 to c0-10 (runs/run_r20.rst, runs/run_r22.rst
+and runs/release.rst), and c0-10 is the C0 of release 1.4.
 
 1 Run c0-1: gates inside the register trees
 ===========================================
@@ -222,7 +222,9 @@ Commit b2d1195 names the buffers ``eco13_hold_buffer`` and
 ``eco14_hold_buffer`` (the tool appends a number), and release run r22
 builds C0 with it (runs/run_r22.rst). Its C0 part (c0-9), started again
 alone after the machine had ended it twice, gives ``SIGNOFF PASS
-iasi_scr_c0`` with setup +11.3 ps at SS and hold +7.3 ps at FF.
+iasi_scr_c0`` with setup +11.3 ps at SS and hold +7.3 ps at FF. Release
+run r23 (c0-10) gives the same figures in one uninterrupted run of the
+make, and ``signoff run --release`` passes on its database.
 
 5 Runs rep-1 to rep-12: tree-stage repeatability
 ================================================

@@ -123,7 +123,12 @@ c0-8 are its parts, and c0-8's sign-off failed on the netlist's names
 clone of commit b2d1195, started again in the same clone after a full disk
 and the out-of-memory handler had ended steps of it; b0-33, d1-7 and c0-9
 are its parts, and b0-33's sign-off failed on a GDS that the full disk had
-cut short (runs/run_r22.rst).
+cut short (runs/run_r22.rst). Run r23 (``*``) is ``make signoff`` on a
+fresh clone of commit 7376a97, the run of release 1.4; b0-34, d1-8 and
+c0-10 are its parts, and d1-8's stages from the ECO round on were run
+again in the same clone after the out-of-memory handler ended its ECO
+round (runs/release.rst). The records of runs r14 and r15 are the
+versions of runs/release.rst in commit 2f34742 (``release@2f34742``).
 
 Table 1. Runs.
 
@@ -153,8 +158,8 @@ eco-4       fc12d39   final               -1.7       -2.4       -10.0     0     
 r13         53a9767*  sign-off            +12.6      0.0        +0.45     0         0      9,486.6    55,328  closure_run
 b0-1        92f9303   B0 sign-off         -433.7     -54,743    --        --        0      --         --      b0_eco
 b0-2        da3b742   B0 sign-off         -379.9     -49,350    +0.56     --        0      --         --      b0_eco
-r14         da3b742*  sign-off            +12.6      0.0        +0.45     0         0      9,486.6    55,328  release
-r15         6e0f22e*  sign-off            +12.6      0.0        +0.45     0         0      9,486.6    55,328  release
+r14         da3b742*  sign-off            +12.6      0.0        +0.45     0         0      9,486.6    55,328  release@2f34742
+r15         6e0f22e*  sign-off            +12.6      0.0        +0.45     0         0      9,486.6    55,328  release@2f34742
 b0-3        6e0f22e   B0 sign-off         -379.9     -49,350    +0.56     --        0      --         --      b0_eco
 b0-4        e147966*  B0 routing          --         --         --        --        57     --         --      b0_eco
 b0-5        e147966   B0 sign-off         -195.5     -18,633    +0.45     --        0      --         --      b0_eco
@@ -164,7 +169,7 @@ b0-7        9999cd3*  B0 sign-off         -54.2      -56        +0.51     --    
 b0-8        9999cd3*  B0 sign-off         +12.5      0.0        +0.70     --        0      --         --      b0_eco
 b0-9        9999cd3*  B0 routing          --         --         --        --        0      --         --      b0_eco
 b0-10       9999cd3   B0 sign-off         +12.5      0.0        +0.70     --        0      --         --      b0_eco
-r16         e40a8fc*  sign-off            +12.6      0.0        +0.45     0         0      9,486.6    55,328  release
+r16         e40a8fc*  sign-off            +12.6      0.0        +0.45     0         0      9,486.6    55,328  release_1.2
 b0-11       9999cd3*  B0 final timing     +12.5      0.0        +0.70     --        --     --         --      b0_eco
 b0-12       5e0d876*  B0 routing          --         --         --        --        1      --         --      b0_eco
 b0-15       5e0d876*  B0 final timing     +12.6      0.0        +0.6      --        1      --         --      b0_eco
@@ -172,21 +177,21 @@ b0-17       5e0d876*  B0 sign-off checks  +12.6      0.0        +0.5      --    
 b0-19       5e0d876*  B0 sign-off checks  +12.7      0.0        +0.7      --        0      --         --      b0_eco
 b0-21       e50384c   B0 sign-off         +12.5      0.0        +0.50     --        0      --         --      b0_eco
 b0-22       e50384c*  B0 routing          --         --         --        --        --     --         --      b0_eco
-b0-23       27b1fe0   B0 sign-off         +12.5      0.0        +0.70     --        0      --         --      release
+b0-23       27b1fe0   B0 sign-off         +12.5      0.0        +0.70     --        0      --         --      release_1.2
 b0-24       49aaeed*  B0 ECO              --         --         --        --        --     --         --      b0_eco
 b0-25       49aaeed*  B0 final timing     +12.6      0.0        +0.6      --        2      --         --      b0_eco
 b0-26       49aaeed*  B0 sign-off checks  +12.6      0.0        +0.6      --        0      --         --      b0_eco
-r17         49aaeed*  sign-off            +12.6      0.0        +0.45     0         0      9,486.6    55,328  release
-b0-27       49aaeed   B0 sign-off         +12.6      0.0        +0.63     --        0      --         --      release
+r17         49aaeed*  sign-off            +12.6      0.0        +0.45     0         0      9,486.6    55,328  release_1.2
+b0-27       49aaeed   B0 sign-off         +12.6      0.0        +0.63     --        0      --         --      release_1.2
 b0-28       1bf2938   B0 sign-off         +12.6      0.0        +0.63     --        0      --         --      b0_eco
-r18         1bf2938*  sign-off            +12.6      0.0        +0.45     0         0      9,486.6    55,328  release
-b0-29       1bf2938   B0 sign-off         +12.6      0.0        +0.63     --        0      --         --      release
+r18         1bf2938*  sign-off            +12.6      0.0        +0.45     0         0      9,486.6    55,328  release_1.2
+b0-29       1bf2938   B0 sign-off         +12.6      0.0        +0.63     --        0      --         --      release_1.2
 d1-1        27342ea*  D1 placement        +5.6       0.0        --        --        --     --         49,420  d1_closure
 d1-2        2acb9cc   D1 sign-off         +9.4       0.0        -3.2      0         0      9,526.4    55,733  d1_closure
 d1-3        5796d31   D1 sign-off         +7.2       0.0        +0.84     0         0      9,528.8    55,764  d1_closure
-r19         453d19e*  sign-off            +12.6      0.0        +0.45     0         0      9,486.6    55,328  release
-b0-30       453d19e   B0 sign-off         +12.6      0.0        +0.63     --        0      --         --      release
-d1-4        453d19e   D1 sign-off         +9.6       0.0        +0.87     0         0      9,528.8    55,765  release
+r19         453d19e*  sign-off            +12.6      0.0        +0.45     0         0      9,486.6    55,328  release_1.3
+b0-30       453d19e   B0 sign-off         +12.6      0.0        +0.63     --        0      --         --      release_1.3
+d1-4        453d19e   D1 sign-off         +9.6       0.0        +0.87     0         0      9,528.8    55,765  release_1.3
 c0-1        6402c3d*  C0 clock tree       -317.0     --         -432.0    --        --     --         --      c0_closure
 c0-2        6402c3d*  C0 clock tree       +25.2      0.0        -0.6      --        --     --         --      c0_closure
 c0-3        6402c3d   C0 sign-off         +9.9       0.0        +0.05     0         0      9,450.7    54,593  c0_closure
@@ -217,4 +222,8 @@ r22         b2d1195*  sign-off            +12.6      0.0        +0.45     0     
 b0-33       b2d1195*  B0 sign-off         +12.6      0.0        +0.63     --        --     --         --      run_r22
 d1-7        b2d1195   D1 sign-off         +7.2       0.0        +0.84     0         0      --         55,764  run_r22
 c0-9        b2d1195*  C0 sign-off         +11.3      0.0        +7.3      0         0      9,451.2    54,604  run_r22
+r23         7376a97*  sign-off            +12.6      0.0        +0.45     0         0      9,486.6    55,328  release
+b0-34       7376a97   B0 sign-off         +12.6      0.0        +0.63     --        0      --         --      release
+d1-8        7376a97*  D1 sign-off         +7.2       0.0        +0.84     0         0      --         55,764  release
+c0-10       7376a97   C0 sign-off         +11.3      0.0        +7.3      0         0      9,451.2    54,604  release
 ==========  ========  ==================  =========  =========  ========  ========  =====  =========  ======  ===================

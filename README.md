@@ -2,9 +2,9 @@
 
 Iasi-SCR is a per-VIP SYN-cookie responder for one 800G ingress pipe of a load-balancing switch. It takes one parsed IPv4/TCP header every cycle at 1.2 GHz, answers SYNs to a VIP with a SipHash-1-3 cookie under a per-VIP token-bucket meter, validates returning ACKs, and queues an install record for each new flow. It is one flat ASAP7 block with 16 SRAM macros and about 55,000 placed cells, built from hand-written SystemVerilog through OpenROAD-flow-scripts synthesis and the project's own Tcl stages. A0 is the first stepping. B0 is a metal-only change of A0 built from its placed spare cells. D1 is the same function as B0 hardened again, as the cell `iasi_scr_d1`, for a second slot about twice as long as it is high, with its own outline, pins, grid, clock trunk, shared tie cells and hand-off names. C0 is a full-layer stepping of A0's slot with B0's function, in which every SRAM clock pin has a clock gate of its own, so that the block draws 66.6 mW on the bench workload against its 110 mW budget, where A0 draws 146.6 mW. C0 keeps A0's outline, pins, grid and floorplan, and its hand-off views name the cell `iasi_scr`.
 
-![routed layout of C0, run c0-3](runs/layout_c0-3.png)
+![routed layout of C0, run c0-10 of release run r23](runs/layout_c0-10.png)
 
-A0, B0, D1 and C0 pass sign-off. Release 1.3 (commit c68e426, run r19, runs/release_1.3.rst) is the latest release: `make signoff` on a fresh clone gave `SIGNOFF PASS` for `iasi_scr`, `iasi_scr_b0` and `iasi_scr_d1`, in the make and under `signoff run --release`, and A0's and B0's databases stayed release 1.2's. C0 passes sign-off in run c0-3 (commit 6402c3d): `SIGNOFF PASS iasi_scr_c0` with `--record`, which wrote its row of runs/signoff.csv, and under `signoff run --release`, and its own checks pass (runs/c0_closure.rst). Release 1.4, with C0, is not made. Release runs r20 to r22 (runs/run_r20.rst, runs/run_r22.rst) rebuilt A0, B0 and D1 with `SIGNOFF PASS`, and since commit b8a4f67 A0's and B0's databases are release 1.2's files again (`make levels-unchanged` passes in r21). C0's release-run sign-off failed in r20 on one SipHash hold path, which commit 5d63e4e's hold check mends, and in r21 on the name of that check's buffer, which commit b2d1195 mends; r22 was cut short by a full disk and by the kernel's out-of-memory handler. C0's part of r22 (run c0-9), started again alone from its second ECO round in the same clone, gives `SIGNOFF PASS iasi_scr_c0` (setup +11.3 ps at SS, hold +7.3 ps at FF, 66.6 mW, IR drop 0.59%, 54,604 placed cells), and `signoff run --release` passes on its database, so C0's release-run failures are closed, but no single run of the make has yet passed all four levels. The project's own floorplan check fails on A0's placed-cell target, which stands in signoff/pending.
+A0, B0, D1 and C0 are signed off. Release 1.4 (runs/release.rst) is the latest release and carries all four: `make signoff` on a fresh clone of commit 7376a97 (run r23) gave `SIGNOFF PASS` for `iasi_scr`, `iasi_scr_b0`, `iasi_scr_d1` and `iasi_scr_c0`, and `signoff run --release` passes on each level's final database of that run. D1's ECO round in that run was ended by the kernel's out-of-memory handler and run again in the same clone, so D1's final database comes from the resumed part of the run; its figures equal those of every earlier D1 run. A0's and B0's databases are release 1.2's files (`make levels-unchanged`). C0's figures in the release run are setup +11.3 ps at SS, hold +7.3 ps at FF, 66.6 mW on the bench workload, IR drop 0.59% and 54,604 placed cells, and its own checks pass (runs/release.rst, runs/c0_closure.rst). The project's own floorplan check fails on A0's placed-cell target, which stands in signoff/pending.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -50,24 +50,24 @@ A0, B0, D1 and C0 pass sign-off. Release 1.3 (commit c68e426, run r19, runs/rele
 | D1 SLVT share, spares | at most 35%; about 2%, 25 um | 11.3%; 2.10%, 22.1 um | d1-3, 5796d31 |
 | D1 scan chains shift, four-state reset run | pass | 17 chains pass, pass | d1-3, 5796d31 |
 | D1 hand-off names against A0's and B0's | distinct | distinct | d1-3, 5796d31 |
-| D1 sign-off | `SIGNOFF PASS`, `--release` | `SIGNOFF PASS` (d1-3); `SIGNOFF PASS` and `--release` passes (r19, setup +9.6 ps, hold +0.87 ps); `SIGNOFF PASS` in r20 (d1-5, +7.2 ps, +0.84 ps) | d1-3 and r19, 5796d31 |
-| C0 power on the bench workload, TT | at most 110 mW | 66.6 mW (SRAM clock pins 4.3 mW, against A0's 83.9 mW) | c0-3, 6402c3d |
-| C0 power and IR drop in a SYN flood | -- (budgeted by the parent) | 121.4 mW (173 mA a rail, above the 160 mA of the supply plan), IR drop 1.70% | c0-3, 6402c3d |
+| D1 sign-off | `SIGNOFF PASS`, `--release` | `SIGNOFF PASS` (d1-3); `SIGNOFF PASS` and `--release` passes (r19, setup +9.6 ps, hold +0.87 ps); `SIGNOFF PASS` in r20 to r22; `SIGNOFF PASS` and `--release` passes in release run r23 (d1-8, +7.2 ps, +0.84 ps) | d1-3 and r19, 5796d31; d1-8 (r23), 7376a97 |
+| C0 power on the bench workload, TT | at most 110 mW | 66.6 mW (SRAM clock pins 4.3 mW, against A0's 83.9 mW) | c0-10 (r23), 7376a97 |
+| C0 power and IR drop in a SYN flood | -- (budgeted by the parent) | 121.4 mW (173 mA a rail, above the 160 mA of the supply plan), IR drop 1.70% | c0-10 (r23), 7376a97 |
 | C0 die area, pins, abstract | A0's | 39,858.0 um2; placed abstract equal to A0's (857 pins, 1,015 pin shapes, 13 obstruction layers) | c0-3, 6402c3d |
-| C0 setup at SS, hold at FF | 0 ps | +9.9 ps, +0.05 ps | c0-3, 6402c3d |
-| C0 tap-to-tap skew of the trunk | 15 ps | 11.8 ps SS, 8.8 ps FF (final parasitics) | c0-3, 6402c3d |
-| C0 SRAM clock arrival against A0's | ahead of the registers | 4.6 to 23.0 ps earlier than A0's at SS, every gate on A0's tap | c0-3, 6402c3d |
+| C0 setup at SS, hold at FF | 0 ps | +11.3 ps, +7.3 ps (c0-3: +9.9 ps, +0.05 ps) | c0-10 (r23), 7376a97 |
+| C0 tap-to-tap skew of the trunk | 15 ps | 12.3 ps SS, 9.2 ps FF (final parasitics) | c0-10 (r23), 7376a97 |
+| C0 SRAM clock arrival against A0's | ahead of the registers | 4.2 to 22.6 ps earlier than A0's at SS, 0.2 to 13.8 ps at FF, every gate on A0's tap | c0-10 (r23), 7376a97 |
 | C0 SRAM gate enables, clock-gating checks | 0 ps | +100.1 ps setup at SS, +144.4 ps hold at FF, worst | c0-3, 6402c3d |
-| C0 port registers from the mean clock arrival | 41.7 ps (5%) | 18.4 ps in mode `func` (34.8 ps in mode `shift`, whose window is 500 ps) | c0-3, 6402c3d |
-| C0 clock-pin slew at TT | 60 ps | 56.2 ps | c0-3, 6402c3d |
-| C0 static IR drop, bench workload | 2.0% | 0.59% | c0-3, 6402c3d |
-| C0 placed cells | about 55,000 | 54,593, of which 16 tie cells on the 607 constant SRAM pins | c0-3, 6402c3d |
-| C0 utilization, SLVT share, spares | 48%; at most 35%; about 2%, 25 um | 48.1%; 11.6%; 2.07%, 23.5 um | c0-3, 6402c3d |
-| C0 RTL in lockstep with B0's | every output equal in every cycle | 12 bench runs equal; the failing case fails | `make c0-lockstep`, 239c632 |
+| C0 port registers from the mean clock arrival | 41.7 ps (5%) | 18.4 ps in mode `func` (35.0 ps in mode `shift`, whose window is 500 ps) | c0-10 (r23), 7376a97 |
+| C0 clock-pin slew at TT | 60 ps | 55.7 ps | c0-10 (r23), 7376a97 |
+| C0 static IR drop, bench workload | 2.0% | 0.59% | c0-10 (r23), 7376a97 |
+| C0 placed cells | about 55,000 | 54,604, of which 16 tie cells on the 607 constant SRAM pins | c0-10 (r23), 7376a97 |
+| C0 utilization, SLVT share, spares | 48%; at most 35%; about 2%, 25 um | 48.1%; 11.6%; 2.07%, 23.5 um | c0-10 (r23), 7376a97 |
+| C0 RTL in lockstep with B0's | every output equal in every cycle | 12 bench runs equal; the failing case fails | c0-10 (r23), 7376a97 |
 | C0 bench, coverage, mutants, equivalence, gate-level runs | pass | pass (B0's testbench unchanged) | c0-3, 6402c3d |
-| C0 scan chains shift, four-state reset run | pass | 17 chains, 13,055 flops pass; pass | c0-7 (r20), 239c632 |
-| C0 drop-in views and hand-off names against D1's | A0's abstract; distinct | `DROP-IN PASS` on the hand-off LEF; distinct | c0-7 (r20), 239c632 |
-| C0 sign-off | `SIGNOFF PASS`, `--release` | `SIGNOFF PASS` with `--record`, and `--release` passes (c0-3); `SIGNOFF FAIL` in r20 on one hold path, -0.75 ps at FF, and in r21 on a buffer name; `SIGNOFF PASS` and `--release` passes in r22 (c0-9, setup +11.3 ps, hold +7.3 ps) | c0-3, r20 to r22 |
+| C0 scan chains shift, four-state reset run | pass | 17 chains, 13,055 flops pass; pass | c0-10 (r23), 7376a97 |
+| C0 drop-in views and hand-off names against D1's | A0's abstract; distinct | `DROP-IN PASS` on the hand-off LEF; distinct | c0-10 (r23), 7376a97 |
+| C0 sign-off | `SIGNOFF PASS`, `--release` | `SIGNOFF PASS` with `--record`, and `--release` passes (c0-3); `SIGNOFF FAIL` in r20 on one hold path, -0.75 ps at FF, and in r21 on a buffer name; `SIGNOFF PASS` and `--release` passes in r22 (c0-9, setup +11.3 ps, hold +7.3 ps) and in release run r23 (c0-10, the same figures) | c0-3, r20 to r23 |
 
 Runs r16 (e40a8fc), r17 (49aaeed) and r18 (1bf2938), the release runs, gave the same A0 figures wherever their sign-off reports state them: slack, power, VDD IR drop, port-register skew, coverage, mutants, the bench figures, areas and the cell count. Timing, power and IR figures rest on the SRAMs' typical-only views and are estimates. Every run has a row in runs/runs.rst and a record beside it.
 
@@ -77,23 +77,24 @@ Closed: the specification, interface and integration documents and the review ta
 
 Closed for D1: its section of the specification (section 19) and its rows of the review table; the level-aware flow, in which D1 takes A0's stages with its own outline and macro rows, pin edges, shared tie cells, long-net drivers, eight-tap trunk and ECO hooks; its sign-off (`SIGNOFF PASS`, run d1-3); its own checks (floorplan with its failing cases, trunk skew with its failing case, scan shift, reset run, hand-off names with their failing case); its hand-off views under the cell name `iasi_scr_d1` (`make views-d1`) and its section of the integration notes.
 
-Closed for C0: its section of the specification (section 20) and its rows of the review table; its sources, B0's with c0/c0_rtl.patch (26 SRAM clock gates in the five SRAM wrappers, the gate's own wrapper around `ICGx8DC` with its simulation model, and `scan_en` brought into the meter unit); its flow level (`FLOW_LEVEL=c0`), with A0's floorplan, grid, spares and trunk, every pin at A0's place, D1's shared ties and long-net drivers, the gates hung on their taps after the register trees and kept out of their balance, the tap buffers sized to their loads, and a second ECO round on the first round's parasitics, each round ending with a hold check that reads the routed parasitics again, since the repair can leave a net on estimated ones (runs/c0_closure.rst, section 4); its sign-off (`SIGNOFF PASS` with `--record`, run c0-3, and `SIGNOFF PASS` with `--release` in release run r22); its own checks (lockstep run against B0's RTL, drop-in abstract against A0's, floorplan targets, trunk skew, SRAM clock arrivals against A0's and the SRAM gate power table, each with its failing case; scan shift and the four-state reset run); the power and IR drop of a SYN flood; its hand-off views under the cell name `iasi_scr` (`make views-c0`) and its section of the integration notes. The clock tree stage now repeats exactly (runs/c0_closure.rst, section 5): `optimize_mirroring` took nets of equal length in memory-address order, and a pass in a fixed order replaces it, which on A0's placed database gives release 1.2's tree-stage database bit for bit.
+Closed for C0: its section of the specification (section 20) and its rows of the review table; its sources, B0's with c0/c0_rtl.patch (26 SRAM clock gates in the five SRAM wrappers, the gate's own wrapper around `ICGx8DC` with its simulation model, and `scan_en` brought into the meter unit); its flow level (`FLOW_LEVEL=c0`), with A0's floorplan, grid, spares and trunk, every pin at A0's place, D1's shared ties and long-net drivers, the gates hung on their taps after the register trees and kept out of their balance, the tap buffers sized to their loads, and a second ECO round on the first round's parasitics, each round ending with a hold check that reads the routed parasitics again, since the repair can leave a net on estimated ones (runs/c0_closure.rst, section 4); its sign-off (`SIGNOFF PASS` with `--record`, run c0-3, and `SIGNOFF PASS` with `--release` in release run r23, release 1.4); its own checks (lockstep run against B0's RTL, drop-in abstract against A0's, floorplan targets, trunk skew, SRAM clock arrivals against A0's and the SRAM gate power table, each with its failing case; scan shift and the four-state reset run); the power and IR drop of a SYN flood; its hand-off views under the cell name `iasi_scr` (`make views-c0`) and its section of the integration notes. The clock tree stage now repeats exactly (runs/c0_closure.rst, section 5): `optimize_mirroring` took nets of equal length in memory-address order, and a pass in a fixed order replaces it, which on A0's placed database gives release 1.2's tree-stage database bit for bit.
 
 Open (placed cells also stand in signoff/pending with their figure):
 - Placed cells: 55,328 against about 50,000. They are what the function, scan, the clock trees and hold repair need (specification, section 17.1), so nothing is padded or cut. Of them, 621 are tie cells, one for each constant input, 607 of them on SRAM inputs (run r17's final database); sharing ties among the pins of one SRAM would change A0's placement and needs a closure run of its own.
 - A0's trunk has 15.4 ps of tap-to-tap skew at SS on the final parasitics, against the specification's 15 ps. Sign-off's port-register skew passes with 18.3 ps against 41.7 ps. A0's database is frozen; the cause, the load of the SRAM clock buffers on taps 3 and 6 and a detour of the trunk's second level, is fixed in C0 (11.8 ps at SS, run c0-3).
 - B0's exception list lets the frozen check pass every change of a listed net's wiring on V0 and M1. That no such change alters the masks rests on the generator, which lists a net only when each of its differences is an allowed kind, and on the layer comparison of the GDS (`make compare-layers`), which fails on an M1 shape added to a listed net (`make compare-layers-bad`); the generator reads the databases, not the GDS.
-- The placement stage of every level ends with `optimize_mirroring`, the command that made the tree stage differ between runs (runs/c0_closure.rst, section 5). It has not been run twice from one database; the placed databases of the fresh clones of runs r20 to r22 agree bit for bit at each level, which shows no difference but proves no repeat.
-- C0's shift-mode port registers lie 34.8 ps from the mean clock arrival (limit 500 ps in that mode; the functional figure is 18.4 ps against 41.7 ps, A0's 18.3 ps), and its tree stage adds 2,892 hold buffers against A0's 2,566. Both come from the key-commit clock gate, which placement hung on tap 3's gate feed and the tree builder then moved 79 um west of it, so the commit registers and the SipHash stage-4 registers sharing that feed are clocked late (runs/c0_closure.rst, section 8). Hanging each register gate again on the feed beside its root buffer would remove both; it was found by query on run c0-3's databases and has not been run. The tree stage's cell report misses hold buffers with a hierarchical name, so its split by end pin is short.
+- The placement stage of every level ends with `optimize_mirroring`, the command that made the tree stage differ between runs (runs/c0_closure.rst, section 5). It has not been run twice from one database; the placed databases of the fresh clones of runs r20 to r22 agree bit for bit at each level, which shows no difference but proves no repeat. Run r23's databases were not compared with them.
+- C0's shift-mode port registers lie 35.0 ps from the mean clock arrival in release run r23, and 34.8 ps in c0-3 (limit 500 ps in that mode; the functional figure is 18.4 ps against 41.7 ps, A0's 18.3 ps), and its tree stage adds 2,892 hold buffers against A0's 2,566. Both come from the key-commit clock gate, which placement hung on tap 3's gate feed and the tree builder then moved 79 um west of it, so the commit registers and the SipHash stage-4 registers sharing that feed are clocked late (runs/c0_closure.rst, section 8). Hanging each register gate again on the feed beside its root buffer would remove both; it was found by query on run c0-3's databases and has not been run. The tree stage's cell report misses hold buffers with a hierarchical name, so its split by end pin is short.
 - C0 draws 121.4 mW in a SYN flood (run c0-3, `make c0-flood`), 173 mA a rail, above the 160 mA that the parent's supply plan gives the block and above the plan's estimate of about 110 mW, because the logic outside the SRAMs draws 39 mW there. The power goal on the bench workload passes (66.6 mW); the integration notes give both currents for the parent's budget.
+- `make signoff` sets no limit on memory. When the ECO rounds of two levels and a sign-off run meet, it can need more than a 48 GB machine has, and the kernel's out-of-memory handler then ends an ECO round (D1's in runs r20 and r23, C0's in r22). The stage can be run again from its saved inputs, as in r23.
 
 Each level is flat, and D1 and C0 are separate cells rather than partitions of A0, so flat timing across a hierarchy does not apply.
 
 ## Release
 
-Release 1.3 is commit c68e426, which carries runs/release_1.3.rst for run r19, `make signoff THREADS=8` on a fresh clone of commit 5796d31 (brought to 453d19e, which adds D1's row of runs/signoff.csv, before D1's sign-off step) in an empty build folder, 131 minutes. A0, B0 and D1 are signed off there: `SIGNOFF PASS` for `iasi_scr`, `iasi_scr_b0` and `iasi_scr_d1` in the make and under `signoff run --release`, with the IR limit 2.0% for every level. A0's and B0's final databases are the same files as in release 1.2 (`make levels-unchanged`). Release 1.2 (commit 3654f72, run r18, runs/release_1.2.rst) carried the same A0 and B0 and no D1.
+Release 1.4 is the commit that adds runs/release.rst, the record of run r23: `make signoff` at eight threads on a fresh clone of commit 7376a97 in an empty build folder, 157 minutes. It carries A0, B0, D1 and C0, each with `SIGNOFF PASS` in the run and under `signoff run --release` on that run's databases. D1's ECO round was ended there by the kernel's out-of-memory handler, while two ECO rounds and a sign-off run shared the machine, and was run again in the same clone with `make signoff-d1-all`. A0's and B0's final databases are release 1.2's files (`make levels-unchanged`). Between commit 7376a97 and the release only documents, run records and the layout picture changed.
 
-Release 1.4, the release with C0, is not made. Runs r20 (commit 239c632), r21 (5d63e4e) and r22 (b2d1195) are fresh-clone runs of `make signoff` toward it (runs/run_r20.rst, runs/run_r22.rst). A0 and D1 pass in each and under `signoff run --release` on r21's databases, B0 passes in r20 and r21, and since commit b8a4f67 A0's and B0's databases are release 1.2's files again. C0 failed sign-off in r20 (hold, -0.75 ps) and r21 (the netlist's names), and r22 was cut short. C0's part of r22 (c0-9), started again alone after them, gives `SIGNOFF PASS iasi_scr_c0` with setup +11.3 ps and hold +7.3 ps, `signoff run --release` passes on it, and on B0's r21 database, the same file as release 1.2's. One uninterrupted fresh-clone run of all four levels is what release 1.4 still needs.
+Release 1.3 (commit c68e426, run r19, runs/release_1.3.rst) carried A0, B0 and D1, and release 1.2 (commit 3654f72, run r18, runs/release_1.2.rst) A0 and B0. Runs r20 to r22 (runs/run_r20.rst, runs/run_r22.rst) were fresh-clone runs toward release 1.4 that did not pass all four levels in one run.
 
 The hand-off views of each level (`make views`, `make views-b0`, `make views-d1`, `make views-c0`): GDS, LEF, the netlist, SPEF of the slow and fast corners, the SDC of modes `func` and `shift`, and one Liberty view a corner. D1's views name the cell `iasi_scr_d1` throughout, so that a parent can read them beside B0's, and C0's name the cell `iasi_scr`, because C0 takes A0's or B0's place. doc/integration.rst says what the parent does with each, and holds the pin map, clocks, port budgets, supply pins and IR assumptions, the spare-cell map, B0's differences and the sections of D1 and C0.
 
