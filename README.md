@@ -4,7 +4,7 @@ Iasi-SCR is a per-VIP SYN-cookie responder for one 800G ingress pipe of a load-b
 
 ![routed layout of C0, run c0-10 of release run r23](runs/layout_c0-10.png)
 
-A0, B0, D1 and C0 are signed off. Release 1.4 (runs/release.rst) is the latest release and carries all four: `make signoff` on a fresh clone of commit 7376a97 (run r23) gave `SIGNOFF PASS` for `iasi_scr`, `iasi_scr_b0`, `iasi_scr_d1` and `iasi_scr_c0`, and `signoff run --release` passes on each level's final database of that run. D1's ECO round in that run was ended by the kernel's out-of-memory handler and run again in the same clone, so D1's final database comes from the resumed part of the run; its figures equal those of every earlier D1 run. A0's and B0's databases are release 1.2's files (`make levels-unchanged`). C0's figures in the release run are setup +11.3 ps at SS, hold +7.3 ps at FF, 66.6 mW on the bench workload, IR drop 0.59% and 54,604 placed cells, and its own checks pass (runs/release.rst, runs/c0_closure.rst). The project's own floorplan check fails on A0's placed-cell target, which stands in signoff/pending.
+A0, B0, D1 and C0 are signed off. Release 1.4 (commit 95eef10, runs/release.rst) is the latest release and carries all four: `make signoff` on a fresh clone of commit 7376a97 (run r23) gave `SIGNOFF PASS` for `iasi_scr`, `iasi_scr_b0`, `iasi_scr_d1` and `iasi_scr_c0`, and `signoff run --release` passes on each level's final database of that run. D1's ECO round in that run was ended by the kernel's out-of-memory handler and run again in the same clone, so D1's final database comes from the resumed part of the run; its figures equal those of every earlier D1 run. A0's and B0's databases are release 1.2's files (`make levels-unchanged`). C0's figures in the release run are setup +11.3 ps at SS, hold +7.3 ps at FF, 66.6 mW on the bench workload, IR drop 0.59% and 54,604 placed cells, and its own checks pass (runs/release.rst, runs/c0_closure.rst). The project's own floorplan check fails on A0's placed-cell target, which stands in signoff/pending.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -92,7 +92,7 @@ Each level is flat, and D1 and C0 are separate cells rather than partitions of A
 
 ## Release
 
-Release 1.4 is the commit that adds runs/release.rst, the record of run r23: `make signoff` at eight threads on a fresh clone of commit 7376a97 in an empty build folder, 157 minutes. It carries A0, B0, D1 and C0, each with `SIGNOFF PASS` in the run and under `signoff run --release` on that run's databases. D1's ECO round was ended there by the kernel's out-of-memory handler, while two ECO rounds and a sign-off run shared the machine, and was run again in the same clone with `make signoff-d1-all`. A0's and B0's final databases are release 1.2's files (`make levels-unchanged`). Between commit 7376a97 and the release only documents, run records and the layout picture changed.
+Release 1.4 is commit 95eef10, which adds runs/release.rst, the record of run r23: `make signoff` at eight threads on a fresh clone of commit 7376a97 in an empty build folder, 157 minutes. It carries A0, B0, D1 and C0, each with `SIGNOFF PASS` in the run and under `signoff run --release` on that run's databases. D1's ECO round was ended there by the kernel's out-of-memory handler, while two ECO rounds and a sign-off run shared the machine, and was run again in the same clone with `make signoff-d1-all`. A0's and B0's final databases are release 1.2's files (`make levels-unchanged`). Between commit 7376a97 and the release only documents, run records and the layout picture changed.
 
 Release 1.3 (commit c68e426, run r19, runs/release_1.3.rst) carried A0, B0 and D1, and release 1.2 (commit 3654f72, run r18, runs/release_1.2.rst) A0 and B0. Runs r20 to r22 (runs/run_r20.rst, runs/run_r22.rst) were fresh-clone runs toward release 1.4 that did not pass all four levels in one run.
 
