@@ -118,6 +118,15 @@ eco:          $(FLOW)/13_eco.odb
 final:        $(FLOW)/final.odb
 
 # ----------------------------------------------------------------------
+# ECO rounds of D1 and C0
+# ----------------------------------------------------------------------
+
+# D1's and C0's ECO rounds take about 15 GB each. Two of them beside A0's
+# sign-off ran a 48 GB machine out of memory in release runs r20, r22 and
+# r23, so each round holds this lock and they run one at a time.
+ECO_LOCK = flock build/eco.lock env
+
+# ----------------------------------------------------------------------
 # D1 derivative
 # ----------------------------------------------------------------------
 
@@ -140,7 +149,7 @@ $(D1_STAMPS)/$(1): $(3) FORCE
 
 $(D1)/$(1).odb: $(D1_STAMPS)/$(1)
 	@mkdir -p $(D1)/reports
-	$(OPENROAD_D1) $(2) > $(D1_LOGS)/$(1).log 2>&1 || { tail -30 $(D1_LOGS)/$(1).log; exit 1; }
+	$(if $(filter %_eco,$(1)),$(ECO_LOCK)) $(OPENROAD_D1) $(2) > $(D1_LOGS)/$(1).log 2>&1 || { tail -30 $(D1_LOGS)/$(1).log; exit 1; }
 endef
 
 $(D1_STAMPS)/1_synth: build/b0/1_synth.v FORCE

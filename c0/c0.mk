@@ -79,7 +79,7 @@ $(C0_STAMPS)/$(1): $(3) FORCE
 
 $(C0)/$(1).odb: $(C0_STAMPS)/$(1)
 	@mkdir -p $(C0)/reports
-	$(4) $(OPENROAD_C0) $(2) > $(C0_LOGS)/$(1).log 2>&1 || { tail -30 $(C0_LOGS)/$(1).log; exit 1; }
+	$(4) $(if $(filter %_eco,$(1)),$(ECO_LOCK)) $(OPENROAD_C0) $(2) > $(C0_LOGS)/$(1).log 2>&1 || { tail -30 $(C0_LOGS)/$(1).log; exit 1; }
 endef
 
 $(eval $(call c0_stage,2_floorplan,flow/floorplan.tcl,$(C0)/1_synth.v flow/floorplan_common.tcl flow/keepouts.tcl flow/pins.tcl))

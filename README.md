@@ -86,7 +86,7 @@ Open (placed cells also stand in signoff/pending with their figure):
 - The placement stage of every level ends with `optimize_mirroring`, the command that made the tree stage differ between runs (runs/c0_closure.rst, section 5). It has not been run twice from one database; the placed databases of the fresh clones of runs r20 to r22 agree bit for bit at each level, which shows no difference but proves no repeat. Run r23's databases were not compared with them.
 - C0's shift-mode port registers lie 35.0 ps from the mean clock arrival in release run r23, and 34.8 ps in c0-3 (limit 500 ps in that mode; the functional figure is 18.4 ps against 41.7 ps, A0's 18.3 ps), and its tree stage adds 2,892 hold buffers against A0's 2,566. Both come from the key-commit clock gate, which placement hung on tap 3's gate feed and the tree builder then moved 79 um west of it, so the commit registers and the SipHash stage-4 registers sharing that feed are clocked late (runs/c0_closure.rst, section 8). Hanging each register gate again on the feed beside its root buffer would remove both; it was found by query on run c0-3's databases and has not been run. The tree stage's cell report misses hold buffers with a hierarchical name, so its split by end pin is short.
 - C0 draws 121.4 mW in a SYN flood (run c0-3, `make c0-flood`), 173 mA a rail, above the 160 mA that the parent's supply plan gives the block and above the plan's estimate of about 110 mW, because the logic outside the SRAMs draws 39 mW there. The power goal on the bench workload passes (66.6 mW); the integration notes give both currents for the parent's budget.
-- `make signoff` sets no limit on memory. When the ECO rounds of two levels and a sign-off run meet, it can need more than a 48 GB machine has, and the kernel's out-of-memory handler then ends an ECO round (D1's in runs r20 and r23, C0's in r22). The stage can be run again from its saved inputs, as in r23.
+- Memory of `make signoff`: when the ECO rounds of two levels and a sign-off run met, the make needed more than a 48 GB machine has, and the kernel's out-of-memory handler ended an ECO round (D1's in runs r20 and r23, C0's in r22); the stage was run again from its saved inputs. Since release 1.4, D1's and C0's ECO rounds take one lock (`flock build/eco.lock`) and run one at a time. No full `make signoff` has run with the lock yet, and it makes the run longer by up to one ECO round.
 
 Each level is flat, and D1 and C0 are separate cells rather than partitions of A0, so flat timing across a hierarchy does not apply.
 
