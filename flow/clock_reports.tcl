@@ -191,6 +191,11 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap
 # Cells and area
 # ----------------------------------------------------------------------
 
+# Hold buffers inside a module carry its path, so the leaf name is matched
+proc is_hold_buffer {inst} {
+    return [string match hold* [lindex [split [$inst getName] /] end]]
+}
+
 # Kind of pin at the end of a hold buffer chain
 proc hold_chain_end {inst} {
     while 1 {
@@ -198,7 +203,7 @@ proc hold_chain_end {inst} {
         foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
             if {[$iterm getIoType] ne "INPUT"} continue
             set load [$iterm getInst]
-            if {[string match hold* [$load getName]]} {
+            if {[is_hold_buffer $load]} {
                 set next $load
                 continue
             }
@@ -221,7 +226,7 @@ foreach {step count} $cell_counts {
 
 set hold_ends [dict create SI 0 D 0 SRAM 0 other 0]
 foreach inst [$block getInsts] {
-    if {[string match hold* [$inst getName]]} {
+    if {[is_hold_buffer $inst]} {
         dict incr hold_ends [hold_chain_end $inst]
     }
 }

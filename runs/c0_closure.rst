@@ -393,12 +393,16 @@ reads 34.8 ps, against 500 ps in that mode (section 8).
   late commit registers account for the difference: the hold buffers on
   the paths from ``u_regs`` into the commit registers number 448 in C0
   against 110 in A0, with a mean hold skew of 30.6 ps at FF against
-  4.6 ps, and the other modules roughly cancel. The tree stage's cell
-  report misses hold buffers with a hierarchical name (it counts 2,309 of
-  C0's and 2,157 of A0's), so its split by end pin (SI 668, D 752, other
-  889 against A0's 642, 692 and 823) is short. The pattern in
-  flow/clock_reports.tcl has not been corrected, since that script is an
-  input of A0's released tree stage.
+  4.6 ps, and the other modules roughly cancel. Up to release 1.4 the
+  tree stage's cell report missed hold buffers with a hierarchical name
+  (it counted 2,309 of C0's and 2,157 of A0's), so its split by end pin
+  was short. flow/clock_reports.tcl now matches the leaf name. Its
+  reports are written after the stage's database, and the tree stage run
+  again with it on run r23's placed databases gave the same tree-stage
+  databases bit for bit (A0 MD5 d55f6430, release 1.2's; C0 MD5
+  839f6f61, r23's). The split is then SI 682, D 752 and other 1,458 for
+  C0, against SI 642, D 692 and other 1,232 for A0, which sum to the
+  stage's 2,892 and 2,566.
 - The placement stage ends with ``optimize_mirroring`` after threaded
   repair, the same hazard as the tree stage had. It has not been run twice
   from one database. The placed databases of the fresh clones agree bit
