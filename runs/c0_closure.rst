@@ -398,7 +398,8 @@ reads 34.8 ps, against 500 ps in that mode (section 8).
   (it counted 2,309 of C0's and 2,157 of A0's), so its split by end pin
   was short. flow/clock_reports.tcl now matches the leaf name. Its
   reports are written after the stage's database, and the tree stage run
-  again with it on run r23's placed databases gave the same tree-stage
+  again with it on run r23's placed databases (runs rep-13 and rep-14)
+  gave the same tree-stage
   databases bit for bit (A0 MD5 d55f6430, release 1.2's; C0 MD5
   839f6f61, r23's). The split is then SI 682, D 752 and other 1,458 for
   C0, against SI 642, D 692 and other 1,232 for A0, which sum to the

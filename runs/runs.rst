@@ -129,6 +129,10 @@ c0-10 are its parts, and d1-8's stages from the ECO round on were run
 again in the same clone after the out-of-memory handler ended its ECO
 round (runs/release.rst). The records of runs r14 and r15 are the
 versions of runs/release.rst in commit 2f34742 (``release@2f34742``).
+Runs rep-13 (A0) and rep-14 (C0) ran the tree stage of commit ba70c4f,
+whose cell report counts hold buffers inside modules, on run r23's placed
+databases; both gave r23's tree-stage databases bit for bit
+(runs/c0_closure.rst, section 8).
 
 Table 1. Runs.
 
@@ -226,4 +230,6 @@ r23         7376a97*  sign-off            +12.6      0.0        +0.45     0     
 b0-34       7376a97   B0 sign-off         +12.6      0.0        +0.63     --        0      --         --      release
 d1-8        7376a97*  D1 sign-off         +7.2       0.0        +0.84     0         0      --         55,764  release
 c0-10       7376a97   C0 sign-off         +11.3      0.0        +7.3      0         0      9,451.2    54,604  release
+rep-13      ba70c4f   A0 clock tree       --         --         --        --        --     --         --      c0_closure
+rep-14      ba70c4f   C0 clock tree       --         --         --        --        --     --         --      c0_closure
 ==========  ========  ==================  =========  =========  ========  ========  =====  =========  ======  ===================
