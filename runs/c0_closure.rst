@@ -399,17 +399,19 @@ reads 34.8 ps, against 500 ps in that mode (section 8).
   was short. flow/clock_reports.tcl now matches the leaf name. Its
   reports are written after the stage's database, and the tree stage run
   again with it on run r23's placed databases (runs rep-13 and rep-14)
-  gave the same tree-stage
-  databases bit for bit (A0 MD5 d55f6430, release 1.2's; C0 MD5
-  839f6f61, r23's). The split is then SI 682, D 752 and other 1,458 for
+  gave the same tree-stage databases bit for bit (A0 MD5 d55f6430,
+  release 1.2's; C0 MD5 839f6f61, r23's). The split is then SI 682, D 752 and other 1,458 for
   C0, against SI 642, D 692 and other 1,232 for A0, which sum to the
   stage's 2,892 and 2,566.
 - The placement stage ends with ``optimize_mirroring`` after threaded
-  repair, the same hazard as the tree stage had. It has not been run twice
-  from one database. The placed databases of the fresh clones agree bit
-  for bit at each level (A0 in release 1.2's build and runs r20 to r22,
-  D1 and C0 in runs r20 to r22), which shows no difference but does not
-  prove that the pass repeats.
+  repair, the same hazard as the tree stage had. Runs rep-15 to rep-20
+  placed each level twice from run r23's scan-chain database at its
+  pinned thread count, and every run gave r23's placed database bit for
+  bit (A0 MD5 a5ae85b1, D1 01b71d3a, C0 b462bb30). The fresh clones of
+  runs r20 to r22 had agreed with each other at each level, and r23's
+  placed databases were compared only with these repeats. This shows no
+  difference but does not prove that the pass repeats, since its order
+  of equal nets is not fixed by the script.
 - The SYN flood draws 121.4 mW, 173 mA a rail, above the parent's 160 mA
   (section 6). The goal on the bench workload passes, and the parent must
   budget the flood figure.

@@ -132,7 +132,9 @@ versions of runs/release.rst in commit 2f34742 (``release@2f34742``).
 Runs rep-13 (A0) and rep-14 (C0) ran the tree stage of commit ba70c4f,
 whose cell report counts hold buffers inside modules, on run r23's placed
 databases; both gave r23's tree-stage databases bit for bit
-(runs/c0_closure.rst, section 8).
+(runs/c0_closure.rst, section 8). Runs rep-15 to rep-20 ran the placement
+stage twice a level (A0, D1, C0) from run r23's scan-chain databases, and
+each gave r23's placed database bit for bit.
 
 Table 1. Runs.
 
@@ -232,4 +234,10 @@ d1-8        7376a97*  D1 sign-off         +7.2       0.0        +0.84     0     
 c0-10       7376a97   C0 sign-off         +11.3      0.0        +7.3      0         0      9,451.2    54,604  release
 rep-13      ba70c4f   A0 clock tree       --         --         --        --        --     --         --      c0_closure
 rep-14      ba70c4f   C0 clock tree       --         --         --        --        --     --         --      c0_closure
+rep-15      2603e99   A0 placement        --         --         --        --        --     --         --      c0_closure
+rep-16      2603e99   A0 placement        --         --         --        --        --     --         --      c0_closure
+rep-17      2603e99   D1 placement        --         --         --        --        --     --         --      c0_closure
+rep-18      2603e99   D1 placement        --         --         --        --        --     --         --      c0_closure
+rep-19      2603e99   C0 placement        --         --         --        --        --     --         --      c0_closure
+rep-20      2603e99   C0 placement        --         --         --        --        --     --         --      c0_closure
 ==========  ========  ==================  =========  =========  ========  ========  =====  =========  ======  ===================

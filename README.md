@@ -83,7 +83,7 @@ Open (placed cells also stand in signoff/pending with their figure):
 - Placed cells: 55,328 against about 50,000. They are what the function, scan, the clock trees and hold repair need (specification, section 17.1), so nothing is padded or cut. Of them, 621 are tie cells, one for each constant input, 607 of them on SRAM inputs (run r17's final database); sharing ties among the pins of one SRAM would change A0's placement and needs a closure run of its own.
 - A0's trunk has 15.4 ps of tap-to-tap skew at SS on the final parasitics, against the specification's 15 ps. Sign-off's port-register skew passes with 18.3 ps against 41.7 ps. A0's database is frozen; the cause, the load of the SRAM clock buffers on taps 3 and 6 and a detour of the trunk's second level, is fixed in C0 (11.8 ps at SS, run c0-3).
 - B0's exception list lets the frozen check pass every change of a listed net's wiring on V0 and M1. That no such change alters the masks rests on the generator, which lists a net only when each of its differences is an allowed kind, and on the layer comparison of the GDS (`make compare-layers`), which fails on an M1 shape added to a listed net (`make compare-layers-bad`); the generator reads the databases, not the GDS.
-- The placement stage of every level ends with `optimize_mirroring`, the command that made the tree stage differ between runs (runs/c0_closure.rst, section 5). It has not been run twice from one database; the placed databases of the fresh clones of runs r20 to r22 agree bit for bit at each level, which shows no difference but proves no repeat. Run r23's databases were not compared with them.
+- The placement stage of every level ends with `optimize_mirroring`, the command that made the tree stage differ between runs (runs/c0_closure.rst, section 5). Placed twice a level from run r23's database (runs rep-15 to rep-20), every level gave r23's placed database bit for bit, as the fresh clones of runs r20 to r22 had agreed with each other, which shows no difference but proves no repeat, since the command's order of equal nets is not fixed by the script. The stage is kept as it is because A0's and B0's released databases come from it.
 - C0's shift-mode port registers lie 35.0 ps from the mean clock arrival in release run r23, and 34.8 ps in c0-3 (limit 500 ps in that mode; the functional figure is 18.4 ps against 41.7 ps, A0's 18.3 ps), and its tree stage adds 2,892 hold buffers against A0's 2,566. Both come from the key-commit clock gate, which placement hung on tap 3's gate feed and the tree builder then moved 79 um west of it, so the commit registers and the SipHash stage-4 registers sharing that feed are clocked late (runs/c0_closure.rst, section 8). Hanging each register gate again on the feed beside its root buffer would remove both; it was found by query on run c0-3's databases and has not been run. The tree stage's cell report now counts hold buffers inside modules too, and its split by end pin adds up to these totals.
 - C0 draws 121.4 mW in a SYN flood (run c0-3, `make c0-flood`), 173 mA a rail, above the 160 mA that the parent's supply plan gives the block and above the plan's estimate of about 110 mW, because the logic outside the SRAMs draws 39 mW there. The power goal on the bench workload passes (66.6 mW); the integration notes give both currents for the parent's budget.
 - Memory of `make signoff`: when the ECO rounds of two levels and a sign-off run met, the make needed more than a 48 GB machine has, and the kernel's out-of-memory handler ended an ECO round (D1's in runs r20 and r23, C0's in r22); the stage was run again from its saved inputs. Since release 1.4, D1's and C0's ECO rounds take one lock (`flock build/eco.lock`) and run one at a time. No full `make signoff` has run with the lock yet, and it makes the run longer by up to one ECO round.
