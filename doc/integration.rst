@@ -616,7 +616,8 @@ specification, section 20). C0 keeps A0's outline, pins, supply pins, grid,
 port budgets, modes, clocks and floorplan, and its hand-off views name the
 cell ``iasi_scr``, so it takes the place of A0 or B0 with no change to the
 parent's floorplan, pin map or power grid. The measured figures of this
-section come from the sign-off of run c0-3.
+section come from the sign-off of run c0-10, the C0 of release 1.4, and
+equal those of run c0-3 to the digits given.
 
 11.1 What the parent changes
 ----------------------------
@@ -625,14 +626,15 @@ No pin, outline, supply pin or grid feed point moves. The drop-in check
 compares C0's LEF abstract with A0's and finds the same size, class, 857
 pins, 1,015 pin shapes and 13 obstruction layers (``make
 c0-dropin-placed`` on the placed databases of runs c0-3 and r13; ``make
-c0-dropin`` compares the hand-off views), so the parent's
+c0-dropin`` compares the hand-off views, and passed on those of run
+c0-10), so the parent's
 placement, routing and M8 grid serve C0 as they are. The parent replaces
 the views of Table 13 with C0's, which ``make views-c0`` writes into
 build/c0/views under the same file names.
 
 The clock insertion delay changes, because the trees below the taps differ.
 Table 21 gives C0's mean insertion delay to its registers, as sign-off
-measured it on the final database of run c0-3, beside A0's. The parent
+measured it on the final database of run c0-10, beside A0's. The parent
 clocks the port partners of the block at C0's delay.
 
 Table 21. Mean clock insertion delay of C0 and A0.
@@ -663,7 +665,7 @@ the figure of the power goal. In the SYN flood a SYN arrives in every cycle
 keeps the key, rate, meter and context macros clocked in every cycle. The
 parent budgets the supply of the block on the flood figure.
 
-Table 22. Power and supply current of C0, run c0-3.
+Table 22. Power and supply current of C0, run c0-10.
 
 =======================================  ========  ==========  ===========
 Window                                   Power     Current     SRAM clock
@@ -693,13 +695,13 @@ at the flood current.
 ----------------
 
 C0 has A0's spare clusters (section 7), placed in its own base layers.
-Figure 3 shows the clusters of run c0-3, drawn as in Figure 1, and Tables
+Figure 3 shows the clusters of run c0-10, drawn as in Figure 1, and Tables
 23 and 24 list them. None is used.
 
 .. figure:: ../runs/c0_spare_map.png
    :width: 100%
 
-   Figure 3. C0 spare clusters in the core, run c0-3.
+   Figure 3. C0 spare clusters in the core, run c0-10.
 
 .. include:: c0_spare_map.inc
 
