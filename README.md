@@ -92,7 +92,7 @@ Each level is flat, and D1 and C0 are separate cells rather than partitions of A
 
 ## Release
 
-Release 1.4 is commit 95eef10, which adds runs/release.rst, the record of run r23: `make signoff` at eight threads on a fresh clone of commit 7376a97 in an empty build folder, 157 minutes. It carries A0, B0, D1 and C0, each with `SIGNOFF PASS` in the run and under `signoff run --release` on that run's databases. D1's ECO round was ended there by the kernel's out-of-memory handler, while two ECO rounds and a sign-off run shared the machine, and was run again in the same clone with `make signoff-d1-all`. A0's and B0's final databases are release 1.2's files (`make levels-unchanged`). Between commit 7376a97 and the release only documents, run records and the layout picture changed.
+Release 1.4 is commit 95eef10, which adds runs/release.rst, the record of run r23: `make signoff` at eight threads on a fresh clone of commit 7376a97 in an empty build folder, 157 minutes. It carries A0, B0, D1 and C0, each with `SIGNOFF PASS` in the run and under `signoff run --release` on that run's databases. D1's ECO round was ended there by the kernel's out-of-memory handler, while two ECO rounds and a sign-off run shared the machine, and was run again in the same clone with `make signoff-d1-all`. A0's and B0's final databases are release 1.2's files (`make levels-unchanged`). Between commit 7376a97 and the release only documents, run records and the layout picture changed. After the release, main adds the lock that runs D1's and C0's ECO rounds one at a time and the tree-stage report's count of hold buffers inside modules; neither changes a stage's database (the report follows the stage's write, runs rep-13 and rep-14), and no full `make signoff` has run on them.
 
 Release 1.3 (commit c68e426, run r19, runs/release_1.3.rst) carried A0, B0 and D1, and release 1.2 (commit 3654f72, run r18, runs/release_1.2.rst) A0 and B0. Runs r20 to r22 (runs/run_r20.rst, runs/run_r22.rst) were fresh-clone runs toward release 1.4 that did not pass all four levels in one run.
 
