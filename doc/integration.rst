@@ -408,8 +408,14 @@ so the timing it gives is an estimate.
 
 ``make views`` and ``make views-b0`` write the views of both steppings from
 their final databases. In the release run r17 both ran, B0's on the
-database of run b0-27, which integration takes. D1's views were written by
-``make views-d1`` from the final database of run d1-3.
+database of run b0-27. D1's views were first written by ``make views-d1``
+from the final database of run d1-3.
+
+The views that integration takes are those of release 1.4, which its release
+run r23 wrote for every level. A0's and B0's come from release 1.2's final
+databases (runs r18 and b0-29), D1's from run d1-8 and C0's from run c0-10.
+D1's final database of that run comes from its ECO round run again in the
+same clone, and its figures equal those of run d1-3 to the digits given.
 
 10 D1 derivative
 ================
