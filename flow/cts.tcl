@@ -8,7 +8,7 @@ read_db $::flow_dir/9_place.odb
 source flow/libraries.tcl
 source flow/layers.tcl
 source flow/dont_use.tcl
-read_sdc constraints/iasi_scr_func.sdc
+read_sdc $::func_sdc
 
 set reports $::flow_dir/reports
 set cell_counts [list placed [llength [[ord::get_db_block] getInsts]]]
@@ -26,6 +26,9 @@ set_wire_rc -clock -layer M5
 set macro_gates     {}
 set macro_gate_nets {}
 set macro_gate_taps {}
+# A level may also move a group of registers onto a root of its own
+# (E0's meter loop, flow/e0_clock_trunk.tcl)
+set group_nets      {}
 source [level_script clock_trunk]
 
 # Trunk buffers are legalized once and then held, so that the trees
@@ -56,7 +59,7 @@ set ring_net [[$block findBTerm ring_clk] getNet]
 
 # Registers below each tree root
 set tree_sinks [dict create]
-foreach net [concat $tap_nets $gated_nets [list $ring_net]] {
+foreach net [concat $tap_nets $group_nets $gated_nets [list $ring_net]] {
     foreach iterm [$net getITerms] {
         if {[$iterm getIoType] eq "INPUT"} {
             if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
@@ -66,7 +69,7 @@ foreach net [concat $tap_nets $gated_nets [list $ring_net]] {
     }
 }
 
-set tree_nets [lmap net [concat $tap_nets $gated_nets [list $ring_net]] { $net getName }]
+set tree_nets [lmap net [concat $tap_nets $group_nets $gated_nets [list $ring_net]] { $net getName }]
 
 # The trunk carries its own rule, and a rule on the tree nets stops
 # timing repair (ODB-0445).
@@ -84,6 +87,10 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] \
     -apply_ndr none
 detailed_placement
 lappend cell_counts tree [llength [$block getInsts]]
+
+# A level may hang its register clock gates again once the tree builder
+# has moved them (E0's flow/e0_clock_trunk.tcl)
+if {[llength [info procs hang_gates_again]]} { hang_gates_again }
 
 # ----------------------------------------------------------------------
 # Macro clock pins
@@ -161,7 +168,7 @@ if {[llength [info procs size_tap_buffers]]} { size_tap_buffers }
 # others a little, and the last passes take that up.
 set delay_cell    BUFx4_ASAP7_75t_L
 set delay_step    30.0
-set balance_roots [lmap net [concat $tap_nets $gated_nets] { $net getName }]
+set balance_roots [lmap net [concat $tap_nets $group_nets $gated_nets] { $net getName }]
 set delay_count   0
 set added         [dict create]
 set before        [dict create]
@@ -257,7 +264,7 @@ foreach net $macro_gate_nets {
 
 # Port delays now count from the mean register arrival
 set ::clock_tree_built 1
-read_sdc constraints/iasi_scr_func.sdc
+read_sdc $::func_sdc
 estimate_parasitics -placement
 
 puts "after the tree"

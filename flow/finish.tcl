@@ -12,7 +12,7 @@ source flow/libraries.tcl
 source flow/layers.tcl
 source flow/stage_timing.tcl
 set clock_tree_built 1
-read_sdc constraints/iasi_scr_func.sdc
+read_sdc $::func_sdc
 
 set reports $::flow_dir/reports
 file mkdir $reports

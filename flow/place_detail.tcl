@@ -8,7 +8,7 @@ read_db $::flow_dir/8_scan_chains.odb
 source flow/libraries.tcl
 source flow/layers.tcl
 source flow/dont_use.tcl
-read_sdc constraints/iasi_scr_func.sdc
+read_sdc $::func_sdc
 
 estimate_parasitics -placement
 

@@ -8,7 +8,7 @@ read_db $::flow_dir/6_spares.odb
 source flow/libraries.tcl
 source flow/layers.tcl
 source flow/dont_use.tcl
-read_sdc constraints/iasi_scr_func.sdc
+read_sdc $::func_sdc
 
 # Each constant input gets its own tie cell next to it. A level with a
 # tie script of its own (D1's flow/d1_ties.tcl) then shares them.

@@ -10,7 +10,7 @@ source flow/layers.tcl
 source flow/dont_use.tcl
 source flow/stage_timing.tcl
 set clock_tree_built 1
-read_sdc constraints/iasi_scr_func.sdc
+read_sdc $::func_sdc
 
 set reports $::flow_dir/reports
 file mkdir $reports

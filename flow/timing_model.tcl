@@ -18,11 +18,12 @@ if {![regexp {^[A-Za-z_][A-Za-z0-9_]*$} $cell]} {
     error "VIEW_CELL '$cell' is not a plain cell name"
 }
 
+source flow/level.tcl
 read_db $database
 source flow/libraries.tcl
 set clock_tree_built  1
 set skip_driving_cell 1
-read_sdc constraints/iasi_scr_func.sdc
+read_sdc $::func_sdc
 read_spef [file rootname $database]_$corner.spef
 
 file mkdir $views

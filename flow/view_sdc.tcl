@@ -18,10 +18,11 @@ if {![regexp {^[A-Za-z_][A-Za-z0-9_]*$} $cell]} {
     error "VIEW_CELL '$cell' is not a plain cell name"
 }
 
+source flow/level.tcl
 read_db $database
 source flow/libraries.tcl
 set clock_tree_built 1
-read_sdc constraints/iasi_scr_$mode.sdc
+read_sdc ${::sdc_prefix}_$mode.sdc
 
 file mkdir $views
 set sdc $views/${cell}_$mode.sdc
