@@ -308,3 +308,87 @@ Table 1. Review findings.
        build (20.8).
      - ``make c0-lockstep`` and its failing case
      - passes: ``make c0-lockstep``; the failing case fails all 12 runs
+
+2 E0 speed grade
+================
+
+The E0 speed grade (specification, section 21) was reviewed in the same way,
+against the requirements, the plan and the built project. The review
+recomputed the cycle budget, the scaled port budgets, the power and IR
+estimates and the room left for utilization, and found them right. It found
+no failing case in the locked bench at 769.2 ps, the ring crossing at the
+new clock ratio, reset, scan shift or the SRAM gate enables. Table 2 lists
+its three findings. The status gives what has been run so far, by run name.
+
+Table 2. E0 review findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 42 20 8
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - The path families were taken from placement with ideal clocks and
+       missed the clock-gate enables, whose gate clocks lead the launching
+       registers by 110 to 193 ps (r11). At 769.2 ps the filter entry-7
+       enable from ``s16_match[23]`` (-2.6 ps in r11) comes to about
+       -66.7 ps, ``sweep_busy`` to the counter gates (-39.1 ps at global
+       route in r11) to about -103.2 ps, and the worst gate enable of r13
+       (+56.0 ps) to about -8.1 ps
+     - high
+     - The families are taken after the tree with propagated clocks and
+       clock-gating checks, and counted by family on C0's databases at
+       769.2 ps after placement, after the tree and at global route. The
+       filter entry gates and the counter gates behind the reset tree are
+       families of their own, repaired with SLVT against the period less
+       the 60 ps enable margin, or else given an enable computed a cycle
+       earlier with its proof (21.2, 21.3).
+     - run e0-0's record by family; sign-off's setup check with its
+       clock-gating items on E0's final database
+     - run e0-0: no gate enable below zero after placement or after the
+       tree, 18 of 116 at global route (filter gates -9.2 ps, counter
+       gates -30.4 ps). Run e0-1's tree stage: every gate enable meets
+       setup but the two from ``inst_ready``. Open: E0's sign-off run
+   * - ``inst_ready`` feeds ``output_load`` and from it the enables of
+       ``u_skid_gate_0``, ``u_skid_gate_1`` and ``u_output_gate`` with no
+       register. Its external delay falls by 32 ps while the gates'
+       requirement falls by 64.1 ps, so the path loses 32.1 ps, and with
+       five SLVT cells and a dont-use gate cell no physical answer is left
+     - medium
+     - A patch on C0's sources takes ``inst_ready`` off every gate enable.
+       Every returning read is written to the skid entry at the write
+       index, and the output register is gated by a waiting record and
+       loaded through a data enable. The specification proves that every
+       port keeps C0's cycle behaviour and that the latency stays 18
+       cycles (21.8).
+     - the proof; ``make e0-lockstep`` and its failing case; the family's
+       slack in E0's records at each stage; sign-off's setup check on the
+       ``inst_`` port in mode ``func``
+     - run e0-0: +3.7 ps after the tree, -4.7 ps at global route. Run
+       e0-1's tree stage without the patch: -5.5 ps to ``u_skid_gate_0``
+       after repair. Open: ``make e0-lockstep`` and E0's records with the
+       patch
+   * - The plan gave the meter loop +11.3 ps in run c0-3, which read
+       +9.8 ps (c0-10 read +11.3 ps), and expected one leaf group to
+       recover the 56 ps between launch and capture. Pessimism removal
+       already returns 20.0 ps of it, so about 36 ps is recovered and the
+       loop stays near -18 ps until SLVT goes on its five RVT cells. The
+       plan also blamed the key-commit gate for 35 ps of shift-mode
+       port-register skew, where it cost about 16.5 ps
+     - medium
+     - The loop's figures are taken from the records, its gain is derived
+       from the arrivals after pessimism removal, and SLVT on its cells and
+       flops covers the rest (21.4). The commit gate's cost is given as
+       16.5 ps (34.8 against A0's 18.3 ps), and E0 hangs each register
+       gate again beside its root (21.7).
+     - the loop's slack after the tree and at global route in E0's
+       records, with its launch and capture arrivals; shift-mode
+       port-register skew in E0's sign-off report
+     - run e0-0: launch and capture 56.6 ps apart after the tree, 23.7 ps
+       returned by pessimism removal, loop -36.6 ps on C0's layout. Run
+       e0-1's tree stage left the 112 loop registers named after
+       ``g_decide`` on tap 2's tree, so it does not measure the fix. Open:
+       E0's records and sign-off run

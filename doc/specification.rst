@@ -2586,3 +2586,610 @@ integration builds C0 to detailed placement beside A0 and D1 and runs its
 feed-point check, sign-off's early checks, the floorplan check and the
 placed drop-in check with their failing cases, and the lockstep run on the
 workload and core-reset runs with its failing case.
+
+21 E0 speed grade
+=================
+
+E0 is the block closed again at 1.3 GHz (769.2 ps), for the switches of the
+family that run their pipes 8% above line rate so that recirculated and
+mirrored packets share a pipe with minimum-size frames at 1.19 Gpps. It has
+C0's function and SRAM clock gates, and it takes A0's slot with A0's
+outline, pins, grid, supply pins and macro positions. E0 is built from C0's
+sources with one RTL patch (section 21.8) in build/e0, and it is signed off
+as the level ``iasi_scr_e0`` against its own locked limits. Its hand-off
+views name the cell ``iasi_scr``, because E0 takes the same slot as A0, B0
+and C0 with the same abstract. A0, B0, D1 and C0 stay as released. E0
+passes the locked testbench unchanged, run at E0's period, which the bench
+takes as a plusarg.
+
+E0's flow is C0's with E0's constraints in every stage. Its tree stage adds
+two steps to C0's trunk script, a clock root of its own for the meter loop
+(section 21.4) and the register gates hung again after the tree builder
+(section 21.7).
+
+21.1 Clocks and port budgets
+----------------------------
+
+The parent keeps the same share of each cycle at the faster clock, so the
+external port budgets scale with the period. The header and result ports
+keep 39.6% of the cycle (330 of 833.3 ps) and the install and completion
+ports 50.4% (420 ps). At 769.2 ps these shares are 304.6 and 387.7 ps,
+which are rounded to 305 and 388 ps. Table 41 gives what changes from C0.
+The corners, OCV, derates and IR limit are C0's.
+
+Table 41. Clocks and port budgets of E0 against C0.
+
+=====================================================  ==================  ==================
+Item                                                   C0                  E0
+=====================================================  ==================  ==================
+``clk`` period                                         833.3 ps (1.2 GHz)  769.2 ps (1.3 GHz)
+``hdr_*``, ``res_*`` external delay                    330 ps              305 ps
+``inst_*``, ``cmpl_*`` external delay                  420 ps              388 ps
+``ring_in_*``, ``ring_out_*`` external delay           2.0 ns              2.0 ns
+``ring_clk`` period                                    5 ns (200 MHz)      5 ns (200 MHz)
+scan shift period, both clocks                         10 ns (100 MHz)     10 ns (100 MHz)
+setup and hold uncertainty                             25 ps, 10 ps        25 ps, 10 ps
+port registers from the mean arrival (5%)              41.7 ps             38.5 ps
+bound on reset and crossing paths (one core cycle)     833 ps              769 ps
+=====================================================  ==================  ==================
+
+The constraints keep C0's arrangement, one file for each mode
+(constraints/iasi_scr_e0_func.sdc and constraints/iasi_scr_e0_shift.sdc).
+In mode ``shift`` only the one-cycle bounds on the resets and the ring
+crossings change.
+
+21.2 Cycle budget
+-----------------
+
+Table 42 gives what the flops and the uncertainty take from a cycle at the
+slow corner (SS, 0.63 V, 100 C), for the LVT scan flop of section 17.2
+(``SDFHx1``).
+
+Table 42. Cycle budget at the slow corner.
+
+=========================================  ========  ========
+Item                                       C0, ps    E0, ps
+=========================================  ========  ========
+period                                     833.3     769.2
+setup uncertainty                          -25.0     -25.0
+clock to output, ``SDFHx1`` LVT            -83.4     -83.4
+setup, ``SDFHx1`` LVT                      -28.6     -28.6
+left for logic and wire with ideal clocks  696.3     632.2
+=========================================  ========  ========
+
+Every path between registers therefore loses 64.1 ps. With the allowance of
+61 to 96 ps for skew and clock derate after the tree that section 17.2
+plans, 536 to 571 ps remain. A path from an input port loses less, because
+its external delay falls with the period. The header ports keep 464.2 ps
+inside the block (C0: 503.3 ps) and the install and completion ports
+381.2 ps (C0: 413.3 ps), 39.1 and 32.1 ps less.
+
+A clock gate's enable is checked at the gate's clock, which leads the
+registers that launch the enable by the gate's delay and the depth of its
+tree (110 to 193 ps at SS in run r11, section 16.5). The enables are
+repaired against the period less the 60 ps enable margin, 709.2 ps.
+
+21.3 Path families
+------------------
+
+The families that must gain were found by timing C0's release-run
+databases (run c0-10 of release run r23) at 769.2 ps with E0's functional
+constraints, in run e0-0. Setup is checked at SS, and every clock gate
+enable is an endpoint of its clock-gating check. The placed database is
+timed with ideal clocks and the placement estimate, the tree-stage database
+with propagated clocks and the placement estimate, and the global-route
+database with propagated clocks and global-route parasitics. A path belongs
+to the first family of Table 43 whose rule it meets, and each endpoint is
+counted once, by its worst path. The figures are C0's layout, repaired at
+833.3 ps, seen at E0's clock.
+
+The answers come in this order: clock structure, threshold voltage, sizing,
+and the RTL last. In ASAP7 the three threshold flavours of a cell share one
+footprint, so a swap costs no area, and SLVT cells are about 40% faster
+than RVT at SS. A family that still misses after the physical answers is
+retimed by a patch on C0's sources, with the reason from the report. A
+retiming moves logic between stages or computes an enable a cycle earlier,
+so that every port keeps C0's cycle behaviour and the latency stays 18
+cycles.
+
+Table 43 gives, for each family, the endpoints below zero and the worst
+slack in ps at each stage of run e0-0, with its answer.
+
+Table 43. Path families at 769.2 ps, run e0-0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 11 11 11 39
+
+   * - Family
+     - Placed, ideal
+     - Tree stage
+     - Global route
+     - Answer
+   * - 1 meter decision loop (``u_meter/s4_*``, ``s5_*`` and the
+       ``g_decide`` candidates)
+     - 15, -27.3
+     - 39, -36.6
+     - 63, -97.9
+     - one clock root for the loop's registers, SLVT flops, and SLVT on
+       the loop's RVT cells (21.4)
+   * - 2 filter entry gate enables (48 gates)
+     - 0, +65.1
+     - 0, +20.5
+     - 4, -9.2
+     - SLVT and repair against the enable margin. If that is not enough,
+       the enable is computed a cycle earlier and registered beside its
+       gate, with its proof in this section
+   * - 3 counter gates behind the reset tree (20 gates)
+     - 0, +78.4
+     - 0, +25.0
+     - 12, -30.4
+     - as family 2
+   * - 4 ``inst_ready`` to the install-queue gates
+     - 0, +116.2
+     - 0, +3.7
+     - 1, -4.7
+     - the RTL patch (21.8)
+   * - 5 SRAM clock gate enables (26 gates)
+     - 0, +138.3
+     - 0, +25.5
+     - 1, -3.7
+     - repair against the enable margin, as family 2
+   * - 6 other clock-gate enables
+     - 0, +360.1
+     - 0, +224.4
+     - 0, +203.8
+     - none needed
+   * - 7 window-end adds after the rate read
+     - 36, -57.2
+     - 0, +350.3
+     - 0, --
+     - the SRAM clock lead (21.5), and SLVT on the adds
+   * - 8 reply and checksum delta
+     - 0, +38.0
+     - 10, -30.2
+     - 17, -74.2
+     - SLVT and sizing
+   * - 9 SipHash half-round
+     - 0, +38.8
+     - 28, -27.7
+     - 147, -77.2
+     - SLVT and sizing
+   * - 10 ports
+     - 0, +146.8
+     - 0, +60.2
+     - 0, +54.9
+     - none needed
+   * - 11 other
+     - 8, -18.4
+     - 21, -36.4
+     - 73, -110.2
+     - sizing, buffering and SLVT on the fan-out of the meter's cycle-3
+       read select
+   * - all endpoints
+     - 59, -57.2
+     - 98, -36.6
+     - 318, -110.2
+     - --
+   * - TNS
+     - -1,599.2
+     - -1,254.7
+     - -10,223.9
+     - --
+
+The global-route stage makes no repair, so its figures are the tree stage's
+layout on better parasitics. C0 lost the same ground there at 833.3 ps
+(+27.5 ps after the tree, -46.1 ps at global route), and its ECO rounds
+closed it.
+
+The worst endpoint at global route belongs to no planned family. It is the
+meter's cycle-3 read select, from ``s3_vip[8]`` to ``s4_older`` at
+-110.2 ps. ``s3_vip[8]`` selects both the meter-state read
+(``state_rdata[s3_vip[8:7]]``) and the rate read (``rate_rdata[s3_vip[8]]``)
+of cycle 3, and reaches them through four placement buffers in series (33,
+14, 69 and 44 loads, up to 209 ps of slew), which take 423 ps. Of the 73
+endpoints of family 11 below zero at global route, 63 start at ``s3_vip``
+and 2 at ``s3_buffer_hit``. The others are 4 paths from SipHash's
+``s15_tuple`` to the filter's ``s16_match`` (-20.9 ps) and 4 paths no worse
+than -3.8 ps. C0 met the same fan-out at global route (-46.1 ps in run
+c0-3) and closed it in its ECO rounds. E0 repairs it against 769.2 ps from
+placement on.
+
+Of the gate enables, the four filter gates below zero at global route start
+at the configuration register ``high_water`` (three) and at ``occupancy``
+(one), and none at ``s16_match``. The counter gates fail from
+``sweep_busy``, which reaches them through a ``BUFx5`` with 57 loads.
+
+Run e0-1 took E0's own flow, with the clock structure of sections 21.4 and
+21.7 and without the RTL patch, through the tree stage. After the stage's
+repair against 769.2 ps two endpoints stay below zero at SS, both from
+``inst_ready`` (-5.5 ps to ``u_skid_gate_0`` and -3.7 ps to
+``u_skid_gate_1``), and hold at FF reads +1.8 ps. Its global route gave no
+result. E0's run records compare every family at each stage with C0's.
+
+21.4 Meter loop clock
+---------------------
+
+In C0 the meter loop's registers are clocked from taps 2 and 3. Its worst
+path launches from tap 2 behind two balance delay buffers and captures on
+tap 3 behind two more, and the two clock paths share the trunk only down to
+``clk_trunk_3_1_buffer``. A loop of one cycle cannot borrow from skew, so
+the whole difference between the two clocks is lost from its cycle. Table
+44 gives the arrivals at SS, with the capture arrival less the period.
+
+Table 44. Meter loop clock arrivals at SS (ps).
+
+====================  ======  ======  =======  ==========  ===========  =============  ======
+Run and stage         Period  Launch  Capture  Difference  Pessimism    After removal  Slack
+                                                           removal
+====================  ======  ======  =======  ==========  ===========  =============  ======
+c0-3, final           833.3   384.5   328.3    56.2        20.0         36.2           +9.8
+e0-0, tree stage      769.2   426.6   370.0    56.6        23.7         32.9           -36.6
+e0-0, global route    769.2   434.6   377.3    57.3        23.7         33.6           -97.9
+====================  ======  ======  =======  ==========  ===========  =============  ======
+
+E0 clocks the loop's registers from one root of their own. They are the
+registers of ``u_meter`` named ``s4_*`` and ``s5_*``, together with
+``s4_older`` and ``s5_state``, which synthesis names after the candidate of
+the ``g_decide`` block (``g_decide[0].candidate`` and
+``g_decide[1].candidate``). The root, ``clk_meter_loop``, is a tap of its
+own on the spine, driven from the trunk level above tap 2
+(``clk_trunk_3_1``) and placed beside tap 2 at the registers' mean x. It is
+not hung on tap 2's net, which would make it a sink of that tap's tree and
+add a second insertion delay. The balance puts the root's delay buffers
+ahead of its tree, so launch and capture share every cell down to the root
+of the loop's tree and no delay buffer lies between them. Pessimism removal
+then covers the whole shared part, and only the spread of the loop's own
+leaves is left. The loop's registers also take the SLVT scan flop, which
+has the same footprint.
+
+The root gains the difference that is left after pessimism removal, 32.9
+to 36.2 ps in Table 44, and not the whole 56 ps, because pessimism removal
+already returns 20.0 to 23.7 ps of it. At 769.2 ps the path of run c0-3
+would read 9.8 - 64.1 = -54.3 ps, and the root brings it to about -18 ps.
+SLVT on the path's five RVT cells (311 ps in run c0-3), which is about 40%
+faster at SS, and the SLVT launch flop gain much more than the remaining
+18 ps. E0's records give the loop's slack after the tree and at global
+route, with its launch and capture arrivals.
+
+The tree stage of run e0-1 found the loop's registers by the names
+``s4_*`` and ``s5_*`` alone. It moved 188 registers onto
+``clk_meter_loop``, beside tap 2 at x = 144.3 um, and left the 112
+registers named after ``g_decide`` on tap 2's tree as LVT flops. Every loop
+endpoint below zero at global route in run e0-0 starts at one of those, so
+run e0-1 does not yet show the gain of this section.
+
+21.5 SRAM clock lead
+--------------------
+
+The SRAM gates hang on the taps, outside the register trees and their
+balance (section 20.3). Each SRAM clock pin therefore leads the registers of
+its section by the depth of the register tree below the tap, less the delay
+of its gate. This figure is the SRAM clock lead, the mean arrival at the
+block's registers less the arrival at the SRAM clock pin, both at SS and
+each the mean of the early and late arrivals. A macro's read data leave it
+earlier by the lead. The paths into the macro lose the lead in setup and
+gain it in hold.
+
+In run c0-3 the rate and meter-state clock pins arrive at 235.7 to 250.6 ps
+at SS on the final parasitics, and the mean register arrival of the same
+run's port-register check is 366.2 ps. Their SRAM clock lead in C0 is
+therefore 115.6 to 130.5 ps.
+
+The window-end adds of cycle 3 rely on the lead. They start at the read of
+a rate or meter-state macro (240 ps derated) and end at ``s4_interval``,
+``s4_tolerance_end`` and ``s4_limit_end``. With ideal clocks they have no
+lead, and in run e0-0 36 of them fail at placement, the worst at -57.2 ps.
+After the tree none of them fails from a macro. The adds that fail at
+global route in run e0-0 fail from the read select of family 11. In run
+e0-1 the worst of them, from rate macro 0 to ``s4_limit_end[38]``, reads
+-62.0 ps at placement and +16.4 ps after the tree, where the macro's clock
+arrives at 303.3 ps (late) and the register's at 353.8 ps (early), with
+18.1 ps of pessimism removal. The adds are therefore judged with propagated
+clocks only, and their failure at placement with ideal clocks is expected.
+Their end registers belong to the meter loop of section 21.4, so in E0
+their lead counts against the loop root's arrival rather than the mean.
+
+E0 keeps C0's SRAM gates, their taps and the sizing of the tap buffers, so
+the lead is a designed figure of the clock structure. ``make
+e0-macro-clocks`` gives the arrival at every SRAM clock pin of E0 beside
+C0's, at SS and FF on the final parasitics, and E0's closure record gives
+the SRAM clock lead of the rate and meter-state pins from it.
+
+21.6 SLVT share
+---------------
+
+SLVT is limited to 35% of the standard cells, counted as the floorplan
+check counts them, without macros, fill, decap and well taps. Table 45
+gives C0's final share and the share of C0's layout in run e0-0.
+
+Table 45. SLVT share.
+
+===============================  ==========  ======  ======
+Database                         SLVT cells  Cells   Share
+===============================  ==========  ======  ======
+C0, final, run c0-10             6,357       54,604  11.6%
+run e0-0, placed                 6,260       49,276  12.70%
+run e0-0, tree stage             6,339       53,807  11.78%
+run e0-0, global route           6,339       53,807  11.78%
+===============================  ==========  ======  ======
+
+At the tree stage of run e0-0 the limit is 18,832 of 53,807 cells, so
+about 12,500 more cells could take SLVT. SLVT is spent in the order of
+section 21.3: the meter loop's registers and cells, the gate enables, and
+then the families that sizing cannot close. Its leakage is counted in
+section 21.9. E0's run records give the share at every stage, and the
+floorplan check holds the final database to the limit.
+
+21.7 Register gates hung again
+------------------------------
+
+A register clock gate is hung on the gate feed of the tap under its
+registers when the trunk is built, and the tree builder then moves the gate
+to the middle of its tree. In C0 one of the 137 registers of the key-commit
+gate ``u_key_store/u_commit_gate`` (``commit_vip[8]``) was placed about
+96 um east of the others, so the trunk hung the gate on tap 3's feed, and
+the tree builder moved it 79 um west of that feed. The long branch slowed
+the feed that the SipHash stage-4 gate shares, and the commit registers
+arrived 42 ps later than A0's at SS (450.8 against 409.0 ps at the tree
+stage). Five of the sixteen core chains begin on stage-4 flops, so C0's
+shift-mode port-register skew reads 34.8 ps against A0's 18.3 ps, 16.5 ps
+more. The late commit registers also cost about 330 hold buffers at the
+tree stage (2,892 against A0's 2,566), most of them on paths from
+``u_regs`` into the commit registers (448 against 110).
+
+E0 hangs each register gate again once the tree builder has moved it. A
+gate that is on another tap's feed, or more than 20 um from the root buffer
+of its gated tree, is moved beside that buffer and hung on the feed of the
+tap under it. A tap without a feed gets one. In run e0-1 14 of the 90
+register gates moved, the key-commit gate among them (from tap 2's feed to
+tap 1's, 38.6 um from its root before). Table 46 compares the hold buffers
+of the tree stage, split by the pin that each chain ends on. A0's and C0's
+splits come from the tree stage run again on release run r23's placed
+databases (runs rep-13 and rep-14), which gave the same databases.
+
+Table 46. Hold buffers of the tree stage.
+
+===============  ======  ======  ======  ======
+Level            SI      D       other   total
+===============  ======  ======  ======  ======
+A0               642     692     1,232   2,566
+C0               682     752     1,458   2,892
+E0, run e0-1     514     623     1,069   2,206
+===============  ======  ======  ======  ======
+
+Run e0-1's tree stage also differs from C0's in its period, the meter
+loop's root and its SLVT flops, so not all of the 686 fewer hold buffers
+come from the gates. E0's sign-off report gives its shift-mode
+port-register skew, which is expected near A0's 18.3 ps.
+
+21.8 RTL patch
+--------------
+
+In C0's install queue ``inst_ready`` reaches the enables of three clock
+gates, ``u_skid_gate_0``, ``u_skid_gate_1`` and ``u_output_gate``, through
+``output_load`` with no register between. A gate's clock leads the
+registers by the depth of their tree, so this path has less time than any
+other from a port. In run e0-1, after the tree stage's repair, the path to
+``u_skid_gate_0`` reads -5.5 ps. Its external delay counts from the mean
+register arrival (420.2 ps), the gate's clock arrives 176.4 ps earlier
+(243.8 ps) and the gate's setup is 55.0 ps. That leaves
+769.2 - 388 - 25 - 176.4 - 55.0 = 124.8 ps for the input and its five logic
+cells, which take 130.4 ps.
+Against C0 the path loses 32.1 ps, since its requirement falls by 64.1 ps
+and its external delay by 32 ps. The five cells are already SLVT and every
+clock gate cell is dont-use, so no physical answer is left. The patch
+(e0/e0_rtl.patch on C0's sources) takes ``inst_ready`` off every gate
+enable. No enable is computed a cycle earlier.
+
+Table 47 gives what changes. The rest of the queue is C0's:
+``output_load`` (``inst_ready | ~inst_valid``), ``skid_read``,
+``skid_write``, ``output_next`` and the registers ``read_pending``,
+``inst_valid``, ``skid_count``, ``skid_write_index`` and
+``skid_read_index``.
+
+Table 47. Install queue signals changed by the patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Signal
+     - C0
+     - E0
+   * - ``u_output_gate`` enable
+     - ``output_write`` = ``output_load & (read_pending | ~skid_empty)``
+     - ``output_ready`` = ``read_pending | ~skid_empty``
+   * - ``inst_data``
+     - loads ``output_next`` at every edge of ``output_clk``
+     - loads ``output_next`` at the edges of ``output_clk`` with
+       ``output_load``
+   * - ``u_skid_gate_k`` enable
+     - ``skid_write`` and ``skid_write_index == k``
+     - ``read_pending`` and ``skid_write_index == k``
+
+Every gate enable of the queue now comes from registers alone, as
+``read_issue`` does (Table 36). ``inst_ready`` reaches only data pins:
+the data enable of ``inst_data`` and, as in C0, the next values of
+``inst_valid``, ``skid_count`` and the indexes. These registers are clocked
+near the mean arrival, which gives the path 769.2 - 388 - 25 - 28.6 =
+327.6 ps to a register at the mean arrival.
+
+The patched queue gives C0's values at its outputs in every cycle. The
+argument takes its registers in turn.
+
+The control registers (``read_pending``, the pointers, ``inst_valid``,
+``skid_count``, ``skid_write_index``, ``skid_read_index`` and
+``sent_valid``) have unchanged next-state logic with unchanged inputs, so
+from reset they hold C0's values in every cycle.
+
+The read credit keeps at most three records in the output register, the
+skid and the read in flight, because ``read_issue`` requires their sum
+(``committed``) to be below 3 (Table 36). Take an edge at which a read
+returns (``read_pending`` is 1). The skid entry at the write index is then
+either free or, when the skid holds two records, its oldest entry. A full
+skid with a read returning holds all three records, so the output register
+is empty, ``output_load`` is 1 and ``skid_read`` is 1, and that oldest
+record leaves for the output register at the same edge. Writing the
+returning read into the entry at the write index therefore never destroys
+a record. Two cases remain:
+
+- The skid holds a record or the output register is held
+  (``output_load`` is 0). ``skid_write`` is 1, and both designs write the
+  read into the entry at the write index.
+- The skid is empty and ``output_load`` is 1. The read goes straight to the
+  output register in both designs, and E0 also writes it into the entry at
+  the write index. ``skid_write`` is 0, so the write index and
+  ``skid_count`` stay as they are. The entry is free, and it becomes live
+  only at a later edge with ``skid_write``, at which both designs write it
+  again. The copy is never read.
+
+Without a returning read neither design writes a skid entry. A skid entry
+can therefore differ from C0's only while it is free, and ``output_next``,
+which takes the entry at the read index only while the skid holds a
+record, equals C0's whenever it is loaded.
+
+E0 loads ``inst_data`` when its gate is open and ``output_load`` is 1, that
+is on ``output_ready & output_load``, which equals C0's gate enable
+``output_write``. ``inst_data`` therefore changes at exactly the same edges
+to the same values as in C0, and so does ``sent_tag``, which loads from it.
+Every port keeps C0's cycle behaviour, and the header path is not touched,
+so the latency stays 18 cycles. The skid entries still load only in the
+cycle after an enabled read, as section 20.4 requires.
+
+``make e0-lockstep`` runs C0's and E0's RTL in lockstep on every bench run
+and compares every output in every cycle, as C0's run against B0 does. Its
+result is given in E0's closure record.
+
+21.9 Power, supply current, IR drop and size
+--------------------------------------------
+
+E0's power is estimated from C0's measured figures. The fixed figure that
+the limits add for the macros (48.0 mW) does not depend on the clock, and
+the rest of C0's power scales with the clock, by 833.3 / 769.2 = 1.083.
+SLVT cells add about 1 mW of leakage. Table 48 gives the estimates at the
+typical corner, with the current on each rail at 0.7 V. The SRAM views are
+the kit's placeholder models, so every figure here is an estimate.
+
+Table 48. Power, supply current and static drop of E0, estimate.
+
+==============================  ==========  ============================  ============
+Figure                          C0, c0-3    E0 derivation                 E0
+==============================  ==========  ============================  ============
+power, bench workload           66.6 mW     48.0 + 18.6 x 1.083 + 1       about 69 mW
+supply current, bench workload  95 mA       69.1 mW / 0.7 V               about 99 mA
+power, SYN flood                121.4 mW    48.0 + 73.4 x 1.083 + 1       about 128 mW
+supply current, SYN flood       173 mA      128.5 mW / 0.7 V              about 184 mA
+static drop, SYN flood          1.70%       1.70% x 1.083                 about 1.84%
+==============================  ==========  ============================  ============
+
+The bench estimate stays well inside the 110 mW goal. The flood current
+exceeds the parent's 160 mA a rail, as C0's does, and the integration notes
+give both currents. The static drop is bounded by scaling the whole of
+C0's flood drop with the clock, which gives 1.84% against the 2.0% limit, a
+margin of 1.1 mV. Because that margin is thin, E0 also runs sign-off's
+power and ir checks on a SYN-flood window of the locked bench (``make
+e0-flood``). The locked bench's flood window was found in ns at 833.3 ps,
+so it is found again at E0's period from the bench's own log (``make
+e0-flood-window``), and E0's closure record gives the cycles it covers.
+
+E0 is estimated at about 55,000 placed cells, counted without taps, fill
+and decap. C0 has 54,604 (run c0-10), the commit-gate fix of section 21.7
+removes about 330 hold buffers, and the rest of the estimate, about 700
+cells, is left for the repair buffers of the faster clock. The floorplan
+check reads about 55,000 as 49,500 to 60,500, as for D1 and C0.
+
+Utilization must stay within 47% to 49% in A0's fixed outline. C0 stands at
+48.08%, and a point of utilization is 376 um2 of the core, so 0.92 point,
+about 346 um2 or 3.7% of C0's 9,451.2 um2 of cells, is left for upsizing
+and buffers. A threshold swap costs no area. The tree stage of run e0-1
+reports 47.9%.
+
+21.10 Checks
+------------
+
+E0 passes the locked testbench, coverage and mutants at its period, with
+the testbench unchanged. The sign-off command checks E0 as the level
+``iasi_scr_e0`` against its locked limits. Every clock-gate enable, the 26
+SRAM gates included, must meet its clock-gating check at 769.2 ps. The
+project's own checks are C0's with E0's targets. Table 49 lists the checks,
+with the failing case that each must catch where it has one.
+
+Table 49. Project checks of E0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 32 12
+
+   * - Check
+     - Run by
+     - Failing case
+     - Section
+   * - sign-off, writing its row of figures
+     - ``signoff run signoff/iasi_scr_e0.toml --record``
+     - --
+     - 21
+   * - release bars
+     - ``signoff run signoff/iasi_scr_e0.toml --release``
+     - --
+     - 21
+   * - C0 and E0 in lockstep
+     - ``make e0-lockstep``
+     - E0's context-file read gate on the write enable
+     - 21.8
+   * - scan shift through every chain
+     - ``make e0-scan-shift``
+     - one chain cut
+     - 16.4
+   * - four-state reset run
+     - ``make e0-reset-xcheck``
+     - a control register without reset
+     - 12.2
+   * - floorplan targets, utilization, SLVT share, spares, placed cells,
+       tie cells
+     - ``make check-floorplan-e0-final``
+     - a key macro turned away from its channel, another rotated and a
+       header pin on the south edge, and two macros on one tie cell with
+       a tie cell 30 um from its pins
+     - 15, 21.6, 21.9
+   * - trunk skew, 15 ps at SS and FF
+     - ``make e0-trunk-skew``
+     - the trunk node above taps 0 and 1 swapped to a weaker master
+     - 16.1
+   * - drop-in abstract against A0's
+     - ``make e0-dropin``
+     - E0's ``clk`` pin moved in its abstract
+     - 21
+   * - SRAM clock arrivals against C0's
+     - ``make e0-macro-clocks``
+     - an SRAM clock pin taken off its net
+     - 21.5
+   * - enable share and power of each SRAM clock pin
+     - ``make e0-gate-power``
+     - a sign-off folder with one SRAM's power row removed
+     - 21.9
+   * - power and static drop in a SYN flood
+     - ``make e0-flood``
+     - --
+     - 21.9
+   * - port registers, modes ``func`` and ``shift``
+     - sign-off clocks check
+     - --
+     - 21.1, 21.7
+   * - hand-off views and names
+     - ``make views-e0``, and the names read beside D1's views
+     - two views of one name
+     - 21
+
+The failing cases run with ``make e0-lockstep-bad``, ``make
+check-floorplan-e0-bad``, ``make check-floorplan-e0-ties-bad``, ``make
+e0-trunk-skew-bad``, ``make e0-dropin-bad``, ``make e0-macro-clocks-bad``
+and ``make e0-gate-power-bad``. The scan shift, the four-state reset run
+and the hand-off names are A0's scripts, whose failing cases run on A0.
+``make signoff-e0-all`` builds E0 to its final database and views, runs
+sign-off on the bench workload and on the SYN flood, and runs the own
+checks with their failing cases. The drop-in abstract and the SRAM clock
+arrivals read A0's and C0's views and databases, and run once those levels
+are built. make signoff builds and signs off A0, B0, D1, C0 and E0, and E0
+has its hand-off views and a section of the integration notes with both
+supply currents. E0's closure record gives the result of every check.
