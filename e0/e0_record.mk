@@ -3,7 +3,7 @@
 # E0 records: failing endpoints by path family
 # ----------------------------------------------------------------------
 
-E0_RECORD         := build/e0/record
+E0_RECORD         ?= build/e0/record
 E0_RECORD_DIR     ?= /var/cache/iasi_scr/rel9_build/c0
 E0_RECORD_THREADS := 4
 

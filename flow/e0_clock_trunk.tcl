@@ -9,14 +9,15 @@ source flow/c0_clock_trunk.tcl
 # Meter loop
 # ----------------------------------------------------------------------
 
-# The meter's decision loop (u_meter/s4_* and u_meter/s5_*) spans taps
-# 2 and 3. In C0 its launch and capture clocks came from two taps, 56 ps
-# apart before pessimism removal and 36 ps after it, which a one-cycle
-# loop cannot use. Its registers leave their taps for a root of their
+# The meter's decision loop (u_meter/s4_* and u_meter/s5_*, where
+# synthesis names s4_older and s5_state g_decide[0].candidate and
+# g_decide[1].candidate) spans taps 2 and 3. In C0 its launch and capture
+# clocks came from two taps, 56 ps apart before pessimism removal and 36
+# ps after it, which a one-cycle loop cannot use. Its registers leave their taps for a root of their
 # own beside the tap under their centre, so that the balance puts its
 # delay buffers ahead of that root and none between launch and capture.
 # The registers also take the SLVT flop.
-set loop_patterns {u_meter/s4_* u_meter/s5_*}
+set loop_patterns {u_meter/s4_* u_meter/s5_* u_meter/g_decide*candidate*}
 set loop_pins {}
 foreach net $tap_nets {
     foreach iterm [$net getITerms] {
