@@ -400,7 +400,7 @@ check-floorplan-spares-bad: $(CHECKED_ODB)
 D1_ODB   ?= $(D1)/9_place.odb
 D1_FINAL ?= 0
 
-.PHONY: levels-unchanged levels-unchanged-bad d1-image d1-pin-map d1-spare-map d1-ci-flow signoff-d1-all ci-a0 ci-d1 check-floorplan-d1 check-floorplan-d1-final check-floorplan-d1-bad check-floorplan-d1-ties-bad d1-trunk-skew d1-trunk-skew-bad
+.PHONY: levels-unchanged levels-unchanged-bad levels-record d1-image d1-pin-map d1-spare-map d1-ci-flow signoff-d1-all ci-a0 ci-d1 check-floorplan-d1 check-floorplan-d1-final check-floorplan-d1-bad check-floorplan-d1-ties-bad d1-trunk-skew d1-trunk-skew-bad
 
 check-floorplan-d1:
 	@test -f $(D1_ODB) || { echo "check-floorplan-d1: no database $(D1_ODB)"; exit 1; }
@@ -545,27 +545,80 @@ compare-layers-bad:
 	grep -q "^BASE LAYERS DIFFER: .*19/0 M1 drawing" $(LOGS)/compare_layers_m1_on_net.log
 	echo "compare_layers failed on the moved cells, on the missing layout and on an M1 shape on a net of B0's exception list, and passed the added wire, as expected"
 
-# A0's and B0's final databases and layouts against release 1.2's
-# (runs/release_1.2_digests.txt): the databases by SHA-256, the layouts
-# by a digest without their timestamps. A layout with one cell moved
-# must fail (needs compare-layers-bad's copy).
-LEVEL_DIGESTS := runs/release_1.2_digests.txt
+# Final databases and layouts against the release that last built them:
+# A0 and B0 against release 1.2, D1 and C0 against release 1.4. Databases
+# are compared by SHA-256 and layouts by a digest without their timestamps
+# (scripts/gds_digest.py). Every comparison runs, and a missing database,
+# layout or digest line fails. D1 and C0 must be finished first, so make
+# signoff runs this after their parts.
+RELEASE_1.2_DIGESTS := runs/release_1.2_digests.txt
+RELEASE_1.4_DIGESTS := runs/release_1.4_digests.txt
+LEVELS_BAD          ?= $(FLOW)/bad
+
+# Folders $(2) against digests file $(1), setting status on a failure
+levels_databases = ( missing=0; for path in $(addsuffix /final.odb,$(2)); do \
+	    grep -x "[0-9a-f]\{64\}  $$path" $(1) || { echo "$$path: no digest in $(1)" >&2; missing=1; }; \
+	done; exit $$missing ) | sha256sum --strict -c - || status=1
+levels_layouts = python3 scripts/gds_digest.py --expect $(1) $(addsuffix /final.gds,$(2)) || status=1
 
 levels-unchanged:
-	grep 'odb$$' $(LEVEL_DIGESTS) | sha256sum -c - 2>&1 | tee $(LOGS)/levels_unchanged.log
-	python3 scripts/gds_digest.py --expect $(LEVEL_DIGESTS) $(FLOW)/final.gds $(B0)/final.gds 2>&1 \
-	    | tee -a $(LOGS)/levels_unchanged.log
+	mkdir -p $(LOGS)
+	( status=0; \
+	  $(call levels_databases,$(RELEASE_1.2_DIGESTS),$(FLOW) $(B0)); \
+	  $(call levels_layouts,$(RELEASE_1.2_DIGESTS),$(FLOW) $(B0)); \
+	  $(call levels_databases,$(RELEASE_1.4_DIGESTS),$(D1) $(C0)); \
+	  $(call levels_layouts,$(RELEASE_1.4_DIGESTS),$(D1) $(C0)); \
+	  exit $$status ) 2>&1 | tee $(LOGS)/levels_unchanged.log
 
+# A layout with one cell moved (compare-layers-bad's copy when it is
+# there), C0's database against its own digest with one digit changed, and
+# a missing database must each fail. C0's unchanged digest must pass first,
+# so the failure comes from the changed digit alone.
 levels-unchanged-bad:
-	mkdir -p $(FLOW)/bad $(LOGS)
-	test -f $(FLOW)/bad/moved_cells.gds || $(PYTHON_EXE) tests/cases/move_cell.py $(FLOW)/final.gds $(FLOW)/bad/moved_cells.gds \
+	mkdir -p $(LEVELS_BAD) $(LOGS)
+	test -f $(LEVELS_BAD)/moved_cells.gds || $(PYTHON_EXE) tests/cases/move_cell.py $(FLOW)/final.gds $(LEVELS_BAD)/moved_cells.gds \
 	    > $(LOGS)/move_cell.log 2>&1
-	sed 's|build/flow/final.gds|$(FLOW)/bad/moved_cells.gds|' $(LEVEL_DIGESTS) > $(FLOW)/bad/digests.txt
-	status=0; python3 scripts/gds_digest.py --expect $(FLOW)/bad/digests.txt $(FLOW)/bad/moved_cells.gds \
+	sed 's|build/flow/final.gds|$(LEVELS_BAD)/moved_cells.gds|' $(RELEASE_1.2_DIGESTS) > $(LEVELS_BAD)/digests.txt
+	status=0; python3 scripts/gds_digest.py --expect $(LEVELS_BAD)/digests.txt $(LEVELS_BAD)/moved_cells.gds \
 	    > $(LOGS)/levels_unchanged_bad.log 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "gds_digest gave status $$status on a moved cell, not 1"; exit 1; fi
 	grep -q "^GDS DIGEST FAIL: .*moved_cells.gds differs" $(LOGS)/levels_unchanged_bad.log
-	echo "gds_digest failed on the layout with a moved cell as expected"
+	sha256sum $(C0)/final.odb > $(LEVELS_BAD)/c0_digest.txt
+	sed 's/^0/1/;t;s/^./0/' $(LEVELS_BAD)/c0_digest.txt > $(LEVELS_BAD)/c0_changed_digest.txt
+	sed 's|  .*|  $(LEVELS_BAD)/missing/final.odb|' $(LEVELS_BAD)/c0_digest.txt > $(LEVELS_BAD)/missing_digest.txt
+	( status=0; $(call levels_databases,$(LEVELS_BAD)/c0_digest.txt,$(C0)); exit $$status ) \
+	    > $(LOGS)/levels_unchanged_c0.log 2>&1 || { echo "C0's database failed against its own digest"; exit 1; }
+	status=0; ( status=0; $(call levels_databases,$(LEVELS_BAD)/c0_changed_digest.txt,$(C0)); exit $$status ) \
+	    > $(LOGS)/levels_unchanged_c0_bad.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "database check gave status $$status on a changed digest, not 1"; exit 1; fi
+	grep -q "^$(C0)/final.odb: FAILED$$" $(LOGS)/levels_unchanged_c0_bad.log
+	status=0; ( status=0; $(call levels_databases,$(LEVELS_BAD)/missing_digest.txt,$(LEVELS_BAD)/missing); exit $$status ) \
+	    > $(LOGS)/levels_unchanged_missing.log 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "database check gave status $$status on a missing database, not 1"; exit 1; fi
+	grep -q "^$(LEVELS_BAD)/missing/final.odb: FAILED open or read$$" $(LOGS)/levels_unchanged_missing.log
+	echo "gds_digest failed on the layout with a moved cell, and the database check on C0 with a changed digest and on a missing database, as expected"
+
+# Digests file of a release, from the release run's own build folder
+# (FROM) with its paths written as a build sees them. LEVELS names the
+# level folders, such as d1 c0.
+levels-record:
+	$(if $(RELEASE),,$(error RELEASE must name the release, such as 1.4))
+	$(if $(RUN),,$(error RUN must name the run that made the release))
+	$(if $(COMMIT),,$(error COMMIT must name the commit that run built))
+	$(if $(FROM),,$(error FROM must name that run's build folder))
+	$(if $(LEVELS),,$(error LEVELS must name the level folders, such as d1 c0))
+	git rev-parse --quiet --verify "$(COMMIT)^{commit}" > /dev/null
+	record=$$(mktemp); trap 'rm -f $$record' EXIT; \
+	{ echo "# Final databases and layouts of release $(RELEASE) (run $(RUN), commit $(COMMIT)):"; \
+	  echo "# SHA-256 of each database file, and of each GDS with its timestamps"; \
+	  echo "# zeroed (scripts/gds_digest.py). make levels-unchanged compares a build"; \
+	  echo "# with them. Generated by:"; \
+	  echo '# make levels-record RELEASE=$(RELEASE) RUN=$(RUN) COMMIT=$(COMMIT) LEVELS="$(LEVELS)" FROM=$(FROM)'; \
+	  (cd $(FROM) && sha256sum $(addsuffix /final.odb,$(LEVELS))) | sed 's|  |  build/|'; \
+	  (cd $(FROM) && python3 $(CURDIR)/scripts/gds_digest.py $(addsuffix /final.gds,$(LEVELS))) | sed 's|  |  build/|'; \
+	} > $$record; \
+	mv $$record runs/release_$(RELEASE)_digests.txt; \
+	chmod 644 runs/release_$(RELEASE)_digests.txt
 
 # Spare clusters and their use, from B0's database once it exists and
 # from A0's until then. The table and the picture are committed.
@@ -773,9 +826,10 @@ b0-function: $(B0)/design.json
 # sign-off command and the project's own checks. D1 needs only B0's
 # netlist and C0 only B0's sources, so each is built and signed off beside
 # A0 and B0 (their stages at their own pinned thread counts). C0's checks
-# against A0's abstract and clock arrivals, and the hand-off names of the
-# levels, follow once every level's views exist. Each step runs even when
-# an earlier one fails, and the target fails if any did.
+# against A0's abstract and clock arrivals, every level's comparison with
+# its release and the hand-off names of the levels follow once every
+# level's views exist. Each step runs even when an earlier one fails, and
+# the target fails if any did.
 SIGNOFF_OUT := build/signoff/iasi_scr
 
 signoff:
@@ -789,6 +843,8 @@ signoff:
 	wait $$c0_job || status=1; \
 	cat $(D1_LOGS)/signoff_d1_all.log $(C0_LOGS)/signoff_c0_all.log; \
 	$(MAKE) --no-print-directory c0-against-a0 || status=1; \
+	$(MAKE) --no-print-directory levels-unchanged || status=1; \
+	$(MAKE) --no-print-directory levels-unchanged-bad || status=1; \
 	$(MAKE) --no-print-directory handoff-names || status=1; \
 	exit $$status
 
@@ -815,8 +871,6 @@ signoff-b0-all:
 	$(MAKE) --no-print-directory scan-shift CHECKED_ODB=$(B0)/final.odb || status=1; \
 	$(MAKE) --no-print-directory compare-layers || status=1; \
 	$(MAKE) --no-print-directory compare-layers-bad || status=1; \
-	$(MAKE) --no-print-directory levels-unchanged || status=1; \
-	$(MAKE) --no-print-directory levels-unchanged-bad || status=1; \
 	$(MAKE) --no-print-directory b0-except-check || status=1; \
 	$(MAKE) --no-print-directory b0-gates || status=1; \
 	exit $$status
