@@ -7,8 +7,9 @@
 # Targets by level
 # ----------------------------------------------------------------------
 
-# LEVEL is a0 (the default), d1, the derivative in its second outline, or
-# c0, the stepping in A0's outline with D1's shared ties.
+# LEVEL is a0 (the default), d1, the derivative in its second outline,
+# c0, the stepping in A0's outline with D1's shared ties, or e0, C0 closed
+# again at 769.2 ps, which keeps C0's floorplan and targets.
 # Plan positions are given along a nominal core length and scaled to the
 # length of the database.
 set level a0
@@ -33,7 +34,7 @@ switch -- $level {
         set cell_limits   {49500 60500}
         set cell_plan     55,000
     }
-    c0 {
+    c0 - e0 {
         set plan_length   420.0
         set aspect_limits {4.5 5.5}
         set aspect_rule   "is not about 5:1"
@@ -42,7 +43,7 @@ switch -- $level {
         set cell_plan     55,000
     }
     default {
-        puts "FAIL unknown level '$level': a0, d1 or c0"
+        puts "FAIL unknown level '$level': a0, d1, c0 or e0"
         exit 1
     }
 }
@@ -135,7 +136,7 @@ foreach inst [$block getInsts] {
     # Every SRAM stands upright. Keys face east or west into their
     # shared channels, the band and context macros face east, and the
     # install queue faces west.
-    if {$level in {a0 c0}} {
+    if {$level in {a0 c0 e0}} {
         switch [$master getName] {
             fakeram_256x128   { set wanted {east west} }
             fakeregfile_64x64 { set wanted west }
@@ -379,12 +380,13 @@ foreach section {west middle east} {
 # ----------------------------------------------------------------------
 
 # Placed cells exclude taps, fill and decap. About 50,000 (A0) or
-# 55,000 (D1, C0) is read as within 10%. The D1 and C0 estimates count the
-# clock tree and repair, so a placed database is held to the upper end only.
+# 55,000 (D1, C0, E0) is read as within 10%. The D1, C0 and E0 estimates
+# count the clock tree and repair, so a placed database is held to the
+# upper end only.
 set slvt_share [expr {100.0 * $slvt_cells / max(1, $placed_cells)}]
 puts [format "Placed cells %d, SLVT %d (%.1f%%)" $placed_cells $slvt_cells $slvt_share]
 lassign $cell_limits cells_low cells_high
-if {$level in {d1 c0} && !$final_database} {
+if {$level in {d1 c0 e0} && !$final_database} {
     puts "Placed cells are judged against $cells_low to $cells_high on the final database only"
     if {$placed_cells > $cells_high} {
         fail "$placed_cells placed cells already exceed $cells_high"
@@ -525,7 +527,7 @@ if {$distance > $reach} {
 # A0 holds its pins below M8 on any layer.
 proc expected_side {name} {
     global level west east south north along
-    if {$level in {a0 c0}} {
+    if {$level in {a0 c0 e0}} {
         set middle [expr {($west + $east) / 2.0}]
         switch -glob $name {
             hdr_*     { return [list north {} [list $west [expr {$west + 130.0 * $along}]]] }
@@ -778,10 +780,10 @@ if {$stitched == 0} {
 # Tie cells
 # ----------------------------------------------------------------------
 
-# A D1 or C0 tie cell on macro pins serves one macro with at most 64 pins,
+# A D1, C0 or E0 tie cell on macro pins serves one macro with at most 64 pins,
 # each within 12 um of it (Manhattan, pin centre to tie centre). Logic
 # keeps a tie cell for each constant input.
-if {$level in {d1 c0}} {
+if {$level in {d1 c0 e0}} {
     set tie_fanout 64
     set tie_reach  12.0
     set macro_ties 0
