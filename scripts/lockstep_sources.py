@@ -364,7 +364,11 @@ def main():
     if top_header(stepping_top, top) != (parameters, ports):
         fail(f"the parameters or ports of {reference_top} and {stepping_top} differ")
 
-    for key in ("clocks", "reset", "more_resets", "defines"):
+    # The bench runs both designs at the stepping's clk period, so only
+    # the clock ports must agree: E0 is C0 at a shorter period.
+    if [clock["port"] for clock in reference["clocks"]] != [clock["port"] for clock in stepping["clocks"]]:
+        fail(f"the clock ports of {arguments.reference} and {arguments.stepping} differ")
+    for key in ("reset", "more_resets", "defines"):
         if reference.get(key) != stepping.get(key):
             fail(f"the {key} entries of {arguments.reference} and {arguments.stepping} differ")
     if reference.get("inc") or stepping.get("inc"):
