@@ -824,25 +824,29 @@ b0-function: $(B0)/design.json
 
 # Every level from a clean checkout to GDS and the views, then the
 # sign-off command and the project's own checks. D1 needs only B0's
-# netlist and C0 only B0's sources, so each is built and signed off beside
-# A0 and B0 (their stages at their own pinned thread counts). C0's checks
-# against A0's abstract and clock arrivals, every level's comparison with
-# its release and the hand-off names of the levels follow once every
-# level's views exist. Each step runs even when an earlier one fails, and
+# netlist, C0 only B0's sources and E0 only C0's, so their sources are
+# written first and each is built and signed off beside A0 and B0 (their
+# stages at their own pinned thread counts, their ECO rounds one at a
+# time). C0's and E0's checks against A0's abstract and clock arrivals,
+# every level's comparison with its release and the hand-off names of the
+# levels follow once every level's views exist. Each step runs even when an earlier one fails, and
 # the target fails if any did.
 SIGNOFF_OUT := build/signoff/iasi_scr
 
 signoff:
-	mkdir -p $(D1_LOGS) $(C0_LOGS)
-	$(MAKE) --no-print-directory b0-synth
+	mkdir -p $(D1_LOGS) $(C0_LOGS) $(E0_LOGS)
+	$(MAKE) --no-print-directory b0-synth c0-sources e0-sources
 	status=0; \
 	$(MAKE) --no-print-directory signoff-d1-all > $(D1_LOGS)/signoff_d1_all.log 2>&1 & d1_job=$$!; \
 	$(MAKE) --no-print-directory signoff-c0-all > $(C0_LOGS)/signoff_c0_all.log 2>&1 & c0_job=$$!; \
+	$(MAKE) --no-print-directory signoff-e0-all > $(E0_LOGS)/signoff_e0_all.log 2>&1 & e0_job=$$!; \
 	$(MAKE) --no-print-directory signoff-a0-b0 || status=1; \
 	wait $$d1_job || status=1; \
 	wait $$c0_job || status=1; \
-	cat $(D1_LOGS)/signoff_d1_all.log $(C0_LOGS)/signoff_c0_all.log; \
+	wait $$e0_job || status=1; \
+	cat $(D1_LOGS)/signoff_d1_all.log $(C0_LOGS)/signoff_c0_all.log $(E0_LOGS)/signoff_e0_all.log; \
 	$(MAKE) --no-print-directory c0-against-a0 || status=1; \
+	$(MAKE) --no-print-directory e0-against-a0 || status=1; \
 	$(MAKE) --no-print-directory levels-unchanged || status=1; \
 	$(MAKE) --no-print-directory levels-unchanged-bad || status=1; \
 	$(MAKE) --no-print-directory handoff-names || status=1; \
@@ -901,7 +905,7 @@ b0-ci: $(B0)/design.json
 # abstract is compared with A0's once both are placed.
 ci:
 	$(MAKE) --no-print-directory -j1 model-check b0-synth b0-ci c0-synth
-	$(MAKE) --no-print-directory -j3 ci-a0 ci-d1 ci-c0
+	$(MAKE) --no-print-directory -j4 ci-a0 ci-d1 ci-c0 ci-e0
 	$(MAKE) --no-print-directory -j1 c0-dropin-placed c0-dropin-bad
 
 ci-a0:

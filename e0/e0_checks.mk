@@ -301,12 +301,12 @@ e0-gate-power-bad:
 
 .PHONY: ci-e0 e0-ci-flow signoff-e0-all e0-against-a0
 
-# E0 in continuous integration: its flow to detailed placement, its feed
-# points, sign-off's early checks, the floorplan check with its failing
-# cases, and the lockstep run against C0 on a short run with its failing
-# case where E0 has an RTL patch
+# E0 in continuous integration: the lockstep run against C0 on a short
+# run with its failing case. E0's flow to detailed placement with its
+# early checks (e0-ci-flow) would be a fourth flow lane and is left to
+# make signoff, which builds E0 to its final database.
 ci-e0:
-	$(MAKE) --no-print-directory -j1 $(if $(E0_PATCH),e0-lockstep-short e0-lockstep-bad) e0-ci-flow
+	$(MAKE) --no-print-directory -j1 $(if $(E0_PATCH),e0-lockstep-short e0-lockstep-bad)
 
 e0-ci-flow: $(E0)/9_place.odb
 	$(MAKE) --no-print-directory e0-power-sources-check
