@@ -29,7 +29,7 @@ E0_TIMING_INPUTS = flow/libraries.tcl flow/layers.tcl flow/dont_use.tcl $(E0_SDC
 # one, and the design description at E0's period
 $(E0_STAMPS)/sources: $(C0)/design.json FORCE
 	@mkdir -p $(E0_STAMPS) $(E0_LOGS)
-	$(call stamp,$(C0)/design.json $$(find $(C0_SRC) -type f | LC_ALL=C sort) $(E0_PATCH) scripts/b0_design.py scripts/set_period.py,$(E0_PERIOD))
+	$(call stamp,$(C0)/design.json $$(find $(C0_SRC) -type f | LC_ALL=C sort) $(E0_PATCH) scripts/b0_design.py scripts/set_period.py,$(E0_PERIOD) $(E0_SDC))
 
 $(E0)/design.json: $(E0_STAMPS)/sources
 	rm -rf $@ $(E0_SRC) $(E0)/src.new
@@ -37,7 +37,7 @@ $(E0)/design.json: $(E0_STAMPS)/sources
 	$(if $(E0_PATCH),patch -p1 -d $(E0)/src.new --batch --forward --fuzz=0 --no-backup-if-mismatch -r - -i $(CURDIR)/$(E0_PATCH) \
 	    || { echo "$(E0_PATCH) does not apply to C0's sources"; exit 1; })
 	mv $(E0)/src.new $(E0_SRC)
-	python3 scripts/b0_design.py $(E0_SRC) | python3 scripts/set_period.py clk $(E0_PERIOD) > $@.new
+	python3 scripts/b0_design.py $(E0_SRC) | python3 scripts/set_period.py clk $(E0_PERIOD) $(E0_SDC) > $@.new
 	mv $@.new $@
 
 e0-sources: $(E0)/design.json
