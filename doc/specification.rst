@@ -1106,7 +1106,8 @@ and are joined to the register tree afterward. Each macro's clock pin is
 driven from a point of its section's tree that arrives earlier than the flops
 that launch its inputs. The lead covers most of the macros' 50 ps hold
 requirement, so that only a few hold buffers are needed in the strips of
-section 15.4. The read paths lose the same lead, and are timed with it.
+section 15.4. The paths into the macros lose the same lead in setup, and
+the read paths gain it. Both are timed with it.
 
 16.3 Ring clock
 ---------------
