@@ -350,3 +350,32 @@ e0-against-a0:
 	$(MAKE) --no-print-directory e0-macro-clocks-bad || status=1; \
 	$(MAKE) --no-print-directory e0-handoff-names || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------
+# Picture and integration notes
+# ----------------------------------------------------------------------
+
+.PHONY: e0-image e0-spare-map
+
+E0_IMAGE_ODB ?= $(E0)/final.odb
+
+# Picture of E0's layout
+e0-image:
+	@test -f $(E0_IMAGE_ODB) || { echo "e0-image: no database $(E0_IMAGE_ODB)"; exit 1; }
+	echo 'read_db $(E0_IMAGE_ODB); write_def $(E0)/layout.def' > $(E0)/write_def.tcl
+	$(OPENROAD_E0) $(E0)/write_def.tcl > $(E0_LOGS)/write_def.log 2>&1
+	klayout -b -r scripts/layout_image.py -rd def_file=$(E0)/layout.def \
+	    -rd png_file=$(E0)/layout.png -rd width=2400 -rd height=520
+
+# E0's spare tables of the integration notes and its spare picture, from
+# E0's final database of run RUN
+e0-spare-map:
+	$(if $(RUN),,$(error RUN must name the run that made $(E0)/final.odb))
+	mkdir -p $(E0)/reports
+	SPARE_DB=$(E0)/final.odb SPARE_RUN=$(RUN) SPARE_USED= SPARE_TABLE=doc/e0_spare_map.inc \
+	    SPARE_NUMBER=27 SPARE_TARGET=e0-spare-map \
+	    SPARE_SHAPES=$(E0)/reports/spare_shapes.txt $(OPENROAD_E0) scripts/spare_map.tcl > $(E0)/reports/spare_map.log 2>&1 \
+	    || { tail -20 $(E0)/reports/spare_map.log; exit 1; }
+	tail -1 $(E0)/reports/spare_map.log
+	klayout -b -r scripts/spare_map_image.py -rd shapes_file=$(E0)/reports/spare_shapes.txt \
+	    -rd png_file=runs/e0_spare_map.png -rd width=2400 -rd height=560

@@ -17,8 +17,8 @@ set output $::env(OUTPUT)
 # A report left by an earlier run must not stand for this one
 file delete -force $output
 
-if {$stage ni {place cts route_global}} {
-    error "unknown STAGE '$stage': place, cts or route_global"
+if {$stage ni {place cts route_global final}} {
+    error "unknown STAGE '$stage': place, cts, route_global or final"
 }
 if {![file isfile $odb]} {
     error "no database $odb"
@@ -70,7 +70,10 @@ source flow/layers.tcl
 if {$stage ne "place"} {
     set ::clock_tree_built 1
 }
-read_sdc $::func_sdc
+# C0's own figures are read at C0's period, with SDC naming its constraints
+set sdc $::func_sdc
+if {[info exists ::env(SDC)] && $::env(SDC) ne ""} { set sdc $::env(SDC) }
+read_sdc $sdc
 
 # Gating checks inferred on logic cells, besides the ICGs' own
 sta::set_gated_clk_checks_enabled 1
@@ -187,6 +190,17 @@ switch -- $stage {
         set clocks_used     "propagated"
         set parasitics_used "global-route parasitics from the guides of $guided nets in the database"
     }
+    final {
+        foreach corner {slow fast} {
+            set spef [file rootname $odb]_$corner.spef
+            if {![file isfile $spef]} {
+                error "no parasitics $spef"
+            }
+            read_spef -corner $corner $spef
+        }
+        set clocks_used     "propagated"
+        set parasitics_used "extracted parasitics of each corner ([file rootname $odb]_slow.spef, _fast.spef)"
+    }
 }
 
 # ----------------------------------------------------------------------
@@ -287,7 +301,7 @@ dict for {end entry} $endpoints {
 
 note "E0 path families, stage $stage"
 note [format "%-12s %s" database $odb]
-note [format "%-12s %s, clk %.1f ps" constraints $::func_sdc $period]
+note [format "%-12s %s, clk %.1f ps" constraints $sdc $period]
 note [format "%-12s %s" clocks $clocks_used]
 note [format "%-12s %s" parasitics $parasitics_used]
 note [format "%-12s setup at the slow corner, clock-gating checks included" checks]
