@@ -373,7 +373,7 @@ e0-spare-map:
 	$(if $(RUN),,$(error RUN must name the run that made $(E0)/final.odb))
 	mkdir -p $(E0)/reports
 	SPARE_DB=$(E0)/final.odb SPARE_RUN=$(RUN) SPARE_USED= SPARE_TABLE=doc/e0_spare_map.inc \
-	    SPARE_NUMBER=27 SPARE_TARGET=e0-spare-map \
+	    SPARE_NUMBER=29 SPARE_TARGET=e0-spare-map \
 	    SPARE_SHAPES=$(E0)/reports/spare_shapes.txt $(OPENROAD_E0) scripts/spare_map.tcl > $(E0)/reports/spare_map.log 2>&1 \
 	    || { tail -20 $(E0)/reports/spare_map.log; exit 1; }
 	tail -1 $(E0)/reports/spare_map.log

@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------------
 
 E0_RECORD         ?= build/e0/record
-E0_RECORD_DIR     ?= /var/cache/iasi_scr/rel9_build/c0
+E0_RECORD_DIR     ?= build/c0
 E0_RECORD_THREADS := 4
 
 E0_RECORD_PLACE        ?= $(E0_RECORD_DIR)/9_place.odb
