@@ -94,7 +94,7 @@ $(eval $(call e0_stage,6_spares,flow/spares.tcl,$(E0)/5_pdn.odb))
 $(eval $(call e0_stage,7_place_global,flow/place_global.tcl,$(E0)/6_spares.odb flow/c0_pins.tcl c0/a0_pins.tcl flow/d1_ties.tcl $(E0_TIMING_INPUTS)))
 $(eval $(call e0_stage,8_scan_chains,flow/scan_chains.tcl,$(E0)/7_place_global.odb))
 $(eval $(call e0_stage,9_place,flow/place_detail.tcl,$(E0)/8_scan_chains.odb flow/path_split.tcl flow/d1_drivers.tcl $(E0_TIMING_INPUTS)))
-$(eval $(call e0_stage,10_cts,flow/cts.tcl,$(E0)/9_place.odb flow/clock_trunk.tcl flow/c0_clock_trunk.tcl $(wildcard flow/e0_*.tcl) flow/scan_reorder.tcl flow/clock_reports.tcl flow/mirroring.tcl $(E0_TIMING_INPUTS)))
+$(eval $(call e0_stage,10_cts,flow/cts.tcl,$(E0)/9_place.odb flow/clock_trunk.tcl flow/c0_clock_trunk.tcl flow/e0_clock_trunk.tcl flow/scan_reorder.tcl flow/clock_reports.tcl flow/mirroring.tcl $(E0_TIMING_INPUTS)))
 $(eval $(call e0_stage,11_route_global,flow/route_global.tcl,$(E0)/10_cts.odb flow/stage_timing.tcl $(E0_TIMING_INPUTS)))
 $(eval $(call e0_stage,12_route,flow/route_detail.tcl,$(E0)/11_route_global.odb))
 
@@ -104,7 +104,7 @@ $(E0_STAMPS)/12_extract: $(E0)/12_route.odb FORCE
 $(E0)/12_route.spef: $(E0_STAMPS)/12_extract
 	$(OPENROAD_E0) flow/extract.tcl > $(E0_LOGS)/12_extract.log 2>&1 || { tail -30 $(E0_LOGS)/12_extract.log; exit 1; }
 
-$(eval $(call e0_stage,13_eco,flow/eco.tcl,$(E0)/12_route.odb $(E0)/12_route.spef flow/c0_eco_hold.tcl flow/stage_timing.tcl $(E0_TIMING_INPUTS)))
+$(eval $(call e0_stage,13_eco,flow/eco.tcl,$(E0)/12_route.odb $(E0)/12_route.spef flow/e0_eco_clock.tcl flow/c0_eco_hold.tcl flow/stage_timing.tcl $(E0_TIMING_INPUTS)))
 
 # A second ECO round on the first round's routed parasitics, as C0 has
 $(E0_STAMPS)/13_extract: $(E0)/13_eco.odb FORCE
@@ -113,7 +113,7 @@ $(E0_STAMPS)/13_extract: $(E0)/13_eco.odb FORCE
 $(E0)/13_eco.spef: $(E0_STAMPS)/13_extract
 	ROUTED_STAGE=13_eco $(OPENROAD_E0) flow/extract.tcl > $(E0_LOGS)/13_extract.log 2>&1 || { tail -30 $(E0_LOGS)/13_extract.log; exit 1; }
 
-$(eval $(call e0_stage,14_eco,flow/eco.tcl,$(E0)/13_eco.odb $(E0)/13_eco.spef flow/c0_eco_hold.tcl flow/stage_timing.tcl $(E0_TIMING_INPUTS),ROUTED_STAGE=13_eco ECO_STAGE=14_eco))
+$(eval $(call e0_stage,14_eco,flow/eco.tcl,$(E0)/13_eco.odb $(E0)/13_eco.spef flow/e0_eco_clock.tcl flow/c0_eco_hold.tcl flow/stage_timing.tcl $(E0_TIMING_INPUTS),ROUTED_STAGE=13_eco ECO_STAGE=14_eco))
 $(eval $(call e0_stage,final,flow/finish.tcl,$(E0)/14_eco.odb flow/stage_timing.tcl $(E0_TIMING_INPUTS),ECO_STAGE=14_eco))
 
 e0-floorplan:    $(E0)/2_floorplan.odb
