@@ -318,7 +318,8 @@ recomputed the cycle budget, the scaled port budgets, the power and IR
 estimates and the room left for utilization, and found them right. It found
 no failing case in the locked bench at 769.2 ps, the ring crossing at the
 new clock ratio, reset, scan shift or the SRAM gate enables. Table 2 lists
-its three findings. The status gives what has been run so far, by run name.
+its three findings. The status gives the runs that cover each one, by run
+name.
 
 Table 2. E0 review findings.
 
@@ -346,12 +347,17 @@ Table 2. E0 review findings.
        families of their own, repaired with SLVT against the period less
        the 60 ps enable margin, or else given an enable computed a cycle
        earlier with its proof (21.2, 21.3).
-     - run e0-0's record by family; sign-off's setup check with its
-       clock-gating items on E0's final database
+     - run e0-0's record by family; the gate families on E0's final
+       database and sign-off's setup check with its clock-gating items, in
+       run e0-4
      - run e0-0: no gate enable below zero after placement or after the
        tree, 18 of 116 at global route (filter gates -9.2 ps, counter
        gates -30.4 ps). Run e0-1's tree stage: every gate enable meets
-       setup but the two from ``inst_ready``. Open: E0's sign-off run
+       setup but the two from ``inst_ready``. Run e0-4's final database:
+       filter gates +62.4 ps, counter gates +106.4 ps, SRAM gates
+       +99.5 ps, other gates +218.1 ps, and sign-off's setup check passes
+       at +7.9 ps. E0's sign-off fails on clock-pin slew and its missing
+       record row, which this finding does not concern
    * - ``inst_ready`` feeds ``output_load`` and from it the enables of
        ``u_skid_gate_0``, ``u_skid_gate_1`` and ``u_output_gate`` with no
        register. Its external delay falls by 32 ps while the gates'
@@ -365,12 +371,14 @@ Table 2. E0 review findings.
        port keeps C0's cycle behaviour and that the latency stays 18
        cycles (21.8).
      - the proof; ``make e0-lockstep`` and its failing case; the family's
-       slack in E0's records at each stage; sign-off's setup check on the
-       ``inst_`` port in mode ``func``
+       slack in runs e0-0 to e0-4; sign-off's setup check on the ``inst_``
+       port in mode ``func`` in run e0-4
      - run e0-0: +3.7 ps after the tree, -4.7 ps at global route. Run
        e0-1's tree stage without the patch: -5.5 ps to ``u_skid_gate_0``
-       after repair. Open: ``make e0-lockstep`` and E0's records with the
-       patch
+       after repair. Run e0-4: +34.7 ps on the final database, now to the
+       queue's data input, and sign-off's setup check passes in mode
+       ``func``. ``make e0-lockstep`` in run r24: passes, 12 runs,
+       and its failing case fails
    * - The plan gave the meter loop +11.3 ps in run c0-3, which read
        +9.8 ps (c0-10 read +11.3 ps), and expected one leaf group to
        recover the 56 ps between launch and capture. Pessimism removal
@@ -384,11 +392,15 @@ Table 2. E0 review findings.
        flops covers the rest (21.4). The commit gate's cost is given as
        16.5 ps (34.8 against A0's 18.3 ps), and E0 hangs each register
        gate again beside its root (21.7).
-     - the loop's slack after the tree and at global route in E0's
-       records, with its launch and capture arrivals; shift-mode
-       port-register skew in E0's sign-off report
+     - the loop's slack on C0's databases in run e0-0 and on E0's final
+       database in run e0-4; shift-mode port-register skew in run e0-4's
+       sign-off
      - run e0-0: launch and capture 56.6 ps apart after the tree, 23.7 ps
        returned by pessimism removal, loop -36.6 ps on C0's layout. Run
        e0-1's tree stage left the 112 loop registers named after
-       ``g_decide`` on tap 2's tree, so it does not measure the fix. Open:
-       E0's records and sign-off run
+       ``g_decide`` on tap 2's tree, so it does not measure the fix. Run
+       e0-2 clocked all 300 loop registers from the loop's root. Run e0-4:
+       loop +23.8 ps on the final database (C0 +11.3 ps at 833.3 ps and
+       -52.8 ps at 769.2 ps, run c0-11), shift-mode port-register skew
+       26.5 ps (A0 18.3 ps, C0 35.0 ps). The loop's launch and capture
+       arrivals on E0's databases were not measured

@@ -746,3 +746,180 @@ must keep these ties, drivers and the 26 SRAM clock gates as they are.
 C0's views and A0's or B0's share the cell name ``iasi_scr``, because a
 parent holds one of them in the slot. The hand-off name check reads C0's
 views beside D1's, so that a parent can hold C0 and D1 together.
+
+12 E0 speed grade
+=================
+
+E0 is the speed grade of the main slot for switches that run their pipes 8%
+above line rate. It is C0 closed again at 769.2 ps (1.3 GHz), with C0's
+function, registers and SRAM clock gates, and A0's outline, pins, supply
+pins, grid and macro positions (Iasi-SCR block specification, section 21).
+One RTL change takes ``inst_ready`` off the clock-gate enables of the
+install queue, and every port keeps C0's cycle behaviour and its latency of
+18 cycles. E0's hand-off views name the cell ``iasi_scr``, so it takes the
+place of A0, B0 or C0 with no change to the parent's floorplan, pin map or
+power grid. The measured figures of this section come from the sign-off of
+run e0-4, the E0 of run r24. C0's figures are those of section 11
+(run c0-10). Run c0-11 of the same run signs C0 off again with the
+same setup, hold, bench power, static drop, cell count and insertion delay.
+
+E0 is not signed off. Sign-off of run e0-4 passes 27 checks, with setup
++7.9 ps at SS and hold +8.0 ps at FF, and fails two. The clocks check finds
+3 of 13,063 clock pins above the 60 ps slew limit at TT, the worst
+at 60.5 ps (``u_intake/s1_ts[17]``), in both modes. The record check finds
+no recorded row of figures for E0. Release 1.5, which is to carry E0, is
+open.
+
+12.1 What the parent changes
+----------------------------
+
+The parent clocks ``clk`` at 769.2 ps and keeps the share of each cycle
+that C0's budgets give the ports, 39.6% for the header and result ports and
+50.4% for the install and completion ports. At the faster clock these are
+305 and 388 ps. The ring ports, ``ring_clk``, mode ``shift``, the
+uncertainties of Table 2 and the drivers and loads of section 4 are C0's.
+The one-cycle bounds of section 4 on the scan and reset pins in mode
+``func`` become 769 ps. Table 26 gives E0's port budgets beside C0's.
+
+Table 26. Port budgets of E0 and C0.
+
+=========================================  =========  ====  =========  =========  ==========
+Ports                                      Clock      Dir   C0, func   E0, func   Shift
+=========================================  =========  ====  =========  =========  ==========
+``hdr_valid``, ``hdr_data``                ``clk``    in    330 ps     305 ps     4.0 ns
+``res_valid``, ``res_data``                ``clk``    out   330 ps     305 ps     4.0 ns
+``inst_ready``                             ``clk``    in    420 ps     388 ps     4.0 ns
+``inst_valid``, ``inst_data``              ``clk``    out   420 ps     388 ps     4.0 ns
+``cmpl_valid``, ``cmpl_data``              ``clk``    in    420 ps     388 ps     4.0 ns
+``ring_in_valid``, ``ring_in_data``        ring_clk   in    2.0 ns     2.0 ns     4.0 ns
+``ring_out_valid``, ``ring_out_data``      ring_clk   out   2.0 ns     2.0 ns     4.0 ns
+``scan_en``, ``scan_mode``, ``scan_in``    --         in    --         --         4.0 ns
+``scan_out``                               --         out   --         --         4.0 ns
+=========================================  =========  ====  =========  =========  ==========
+
+As in section 4, each budget counts from the block's mean clock arrival at
+its registers, and the minimum external delay of every port is 0 ps.
+
+No pin, outline, supply pin or grid feed point moves. The drop-in check
+(``make e0-dropin``) compares the LEF abstract of run e0-4's views with
+A0's and finds the same size of 436.752 by 91.260 um, 857 pins, 1,015 pin
+shapes and obstructions on 13 layers, so the parent's placement, routing
+and M8 grid serve E0 as they are. The parent replaces the views of Table
+13 with E0's, which ``make views-e0`` writes into build/e0/views under A0's
+file names. E0's Liberty views are written with its functional constraints,
+at 769.2 ps.
+
+Table 27 gives E0's mean insertion delay to its registers, as sign-off
+measured it on the final database of run e0-4, beside C0's of Table 21. The
+parent clocks the port partners of the block at E0's delay.
+
+Table 27. Mean clock insertion delay of E0, run e0-4, and C0, run c0-10.
+
+============  ==============  ==============  ==============
+Clock         SS              TT              FF
+============  ==============  ==============  ==============
+``clk``       351 (366) ps    258 (270) ps    206 (216) ps
+``ring_clk``  195 (194) ps    147 (146) ps    121 (119) ps
+============  ==============  ==============  ==============
+
+C0's figures of run c0-10 are in parentheses. ``clk`` arrives 10 to 15 ps
+earlier than in C0, and ``ring_clk`` 1 to 2 ps later.
+
+E0 is a full-layer implementation, so its base layers and its spare cells
+(section 12.4) are its own. A metal-only change of A0, B0 or C0 does not
+apply to E0.
+
+12.2 Supply current
+-------------------
+
+E0's power follows the traffic, as C0's does, and the part outside the
+fixed macro power of Table 6 rises with the clock. Table 28 gives the power
+that sign-off's power check measured at the typical corner on two windows
+of the bench, and the current that the block draws from each rail at
+0.7 V, beside C0's figures of Table 22. The bench workload is the figure of
+the power goal. The SYN flood is the ring run's flood to rate macro 0 of
+section 11.2, run at E0's period, which puts it at 7,500 to 12,800 ns
+(cycles 9,740 to 16,622). The parent budgets the supply of the block on the
+flood figure.
+
+Table 28. Power and supply current of E0, run e0-4, and C0, run c0-10.
+
+=======================================  ==========  ========  ==========  ===========
+Window                                   Level, run  Power     Current     SRAM clock
+                                                               a rail      pins
+=======================================  ==========  ========  ==========  ===========
+bench workload, 83,436.8 ns              E0, e0-4    67.35 mW  96 mA       4.37 mW
+bench workload, 84,788 ns                C0, c0-10   66.6 mW   95 mA       4.3 mW
+SYN flood, ring run, 7,500 to 12,800 ns  E0, e0-4    127.5 mW  182 mA      34.9 mW
+SYN flood, ring run, 7,600 to 12,900 ns  C0, c0-10   121.4 mW  173 mA      32.3 mW
+=======================================  ==========  ========  ==========  ===========
+
+E0's flood current is above the 160 mA a rail that the supply plan gives
+the block, as C0's is, so the parent's plan must take 182 mA.
+
+Every figure of Table 28 includes the fixed macro power of Table 6. The
+SRAM views are typical-only, so every figure is an estimate.
+
+12.3 Static drop
+----------------
+
+The block's share of the static drop stays 2.0% (14 mV) of Table 5, on
+A0's grid and feed points (section 5.2). Sign-off's IR analysis of run e0-4
+at the power of each window gives 0.65% (4.53 mV) on the bench workload and
+1.81% (12.7 mV) in the flood, both within 2.0%. C0 gives 0.59% and 1.70%
+(section 11.3). The parent's share of 1.0% must hold at the flood current.
+
+12.4 Spare cells
+----------------
+
+E0 has A0's spare clusters (section 7), placed in its own base layers at
+the positions that C0's take. Figure 4 shows the clusters of run e0-4,
+drawn as in Figure 1, and Tables 29 and 30 list them. None is used.
+
+.. figure:: ../runs/e0_spare_map.png
+   :width: 100%
+
+   Figure 4. E0 spare clusters in the core, run e0-4.
+
+.. include:: e0_spare_map.inc
+
+The tables and the figure are generated from E0's final database by
+``make e0-spare-map RUN=<run>``.
+
+12.5 Differences from C0
+------------------------
+
+Table 31 lists what a parent sees differently in E0. The C0 entries are
+those of run c0-10, and the E0 entries those of run e0-4.
+
+Table 31. E0 against C0.
+
+==================================  ====================================  ====================================
+Item                                C0                                    E0
+==================================  ====================================  ====================================
+function                            B0's RTL, with every SRAM clock pin   C0's RTL, with ``inst_ready`` off
+                                    behind its own clock gate             the install queue's gate enables
+                                                                          and the same cycle behaviour at
+                                                                          every port
+``clk`` period                      833.3 ps                              769.2 ps
+``hdr_*``, ``res_*`` budgets        330 ps                                305 ps
+``inst_*``, ``cmpl_*`` budgets      420 ps                                388 ps
+one-cycle bounds, scan, reset pins  833 ps                                769 ps
+outline, pins, supply pins, grid    A0's                                  A0's (drop-in check)
+clock insertion delay               Table 21                              Table 27
+power on the bench workload, TT     66.6 mW, 95 mA a rail                 67.35 mW, 96 mA a rail
+power in the SYN flood, TT          121.4 mW, 173 mA a rail               127.5 mW, 182 mA a rail
+static drop, bench workload         0.59%                                 0.65%
+static drop, SYN flood              1.70%                                 1.81%
+sign-off                            passed                                not passed (clock pin slew
+                                                                          60.5 ps at TT)
+cell name                           ``iasi_scr``                          ``iasi_scr``
+base layers                         C0's own                              E0's own
+spare cells                         1,568, none used                      1,568, none used
+==================================  ====================================  ====================================
+
+The parent's flow must keep E0's tie cells, long-net drivers and 26 SRAM
+clock gates as they are, as for C0. E0's views share the cell name
+``iasi_scr`` with A0's, B0's and C0's, because a parent holds one of them
+in the slot. The hand-off name check reads E0's views of run e0-4 beside
+D1's and finds no name in both.

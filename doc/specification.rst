@@ -2596,8 +2596,8 @@ family that run their pipes 8% above line rate so that recirculated and
 mirrored packets share a pipe with minimum-size frames at 1.19 Gpps. It has
 C0's function and SRAM clock gates, and it takes A0's slot with A0's
 outline, pins, grid, supply pins and macro positions. E0 is built from C0's
-sources with one RTL patch (section 21.8) in build/e0, and it is signed off
-as the level ``iasi_scr_e0`` against its own locked limits. Its hand-off
+sources with one RTL patch (section 21.8) in build/e0, and sign-off checks
+it as the level ``iasi_scr_e0`` against its own locked limits. Its hand-off
 views name the cell ``iasi_scr``, because E0 takes the same slot as A0, B0
 and C0 with the same abstract. A0, B0, D1 and C0 stay as released. E0
 passes the locked testbench unchanged, run at E0's period, which the bench
@@ -2802,11 +2802,17 @@ at the configuration register ``high_water`` (three) and at ``occupancy``
 ``sweep_busy``, which reaches them through a ``BUFx5`` with 57 loads.
 
 Run e0-1 took E0's own flow, with the clock structure of sections 21.4 and
-21.7 and without the RTL patch, through the tree stage. After the stage's
-repair against 769.2 ps two endpoints stay below zero at SS, both from
-``inst_ready`` (-5.5 ps to ``u_skid_gate_0`` and -3.7 ps to
-``u_skid_gate_1``), and hold at FF reads +1.8 ps. Its global route gave no
-result. E0's run records compare every family at each stage with C0's.
+21.7 and without the RTL patch, through global route. After the tree
+stage's repair against 769.2 ps two endpoints stay below zero at SS, both
+from ``inst_ready`` (-5.5 ps to ``u_skid_gate_0`` and -3.7 ps to
+``u_skid_gate_1``), and hold at FF reads +1.8 ps. At global route 17
+endpoints fail, the worst at -24.9 ps. Run e0-2 added the RTL patch and the
+rest of the loop's registers. After its tree stage every endpoint meets
+setup (+12.7 ps), and at global route 23 fail, the worst at -46.5 ps from
+``u_context_ring/s15_word[88]`` to ``u_reply/s16_csum_delta[9]``. C0's ECO
+rounds closed misses of this kind at 833.3 ps. Section 21.11 follows the
+runs to sign-off and gives every family on E0's final database beside
+C0's.
 
 21.4 Meter loop clock
 ---------------------
@@ -2850,15 +2856,18 @@ already returns 20.0 to 23.7 ps of it. At 769.2 ps the path of run c0-3
 would read 9.8 - 64.1 = -54.3 ps, and the root brings it to about -18 ps.
 SLVT on the path's five RVT cells (311 ps in run c0-3), which is about 40%
 faster at SS, and the SLVT launch flop gain much more than the remaining
-18 ps. E0's records give the loop's slack after the tree and at global
-route, with its launch and capture arrivals.
+18 ps.
 
 The tree stage of run e0-1 found the loop's registers by the names
 ``s4_*`` and ``s5_*`` alone. It moved 188 registers onto
 ``clk_meter_loop``, beside tap 2 at x = 144.3 um, and left the 112
 registers named after ``g_decide`` on tap 2's tree as LVT flops. Every loop
 endpoint below zero at global route in run e0-0 starts at one of those, so
-run e0-1 does not yet show the gain of this section.
+run e0-1 does not show the gain of this section. From run e0-2 on, the rule
+also takes the ``g_decide`` names, and all 300 of the loop's registers are
+clocked from ``clk_meter_loop``. On the final database of run e0-4 the
+loop reads +23.8 ps at SS, against +11.3 ps for C0's final database at
+833.3 ps and -52.8 ps for the same database at 769.2 ps (run c0-11).
 
 21.5 SRAM clock lead
 --------------------
@@ -2895,14 +2904,23 @@ E0 keeps C0's SRAM gates, their taps and the sizing of the tap buffers, so
 the lead is a designed figure of the clock structure. ``make
 e0-macro-clocks`` gives the arrival at every SRAM clock pin of E0 beside
 C0's, at SS and FF on the final parasitics, and E0's closure record gives
-the SRAM clock lead of the rate and meter-state pins from it.
+the SRAM clock lead of the rate and meter-state pins from it. For run
+e0-4 the arrivals at E0's SRAM clock pins were not measured.
+
+The window-end adds hold the worst setup path of E0's final database in run
+e0-4, +7.9 ps at SS from rate macro 0 (``u_meter/u_ram_rate0/u_macro``,
+``rd_out[20]``) to ``u_meter/s4_limit_end[28]``. The macro's clock arrives
+at 258 ps through its ``ICGx8DC`` on tap 1, and the capture register's at
+325 ps on ``clk_meter_loop`` behind two balance delay buffers, a lead of
+67 ps. The read takes 240 ps and the logic, all SLVT, 558 ps.
 
 21.6 SLVT share
 ---------------
 
 SLVT is limited to 35% of the standard cells, counted as the floorplan
 check counts them, without macros, fill, decap and well taps. Table 45
-gives C0's final share and the share of C0's layout in run e0-0.
+gives C0's final share, the share of C0's layout in run e0-0 and E0's
+final share.
 
 Table 45. SLVT share.
 
@@ -2913,14 +2931,17 @@ C0, final, run c0-10             6,357       54,604  11.6%
 run e0-0, placed                 6,260       49,276  12.70%
 run e0-0, tree stage             6,339       53,807  11.78%
 run e0-0, global route           6,339       53,807  11.78%
+E0, final, run e0-4              7,690       54,707  14.06%
 ===============================  ==========  ======  ======
 
 At the tree stage of run e0-0 the limit is 18,832 of 53,807 cells, so
 about 12,500 more cells could take SLVT. SLVT is spent in the order of
 section 21.3: the meter loop's registers and cells, the gate enables, and
 then the families that sizing cannot close. Its leakage is counted in
-section 21.9. E0's run records give the share at every stage, and the
-floorplan check holds the final database to the limit.
+section 21.9. In run e0-2, which run e0-4 repeated through global route,
+SLVT cells are 14.27% of the cells after placement and 14.19% after the
+tree, and the ECO rounds leave E0's final share at 14.06%, well inside the
+limit.
 
 21.7 Register gates hung again
 ------------------------------
@@ -2961,8 +2982,12 @@ E0, run e0-1     514     623     1,069   2,206
 
 Run e0-1's tree stage also differs from C0's in its period, the meter
 loop's root and its SLVT flops, so not all of the 686 fewer hold buffers
-come from the gates. E0's sign-off report gives its shift-mode
-port-register skew, which is expected near A0's 18.3 ps.
+come from the gates. In run e0-2, with the RTL patch and the whole loop on
+its root, 19 register gates moved, and the tree stage ended with 2,170 hold
+buffers. Run e0-4's sign-off reads 26.5 ps of port-register skew at SS in
+mode ``shift``, against A0's 18.3 ps and C0's 35.0 ps (run c0-11), so E0
+recovers about half of C0's excess but does not reach A0's figure. In mode
+``func`` the skew is 26.5 ps against the 38.5 ps limit (C0: 18.4 ps).
 
 21.8 RTL patch
 --------------
@@ -3059,8 +3084,9 @@ so the latency stays 18 cycles. The skid entries still load only in the
 cycle after an enabled read, as section 20.4 requires.
 
 ``make e0-lockstep`` runs C0's and E0's RTL in lockstep on every bench run
-and compares every output in every cycle, as C0's run against B0 does. Its
-result is given in E0's closure record.
+and compares every output in every cycle, as C0's run against B0 does. In
+run r24 it passes on all 12 bench runs at 769.2 ps, and its failing
+case fails.
 
 21.9 Power, supply current, IR drop and size
 --------------------------------------------
@@ -3069,20 +3095,21 @@ E0's power is estimated from C0's measured figures. The fixed figure that
 the limits add for the macros (48.0 mW) does not depend on the clock, and
 the rest of C0's power scales with the clock, by 833.3 / 769.2 = 1.083.
 SLVT cells add about 1 mW of leakage. Table 48 gives the estimates at the
-typical corner, with the current on each rail at 0.7 V. The SRAM views are
-the kit's placeholder models, so every figure here is an estimate.
+typical corner, with the current on each rail at 0.7 V, beside the figures
+of run e0-4's sign-off. The SRAM views are the kit's placeholder models, so
+every figure here, measured or not, is an estimate.
 
-Table 48. Power, supply current and static drop of E0, estimate.
+Table 48. Power, supply current and static drop of E0.
 
-==============================  ==========  ============================  ============
-Figure                          C0, c0-3    E0 derivation                 E0
-==============================  ==========  ============================  ============
-power, bench workload           66.6 mW     48.0 + 18.6 x 1.083 + 1       about 69 mW
-supply current, bench workload  95 mA       69.1 mW / 0.7 V               about 99 mA
-power, SYN flood                121.4 mW    48.0 + 73.4 x 1.083 + 1       about 128 mW
-supply current, SYN flood       173 mA      128.5 mW / 0.7 V              about 184 mA
-static drop, SYN flood          1.70%       1.70% x 1.083                 about 1.84%
-==============================  ==========  ============================  ============
+==============================  ==========  ============================  ============  ============
+Figure                          C0, c0-3    E0 derivation                 E0, planned   E0, e0-4
+==============================  ==========  ============================  ============  ============
+power, bench workload           66.6 mW     48.0 + 18.6 x 1.083 + 1       about 69 mW   67.35 mW
+supply current, bench workload  95 mA       69.1 mW / 0.7 V               about 99 mA   96 mA
+power, SYN flood                121.4 mW    48.0 + 73.4 x 1.083 + 1       about 128 mW  127.5 mW
+supply current, SYN flood       173 mA      128.5 mW / 0.7 V              about 184 mA  182 mA
+static drop, SYN flood          1.70%       1.70% x 1.083                 about 1.84%   1.81%
+==============================  ==========  ============================  ============  ============
 
 The bench estimate stays well inside the 110 mW goal. The flood current
 exceeds the parent's 160 mA a rail, as C0's does, and the integration notes
@@ -3092,19 +3119,31 @@ margin of 1.1 mV. Because that margin is thin, E0 also runs sign-off's
 power and ir checks on a SYN-flood window of the locked bench (``make
 e0-flood``). The locked bench's flood window was found in ns at 833.3 ps,
 so it is found again at E0's period from the bench's own log (``make
-e0-flood-window``), and E0's closure record gives the cycles it covers.
+e0-flood-window``). At 769.2 ps it runs from 7,500 to 12,800 ns of the ring
+run, cycles 9,740 to 16,622 (6,883 cycles).
+
+Run e0-4 measured close to the estimates. On the bench workload E0 draws
+67.35 mW, of which 54.47 mW is in the macros, 5.10 mW in the clock and
+2.23 mW is leakage, and its static drop is 0.65%. In the flood it draws
+127.5 mW with a static drop of 1.81% (12.7 mV against 14 mV), and sign-off's
+power and ir checks pass on both windows. The 26 SRAM clock pins cost
+4.37 mW on the bench workload at a mean enable share of 4.8% (C0: 4.30 mW at
+5.1%) and 34.9 mW in the flood at 38.5% (C0: 32.3 mW), and their gates 0.06
+and 0.25 mW.
 
 E0 is estimated at about 55,000 placed cells, counted without taps, fill
 and decap. C0 has 54,604 (run c0-10), the commit-gate fix of section 21.7
 removes about 330 hold buffers, and the rest of the estimate, about 700
 cells, is left for the repair buffers of the faster clock. The floorplan
-check reads about 55,000 as 49,500 to 60,500, as for D1 and C0.
+check reads about 55,000 as 49,500 to 60,500, as for D1 and C0. Run
+e0-4's final database holds 54,707 placed cells.
 
 Utilization must stay within 47% to 49% in A0's fixed outline. C0 stands at
 48.08%, and a point of utilization is 376 um2 of the core, so 0.92 point,
 about 346 um2 or 3.7% of C0's 9,451.2 um2 of cells, is left for upsizing
-and buffers. A threshold swap costs no area. The tree stage of run e0-1
-reports 47.9%.
+and buffers. A threshold swap costs no area. The tree stage reports 47.9%
+in run e0-1 and 48.1% in run e0-2, and run e0-4's final database stands
+at 48.2%, with 9,500.8 um2 of cells, 49.6 um2 more than C0's.
 
 21.10 Checks
 ------------
@@ -3193,4 +3232,136 @@ checks with their failing cases. The drop-in abstract and the SRAM clock
 arrivals read A0's and C0's views and databases, and run once those levels
 are built. make signoff builds and signs off A0, B0, D1, C0 and E0, and E0
 has its hand-off views and a section of the integration notes with both
-supply currents. E0's closure record gives the result of every check.
+supply currents. Section 21.11 gives E0's figures from its runs.
+
+21.11 Closure
+-------------
+
+Runs e0-1 to e0-4 took E0's flow from synthesis to sign-off. Run e0-1
+(commit 90413be) had the clock structure of sections 21.4 and 21.7 without
+the RTL patch. Run e0-2 (commit a9d63c3) added the patch and the loop's
+``g_decide`` registers. Run e0-3 continued run e0-2's databases, and run
+e0-4 is E0's part of run r24, ``make signoff`` on a fresh clone of
+commit 9765766. Table 50 gives
+the worst setup slack at SS, the total negative slack, the endpoints below
+zero and the worst hold slack at each stage that the runs reached, where
+the run's reports give them.
+
+Table 50. E0 by run and stage.
+
+======================================  =========  ========  ==========  ========
+Run and stage                           Setup, ps  TNS, ps   Below zero  Hold, ps
+======================================  =========  ========  ==========  ========
+e0-1, tree stage                        -5.5       -9.2      2           +1.8
+e0-1, global route                      -24.9      -115.7    17          --
+e0-2, tree stage                        +12.7      0.0       0           +4.0
+e0-2, global route                      -46.5      -356.4    23          --
+e0-4, detailed route                    -21.0      -66.4     --          -9.6
+e0-4, first ECO round, extracted        +9.4       --        --          +5.1
+e0-4, sign-off                          +7.9       0.0       0           +8.0
+======================================  =========  ========  ==========  ========
+
+The tree stage ends with 2,206 hold buffers in run e0-1 and 2,170 in run
+e0-2. Run e0-3's detailed routing ended with no violation, but the machine
+stopped in its first ECO round, and its logs were lost. Run e0-4 repeated
+run e0-2 exactly through global route (the same slacks and hold buffers)
+and went on to detailed routing and the two ECO rounds.
+
+The first ECO round of run e0-4 swapped the threshold voltage of six cells,
+which brought setup to +12.0 ps by the round's own estimate, and added 493
+and then 29 hold buffers. Its detailed routing stopped twice with DRT-1231,
+because a pin had no access point (the D pin of
+``u_filter/g_entry[47].tuple[94]`` and then the SI pin of
+``u_filter/g_entry[12].tuple[34]``). The round's script started it a
+third time, and that attempt ended with 250 violations (104 Recheck, 56
+Short, 46 EolKeepOut, 23 Metal Spacing, 15 CutSpacingTable and 6
+EndOfLine), which the router's later iterations left as they were. The
+extracted database of the round reads +9.4 ps setup and +5.1 ps hold. The
+second ECO round changed 31 cells, 30 and then one hold buffer, and its
+router rerouted 64 nets and ended with no violation.
+
+Run e0-4's sign-off fails, and E0 is not signed off. Setup, hold, routing,
+DRC and LVS pass, and two checks fail:
+
+- The clocks check finds a clock-pin slew of 60.5 ps at TT against the
+  60 ps limit on 3 of 13,063 clock pins, the worst at
+  ``u_intake/s1_ts[17]``, in both modes. The pins are loads of the leaf net
+  ``clknet_4_7__leaf_clk_tap_1``, whose ``BUFx12`` driver stands about
+  30 um to the side of and 30 to 42 um below its 16 ``u_intake`` register
+  loads. Fifteen of those pins are above 60 ps at SS, the worst at 64.9 ps.
+- The record check finds no row for E0 in the table of sign-off figures
+  (runs/signoff.csv), because no E0 database had passed before.
+
+The fix for the slew is flow/e0_eco_clock.tcl, which both ECO rounds
+source. It gives the register pins of a clock net that are above 60 ps at
+SS one shared ``BUFx12`` at their centre. E0 stays unsigned until a run
+with the fix passes and its row is recorded.
+
+Table 51 gives the worst setup slack at SS of each family of Table 43 on
+the final databases with extracted parasitics, E0's at 769.2 ps and C0's at
+its own period and at E0's, with the endpoints below zero in parentheses. A
+dash marks a figure that the family record does not give.
+
+Table 51. Path families on the final databases (ps).
+
+==========================================  ===============  ===============  ===============
+Family                                      C0, c0-11,       C0, c0-11,       E0, e0-4,
+                                            833.3 ps         769.2 ps         769.2 ps
+==========================================  ===============  ===============  ===============
+1 meter decision loop                       +11.3            -52.8 (45)       +23.8
+2 filter entry gate enables                 +64.4            +0.3             +62.4
+3 counter gates behind the reset tree       +83.0            +18.9            +106.4
+4 ``inst_ready`` to the install queue       +50.6            +18.5            +34.7
+5 SRAM clock gate enables                   +104.8           +40.7            +99.5
+6 other clock-gate enables                  +322.3           --               +218.1
+7 window-end adds after the rate read       --               --               +7.9
+8 reply and checksum delta                  +17.5            -46.6 (16)       +19.9
+9 SipHash half-round                        +12.1            -52.0 (52)       +13.8
+10 ports                                    +103.3           --               +74.6
+11 other                                    +29.4            -34.7 (38)       +38.2
+all endpoints                               +11.3            -52.8 (151)      +7.9
+==========================================  ===============  ===============  ===============
+
+Every family of E0 meets setup. In E0 family 4 ends at the install
+queue's data input, because the patch of section 21.8 takes ``inst_ready``
+off the gate enables. The worst path, a window-end add at +7.9 ps, is
+described in section 21.5.
+
+Table 52 gives E0's figures from run e0-4 against its targets.
+
+Table 52. E0 against its targets, run e0-4.
+
+==================================================  ==================  ==================
+Item                                                Target              E0, run e0-4
+==================================================  ==================  ==================
+setup at SS, mode ``func``                          at least 0          +7.9 ps
+setup at SS, mode ``shift``                         at least 0          +224.3 ps
+hold at FF, both modes                              at least 0          +8.0 ps
+clock-pin slew at TT                                at most 60 ps       60.5 ps, fails
+port registers from the mean arrival, ``func``      at most 38.5 ps     26.5 ps
+port registers from the mean arrival, ``shift``     at most 500 ps      26.5 ps
+trunk skew, tap to tap, SS and FF                   at most 15 ps       14.3 ps, 9.8 ps
+SLVT share                                          at most 35%         14.06%
+utilization                                         47% to 49%          48.2%
+placed cells                                        49,500 to 60,500    54,707
+spare cells, share of the cell area                 about 2%            2.06%
+farthest row point from a spare set                 at most 25 um       23.5 um
+power, bench workload, TT                           at most 110 mW      67.35 mW
+static drop, bench workload                         at most 2.0%        0.65%
+static drop, SYN flood                              at most 2.0%        1.81%
+header rate on the bench                            100%                100%
+install interval on the bench                       at most 4 cycles    2.385 cycles
+latency                                             at most 25 cycles   18 cycles
+==================================================  ==================  ==================
+
+The locked bench at 769.2 ps reaches 99.4% line and 98.8% branch coverage,
+and both mutant scores are 100%. In run r24 these checks of
+Table 49 pass on E0: the lockstep run, scan shift through all 17 chains
+(13,055 flops), the four-state reset run (20 control outputs known after
+reset), the floorplan check with its spare and tie targets, the trunk skew,
+and the power and drop in the SYN flood. The failing cases of the lockstep
+run and the trunk skew fail as they must. The drop-in abstract against A0's,
+the SRAM clock arrivals against C0's and the hand-off views and names were
+not measured for run e0-4. The make's sign-off runs of r24 could not apply
+the lock check, because the clone held no lock copy, and E0's ``--release``
+run, which judges it, had not finished when these figures were taken.

@@ -27,8 +27,8 @@ views name the cell ``iasi_scr``.
 E0 is the speed grade, for switches that run their pipes 8% above line rate.
 It is C0 closed again at 1.3 GHz (769.2 ps), with C0's function, SRAM clock
 gates, outline, pins, grid, supply pins and floorplan and A0's macro
-positions, and its hand-off views name the cell ``iasi_scr``. E0 is being
-built (section 5).
+positions, and its hand-off views name the cell ``iasi_scr``. E0 is built
+and closes timing at 769.2 ps, but it is not signed off yet (section 5).
 
 Each level is flat, and D1, C0 and E0 are separate cells rather than
 partitions of A0, so flat timing across a hierarchy does not apply.
@@ -76,7 +76,8 @@ ECO nets rerouted                           changed nets only       1,147 of 54,
 Runs r16 (e40a8fc), r17 (49aaeed) and r18 (1bf2938), the release runs, gave
 the same A0 figures wherever their sign-off reports state them: slack,
 power, VDD IR drop, port-register skew, coverage, mutants, the bench
-figures, areas and the cell count.
+figures, areas and the cell count. Run r24 (9765766) gave A0's setup, hold,
+power, VDD IR drop, cell count and utilization again.
 
 Closed for A0 and for the design as a whole:
 
@@ -172,11 +173,13 @@ SLVT share, spares                          at most 35%; about 2%,  11.3%; 2.10%
 scan chains shift, four-state reset run     pass                    17 chains pass, pass                      d1-3, 5796d31
 hand-off names against A0's and B0's        distinct                distinct                                  d1-3, 5796d31
 sign-off                                    ``SIGNOFF PASS``,       ``SIGNOFF PASS`` (d1-3); ``SIGNOFF        d1-3 and r19, 5796d31;
-                                            ``--release``           PASS`` and ``--release`` passes (r19,     d1-8 (r23), 7376a97
-                                                                    setup +9.6 ps, hold +0.87 ps); ``SIGNOFF
+                                            ``--release``           PASS`` and ``--release`` passes (r19,     d1-8 (r23), 7376a97;
+                                                                    setup +9.6 ps, hold +0.87 ps); ``SIGNOFF  d1-9 (r24), 9765766
                                                                     PASS`` in r20 to r22; ``SIGNOFF PASS``
                                                                     and ``--release`` passes in release run
-                                                                    r23 (d1-8, +7.2 ps, +0.84 ps)
+                                                                    r23 (d1-8, +7.2 ps, +0.84 ps);
+                                                                    ``SIGNOFF PASS`` in r24 (d1-9, the same
+                                                                    figures)
 ==========================================  ======================  ========================================  ========================
 
 Closed for D1:
@@ -236,14 +239,15 @@ bench, coverage, mutants, equivalence, gate-level runs  pass                    
 scan chains shift, four-state reset run                 pass                    17 chains, 13,055 flops pass; pass        c0-10 (r23), 7376a97
 drop-in views and hand-off names against D1's           A0's abstract;          ``DROP-IN PASS`` on the hand-off LEF;     c0-10 (r23), 7376a97
                                                         distinct                distinct
-sign-off                                                ``SIGNOFF PASS``,       ``SIGNOFF PASS`` with ``--record``, and   c0-3, r20 to r23
+sign-off                                                ``SIGNOFF PASS``,       ``SIGNOFF PASS`` with ``--record``, and   c0-3, r20 to r24
                                                         ``--release``           ``--release`` passes (c0-3); ``SIGNOFF
                                                                                 FAIL`` in r20 on one hold path, -0.75 ps
                                                                                 at FF, and in r21 on a buffer name;
                                                                                 ``SIGNOFF PASS`` and ``--release``
                                                                                 passes in r22 (c0-9, setup +11.3 ps,
                                                                                 hold +7.3 ps) and in release run r23
-                                                                                (c0-10, the same figures)
+                                                                                (c0-10, the same figures); ``SIGNOFF
+                                                                                PASS`` in r24 (c0-11, the same figures)
 ======================================================  ======================  ========================================  ========================
 
 Closed for C0:
@@ -278,12 +282,93 @@ release 1.2's tree-stage database bit for bit.
 5 E0
 ====
 
-E0 is being built and has no measured figure yet, so this record gives no
-table for it. Its locked limits (signoff/iasi_scr_e0.limits.toml) are C0's
-with ``clk`` at 769.2 ps and the external port budgets scaled to the same
-share of the cycle: 305 ps for the header and result ports and 388 ps for
-the install and completion ports. The ring clock, scan shift, uncertainties,
-corners, OCV, the IR limit and the 110 mW power goal are C0's.
+E0 is the speed grade, C0 closed again at 1.3 GHz (769.2 ps) in A0's slot.
+It has C0's function, SRAM clock gates, outline, pins, grid, supply pins and
+floorplan and A0's macro positions, with one RTL patch that takes
+``inst_ready`` off the install queue's three clock-gate enables, and its
+hand-off views name the cell ``iasi_scr``. Its locked limits
+(signoff/iasi_scr_e0.limits.toml) are C0's with ``clk`` at 769.2 ps and the
+external port budgets scaled to the same share of the cycle: 305 ps for the
+header and result ports and 388 ps for the install and completion ports. The
+ring clock, scan shift, uncertainties, corners, OCV, the IR limit and the
+110 mW power goal are C0's. Table 5 gives its targets and the figures of run
+e0-4, E0's part of run r24.
+
+Table 5. E0 targets and results.
+
+======================================================  ======================  ========================================  ========================
+Target                                                  Required                Measured                                  Run, commit
+======================================================  ======================  ========================================  ========================
+power on the bench workload, TT                         at most 110 mW          67.35 mW (SRAM clock pins 4.37 mW,        e0-4 (r24), 9765766
+                                                                                against C0's 4.30 mW)
+power and IR drop in a SYN flood                        -- (budgeted by the     127.5 mW (182 mA a rail, above the        e0-4 (r24), 9765766
+                                                        parent)                 160 mA of the supply plan), IR drop
+                                                                                1.81%; sign-off's power and ir checks
+                                                                                pass
+die area                                                A0's                    39,858.0 um2                              e0-4 (r24), 9765766
+setup at SS, hold at FF                                 0 ps                    +7.9 ps, +8.0 ps in mode ``func``         e0-4 (r24), 9765766
+                                                                                (+224.3 ps, +8.0 ps in mode ``shift``)
+setup at SS by path family, with the clock-gating       0 ps                    no endpoint below zero, worst the         e0-4 and c0-11 (r24),
+checks                                                                          window-end adds (+7.9 ps) and every gate  9765766
+                                                                                enable family at +62.4 ps or more (C0's
+                                                                                final database at 769.2 ps: 151
+                                                                                endpoints below zero, -52.8 ps)
+tap-to-tap skew of the trunk                            15 ps                   14.3 ps SS, 9.8 ps FF (final parasitics)  e0-4 (r24), 9765766
+port registers from the mean clock arrival              38.5 ps (5%)            26.5 ps in mode ``func`` (26.5 ps in      e0-4 (r24), 9765766
+                                                                                mode ``shift``, whose window is 500 ps)
+clock-pin slew at TT                                    60 ps                   60.5 ps, 3 of 13,063 pins over the limit  e0-4 (r24), 9765766
+                                                                                (fails)
+static IR drop, bench workload                          2.0%                    0.65% (4.53 mV)                           e0-4 (r24), 9765766
+placed cells                                            about 55,000            54,707, of which 16 tie cells on the 607  e0-4 (r24), 9765766
+                                                                                constant SRAM pins
+utilization, SLVT share, spares                         47% to 49%; at most     48.2%; 14.06% (7,690 cells); 2.06%, 23.5  e0-4 (r24), 9765766
+                                                        35%; about 2%, 25 um    um
+header rate, install interval, latency at 769.2 ps      100%, at most           100%, 2.385 cycles, 18 cycles             e0-4 (r24), 9765766
+                                                        4 cycles, at most
+                                                        25 cycles
+line and branch coverage, mutants caught                90%; 26 of 30, 14 of    99.4% and 98.8%; 100% of all and of       e0-4 (r24), 9765766
+                                                        20                      control
+RTL in lockstep with C0's                               every output equal in   12 bench runs equal at 769.2 ps; the      e0-4 (r24), 9765766
+                                                        every cycle             failing case fails
+scan chains shift, four-state reset run                 pass                    17 chains, 13,055 flops pass; pass        e0-4 (r24), 9765766
+DRC, LVS, router violations                             pass, 0                 pass, 0                                   e0-4 (r24), 9765766
+sign-off                                                ``SIGNOFF PASS``,       ``SIGNOFF FAIL`` on the clock-pin slew    e0-4 (r24), 9765766
+                                                        ``--release``           (clocks check) and on the missing E0 row
+                                                                                of runs/signoff.csv (record check), 27
+                                                                                checks passed
+======================================================  ======================  ========================================  ========================
+
+E0 is not signed off. Its timing passes at 769.2 ps, where C0's own final
+database has 151 endpoints below zero, but the clock-pin slew misses its
+limit by 0.5 ps on three register clock pins of one clock net
+(``clknet_4_7__leaf_clk_tap_1``). The net's driver, the ``BUFx12``
+``clkbuf_4_7__f_clk_tap_1`` of tap 1's tree, stands about 30 um across and
+30 to 42 um below its 16 ``u_intake`` register loads, and 15 of those pins
+are above 60 ps at SS (64.9 ps worst). The record check fails because
+runs/signoff.csv has no E0 row, since no E0 database had passed to record
+one. runs/e0_closure.rst compares each path family with C0's at every stage,
+and runs/e0_paths_e0-4.rst gives the worst setup and hold paths. The results
+of ``make e0-against-a0`` in run r24 (drop-in abstract, SRAM clock arrivals
+against C0's and hand-off names) are not recorded here yet.
+
+Closed for E0:
+
+- its section of the specification (section 21) and its rows of the review
+  table
+- its sources, C0's with e0/e0_rtl.patch, which takes ``inst_ready`` off the
+  install queue's three clock-gate enables while every port keeps C0's cycle
+  behaviour
+- its flow level (``FLOW_LEVEL=e0``), C0's stages with E0's constraints in
+  every stage, whose tree stage puts the 300 registers of the meter loop on
+  a clock root of their own beside tap 2 and hangs each register clock gate
+  again beside the root buffer of its tree
+- setup and hold at 769.2 ps in both modes, every clock-gate enable and the
+  port registers (run e0-4)
+- its bench figures, coverage and mutants at 769.2 ps with the testbench
+  unchanged, DRC, LVS and routing (run e0-4)
+- the lockstep run against C0 with its failing case, scan shift, the
+  four-state reset run, the floorplan targets, trunk skew with its failing
+  case, and the power and IR drop of a SYN flood (run e0-4)
 
 6 Open items
 ============
@@ -291,7 +376,7 @@ corners, OCV, the IR limit and the 110 mW power goal are C0's.
 The open items follow. The placed-cell target also stands in signoff/pending
 with its figure.
 
-- A0 has 55,328 placed cells against about 50,000 (runs r13 to r23). They
+- A0 has 55,328 placed cells against about 50,000 (runs r13 to r24). They
   are what the function, scan, the clock trees and hold repair need
   (Iasi-SCR block specification, section 17.1), so nothing is padded or cut.
   Of them, 621 are tie cells, one for each constant input, 607 of them on
@@ -318,7 +403,7 @@ with its figure.
   is not fixed by the script. The stage is kept as it is because A0's and
   B0's released databases come from it.
 - C0's shift-mode port registers lie 35.0 ps from the mean clock arrival in
-  release run r23, and 34.8 ps in c0-3, against 500 ps in that mode. The
+  runs r23 and r24, and 34.8 ps in c0-3, against 500 ps in that mode. The
   functional figure is 18.4 ps against 41.7 ps (A0's 18.3 ps). C0's tree
   stage adds 2,892 hold buffers against A0's 2,566 (runs c0-3 and r13). Both
   come from the key-commit clock gate, which placement hung on tap 3's gate
@@ -326,23 +411,40 @@ with its figure.
   registers and the SipHash stage-4 registers sharing that feed are clocked
   late (runs/c0_closure.rst, section 8). Hanging each register gate again on
   the feed beside its root buffer would remove both. The cause was found by
-  query on run c0-3's databases, and the fix has not been run. The tree
-  stage's cell report now counts hold buffers inside modules too, and its
-  split by end pin adds up to these totals.
+  query on run c0-3's databases. C0 keeps it as released, and E0's tree
+  stage takes the fix: in run e0-1 it hung 14 of the 90 register gates
+  again, the key-commit gate among them, and the stage added 2,206 hold
+  buffers (2,170 in runs e0-2 and e0-4). E0's port registers lie 26.5 ps
+  from the mean arrival in both modes (run e0-4). The tree stage's cell report now
+  counts hold buffers inside modules too, and its split by end pin adds up
+  to these totals.
 - C0 draws 121.4 mW in a SYN flood (run c0-3, ``make c0-flood``, and again
   in c0-10), 173 mA a rail. This is above the 160 mA that the parent's
   supply plan gives the block and above the plan's estimate of about 110 mW,
   because the logic outside the SRAMs draws 39 mW there. The power goal on
   the bench workload passes (66.6 mW), and the integration notes give both
-  currents for the parent's budget.
+  currents for the parent's budget. E0 draws 127.5 mW in the same flood at
+  769.2 ps, 182 mA a rail, with a static drop of 1.81% against 2.0% (run
+  e0-4).
 - When the ECO rounds of two levels and a sign-off run met in ``make
   signoff``, the make needed more than a 48 GB machine has, and the kernel's
   out-of-memory handler ended an ECO round (D1's in runs r20 and r23, C0's
   in r22). The stage was run again from its saved inputs. Since release 1.4,
-  D1's and C0's ECO rounds take one lock (``flock build/eco.lock``) and run
-  one at a time. No full ``make signoff`` has run with the lock yet, and it
-  makes the run longer by up to one ECO round.
-- E0 is being built and has no sign-off yet.
+  the ECO rounds of D1, C0 and E0 take one lock (``flock build/eco.lock``)
+  and run one at a time. In run r24 the lock ran them in the order
+  D1, C0's first round, E0's first, C0's second and E0's second. The
+  detailed routes are not under the lock, and in run r24 those of A0, D1,
+  C0 and E0 at once left 3.0 GB of the 48 GB free. A 24 GB swap file was
+  added during the run, and swap use stayed at 0 MB.
+- E0's clock-pin slew at TT is 60.5 ps against 60 ps on three register
+  clock pins of one ``u_intake`` clock net, so its sign-off fails (run e0-4,
+  section 5). The fix, flow/e0_eco_clock.tcl, gives the register pins of
+  each clock net that are above 60 ps at SS one ``BUFx12`` at their centre
+  in both ECO rounds. Run e0-5 runs it on e0-4's routed database in the
+  working build and has no result yet.
+- runs/signoff.csv has no row for ``iasi_scr_e0``, so E0's record check
+  fails until a database that passes is run with ``--record`` and its row
+  is committed.
 - Release 1.5 is open. It needs one ``make signoff`` run that passes every
   level, E0 included.
 
@@ -369,11 +471,22 @@ drop 0.59% and 54,604 placed cells, and its own checks pass
 (runs/release.rst, runs/c0_closure.rst). The project's own floorplan check
 fails on A0's placed-cell target, which stands in signoff/pending.
 
-After the release, main adds the lock that runs D1's and C0's ECO rounds one
-at a time, the tree-stage report's count of hold buffers inside modules and
-E0's locked limits. Neither of the first two changes a stage's database (the
-report follows the stage's write, runs rep-13 and rep-14), and no full
-``make signoff`` has run on them.
+After the release, main adds the lock that runs the ECO rounds one at a
+time, the tree-stage report's count of hold buffers inside modules, and E0.
+Neither of the first two changes a stage's database (the report follows the
+stage's write, runs rep-13 and rep-14).
+
+Run r24 (runs/run_r24.rst) is ``make signoff`` on a fresh clone of commit
+9765766 in an empty build folder, with an empty home folder, toward release
+1.5, and the first full run with the lock. It gave ``SIGNOFF PASS`` for
+``iasi_scr``, ``iasi_scr_b0``, ``iasi_scr_d1`` and ``iasi_scr_c0`` again,
+with C0's figures equal to release 1.4's, and ``signoff run --release``
+passes on A0's, B0's and D1's final databases of that run. C0's and E0's
+``--release`` results are not recorded yet. No copy of the locked limits
+stood beside the clone, so the lock check did not apply in the make's
+sign-off runs, and the ``--release`` runs judged it. E0's sign-off failed on
+the clock-pin slew and on its missing record row (section 5), so release 1.4
+stays the latest release and release 1.5 is open.
 
 Release 1.3 (commit c68e426, run r19, runs/release_1.3.rst) carried A0, B0
 and D1, and release 1.2 (commit 3654f72, run r18, runs/release_1.2.rst) A0
@@ -404,7 +517,9 @@ make targets follow.
    check, ``signoff run --early``, the floorplan check with its two failing
    cases, the lockstep run against B0 on two bench runs with its failing
    case, and its placed abstract against A0's with the drop-in check's
-   failing cases.
+   failing cases. E0, beside them: the lockstep run of C0's and E0's RTL on
+   two bench runs with its failing case. E0's flow runs only in ``make
+   signoff``.
 
 ``make place``, ``make cts``, ``make route_global``, ``make route``, ``make eco``, ``make final``, ``make views``
    The flow to a stage, restarting from the first stage whose inputs
@@ -415,11 +530,13 @@ make targets follow.
    own checks of the final database (scan shift, four-state reset run,
    utilization, SLVT share, spares, placed cells, floorplan targets), then
    B0: its synthesis, ECO, views, ``signoff run``, scan shift, the layer
-   comparison with A0 and its failing cases, the exception list generated
-   again against the committed one, and A0's and B0's databases and layouts
-   against release 1.2's. D1 (``make signoff-d1-all``) and C0 (``make
-   signoff-c0-all``) run beside them, and C0's checks against A0 and the
-   hand-off names of the levels follow last.
+   comparison with A0 and its failing cases, and the exception list
+   generated again against the committed one. D1 (``make signoff-d1-all``),
+   C0 (``make signoff-c0-all``) and E0 (``make signoff-e0-all``) run beside
+   them, and their ECO rounds take one lock and run one at a time. C0's and
+   E0's checks against the other levels, each level's final database and
+   layout against the release that last built it, and the hand-off names of
+   the levels follow last.
 
 ``make b0-sources``, ``make b0``, ``make signoff-b0``
    B0's patched sources, its ECO on A0's final database, and its sign-off.
@@ -451,6 +568,44 @@ make targets follow.
    A0's pin places for C0's pin script, generated from A0's final database,
    and C0's spare tables and layout picture.
 
+``make e0-sources``, ``make e0-place``, ``make e0-cts``, ``make e0-route``, ``make e0-eco``, ``make e0-final``, ``make views-e0``
+   E0 in build/e0 from C0's sources with e0/e0_rtl.patch, with E0's
+   constraints in every stage, at its pinned six threads, to a stage and to
+   its views.
+
+``make signoff-e0-all``, ``make e0-against-a0``
+   E0's final database, views, feed-point check, ``signoff run``, the
+   SYN-flood power and IR run (``make e0-flood``), the SRAM gate power
+   table, the lockstep run against C0, scan shift, reset run, floorplan
+   check and trunk skew, each with its failing case. ``make e0-against-a0``
+   then compares the drop-in abstract with A0's and the SRAM clock arrivals
+   with C0's, and reads E0's hand-off views with D1's.
+
+``make e0-flood``, ``make e0-flood-window``, ``make e0-gate-power``
+   Sign-off's power and ir checks on the SYN-flood window of
+   signoff/iasi_scr_e0_flood.toml, that window found again from the bench's
+   ring run at E0's period, and each SRAM clock pin's enable share and power
+   in both windows.
+
+``make e0-lockstep``, ``make e0-lockstep-short``, ``make e0-lockstep-bad``
+   C0's and E0's RTL in lockstep at E0's period on every bench run (or on
+   two), and the failing case with E0's context read gate on the write
+   enable.
+
+``make e0-families``, ``make e0-families-bad``
+   Setup at SS by path family, with the clock-gating checks, on the placed,
+   tree-stage and global-route databases side by side (C0's own by default,
+   another build's with ``E0_RECORD_DIR``), and the failing cases of a
+   missing database and a family pattern that matches nothing.
+
+``make check-floorplan-e0``, ``make check-floorplan-e0-final``, ``make check-floorplan-e0-bad``, ``make check-floorplan-e0-ties-bad``, ``make e0-trunk-skew``, ``make e0-trunk-skew-bad``, ``make e0-dropin``, ``make e0-dropin-placed``, ``make e0-dropin-bad``, ``make e0-macro-clocks``, ``make e0-macro-clocks-bad``, ``make e0-scan-shift``, ``make e0-reset-xcheck``
+   E0's own checks one by one (``E0_ODB``, ``E0_FINAL=1`` on the final
+   database).
+
+``make e0-spare-map RUN=...``, ``make e0-image``
+   E0's spare tables and spare picture from its final database of run RUN,
+   and its layout picture.
+
 ``make signoff-d1-all``
    D1's final database, views, feed-point check, ``signoff run``, scan
    shift, reset run, floorplan check and trunk skew with its failing case.
@@ -463,8 +618,11 @@ make targets follow.
    D1's LEF, Liberty, netlist and GDS views read with A0's, B0's and C0's,
    failing on a name in two levels.
 
-``make levels-unchanged``
-   A0's and B0's final databases and layouts compared with release 1.2's.
+``make levels-unchanged``, ``make levels-unchanged-bad``
+   A0's and B0's final databases and layouts compared with release 1.2's,
+   and D1's and C0's with release 1.4's (runs/release_1.4_digests.txt), and
+   the failing cases of a moved cell, a changed digest and a missing
+   database.
 
 ``make d1-power-sources``, ``make d1-pin-map RUN=...``, ``make d1-spare-map RUN=...``, ``make d1-image``
    D1's IR feed points, its tables of the integration notes and its layout
@@ -495,5 +653,5 @@ make targets follow.
    from a final database.
 
 ``THREADS`` (default 8) pins the thread count of every tool of A0 and B0.
-D1's and C0's stages run at six threads whatever ``THREADS`` is, so that
-their runs repeat.
+D1's, C0's and E0's stages run at six threads whatever ``THREADS`` is, so
+that their runs repeat.

@@ -136,6 +136,28 @@ databases; both gave r23's tree-stage databases bit for bit
 stage twice a level (A0, D1, C0) from run r23's scan-chain databases, and
 each gave r23's placed database bit for bit.
 
+Runs e0-0 to e0-4 belong to E0 (runs/e0_closure.rst). Run e0-0 (``*``) timed
+C0's placed, tree-stage and global-route databases of run c0-10 (commit
+7376a97) at 769.2 ps with E0's functional constraints, from the working tree
+after commit c73bcce, in which E0's constraints and level file were not yet
+committed (runs/e0_first_record.rst). It changed no database, so its row
+gives only the setup and TNS at global route. Runs e0-1 to e0-3 ran in
+build/e0 of the working checkout at E0's pinned six threads. e0-1 ran the
+first E0 flow, which commit 90413be holds, without an RTL patch, and was
+stopped after global route. e0-2 ran commit a9d63c3, with the patch, to
+global route. The setup and TNS of both are global route's and their hold
+the tree stage's. e0-3 (``*``) took e0-2's databases on through detailed
+routing, which ended with no violation, and was stopped in its first ECO
+round when the machine shut down, so no figure after global route was read.
+The logs of e0-1 to e0-3 were lost with that machine. Run r24 (``*``) is
+``make signoff`` on a fresh clone of commit 9765766 in an empty build
+folder, with an empty home folder. b0-35, d1-9, c0-11 and e0-4 are its parts
+(runs/run_r24.rst). A0, B0, D1 and C0 passed. e0-4's sign-off failed on the
+clock-pin slew at TT (60.5 ps against 60 ps, on 3 of 13,063 clock pins) and
+on the missing E0 row of runs/signoff.csv, so r24 makes no release. No copy
+of the locked limits stood beside the clone, so the lock check did not apply
+in the make's sign-off runs, and the ``--release`` runs judged it.
+
 Table 1. Runs.
 
 ==========  ========  ==================  =========  =========  ========  ========  =====  =========  ======  ===================
@@ -240,4 +262,13 @@ rep-17      2603e99   D1 placement        --         --         --        --    
 rep-18      2603e99   D1 placement        --         --         --        --        --     --         --      c0_closure
 rep-19      2603e99   C0 placement        --         --         --        --        --     --         --      c0_closure
 rep-20      2603e99   C0 placement        --         --         --        --        --     --         --      c0_closure
+e0-0        c73bcce*  timing on c0-10     -110.2     -10,223.9  --        --        --     --         --      e0_first_record
+e0-1        90413be   E0 global route     -24.9      -115.7     +1.8      --        --     --         --      e0_closure
+e0-2        a9d63c3   E0 global route     -46.5      -356.4     +4.0      0         --     --         --      e0_closure
+e0-3        a9d63c3*  E0 ECO              --         --         --        --        0      --         --      e0_closure
+r24         9765766*  sign-off            +12.6      0.0        +0.45     --        --     --         55,328  run_r24
+b0-35       9765766   B0 sign-off         +12.6      0.0        +0.63     --        --     --         --      run_r24
+d1-9        9765766   D1 sign-off         +7.2       0.0        +0.84     --        --     --         55,764  run_r24
+c0-11       9765766   C0 sign-off         +11.3      0.0        +7.3      --        --     --         54,604  run_r24
+e0-4        9765766   E0 sign-off         +7.9       0.0        +8.0      --        0      9,500.8    54,707  e0_closure
 ==========  ========  ==================  =========  =========  ========  ========  =====  =========  ======  ===================
