@@ -17,27 +17,27 @@ Table 1 gives each target against the figure measured at each level.
 | setup at SS, 5% OCV, 25 ps uncertainty | 0 ps | +12.6 ps | +12.6 ps | +7.2 ps | +11.3 ps | +7.9 ps |
 | hold at FF, 10 ps uncertainty | 0 ps | +0.45 ps | +0.63 ps | +0.84 ps | +7.3 ps | +8.0 ps |
 | power on the bench workload, TT | at most 110 mW (C0, E0) | 146.6 mW | 146.6 mW (b0-34) | 147.2 mW | 66.6 mW | 67.3 mW |
-| power in a SYN flood, TT | budgeted by the parent, whose plan gives 160 mA a rail | -- | -- | -- | 121.4 mW, 173 mA a rail | open |
+| power in a SYN flood, TT | budgeted by the parent, whose plan gives 160 mA a rail | -- | -- | -- | 121.4 mW, 173 mA a rail | 127.5 mW, 182 mA a rail |
 | static IR drop, bench workload | 2.0% | 1.69% VDD, 1.67% VSS (r19) | 1.69% (b0-34) | 1.48% VDD, 1.78% VSS | 0.59% | 0.65% |
-| static IR drop, SYN flood | 2.0% | -- | -- | -- | 1.70% | open |
-| tap-to-tap trunk skew at SS and FF | 15 ps | 15.4 ps, 13.2 ps (missed) | -- | 9.8 ps, 5.4 ps | 12.3 ps, 9.2 ps | open |
+| static IR drop, SYN flood | 2.0% | -- | -- | -- | 1.70% | 1.81% |
+| tap-to-tap trunk skew at SS and FF | 15 ps | 15.4 ps, 13.2 ps (missed) | -- | 9.8 ps, 5.4 ps | 12.3 ps, 9.2 ps | 14.3 ps, 9.8 ps |
 | port registers from the mean clock arrival, mode `func` | 5% of the cycle (41.7 ps) | 18.3 ps | 18.4 ps (b0-34) | 21.4 ps | 18.4 ps | 26.5 ps (limit 38.5 ps) |
 | clock-pin slew at TT | 60 ps | 40.3 ps (r23) | 40.4 ps (b0-34) | 56.3 ps | 55.7 ps | 60.5 ps (missed) |
 | placed cells | about 50,000 (D1, C0, E0: about 55,000) | 55,328 (missed) | 55,328 (b0-34) | 55,764 | 54,604 | 54,707 |
 | utilization including spares | 48% (47% to 49%) | 48.2% | 48.2% (b0-34) | 48.3% | 48.1% | 48.2% |
 | SLVT share of cells | at most 35% | 12.4% | -- | 11.3% | 11.6% | 14.1% |
-| spare area, farthest point from a spare set | about 2%, 25 um | 2.06%, 23.5 um | 52 of A0's 1,568 spares used | 2.10%, 22.1 um | 2.07%, 23.5 um | open |
+| spare area, farthest point from a spare set | about 2%, 25 um | 2.06%, 23.5 um | 52 of A0's 1,568 spares used | 2.10%, 22.1 um | 2.07%, 23.5 um | 2.06%, 23.5 um |
 | die area | 39,838 to 39,878 um2 (D1: 38,600 to 40,200 um2) | 39,858.0 um2 | A0's | 39,363.7 um2 | 39,858.0 um2 (c0-3) | 39,858.0 um2 |
 | header rate, install interval, header to result latency | 100%, at most 4 cycles, at most 25 cycles | 100%, 2.385 cycles, 18 cycles | -- | -- | -- | 100%, 2.385 cycles, 18 cycles |
 | line and branch coverage | 90% | 99.4%, 98.7% | pass | -- | pass (c0-3) | 99.4%, 98.8% |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | pass | -- | pass (c0-3) | 30 of 30, 20 of 20 |
-| scan shift through the 17 chains | pass | 13,054 flops pass | 13,054 flops pass | pass | 13,055 flops pass | open |
-| SRAM gate enables, clock-gating checks | 0 ps | -- | -- | -- | +100.1 ps setup, +144.4 ps hold (c0-3) | open |
+| scan shift through the 17 chains | pass | 13,054 flops pass | 13,054 flops pass | pass | 13,055 flops pass | 13,055 flops pass |
+| SRAM gate enables, clock-gating checks | 0 ps | -- | -- | -- | +100.1 ps setup, +144.4 ps hold (c0-3) | +99.5 ps setup (own family count) |
 | metal-only change | at most 30 gates a change, no base layer changed | -- | 30 gates, and 21 with one spare flop, with no shape changed below V1 | -- | -- | -- |
 | DRC, LVS, router violations | pass, 0 | pass, 0 | pass, 0 | pass, 0 | pass, 0 | pass, 0 |
 | sign-off | `SIGNOFF PASS`, `--release` | both pass (r23) | both pass | both pass (d1-8) | both pass | fails on clock slew and the missing record row (r24) |
 
-Each column comes from one run unless a cell names another. A0's is run r15 (commit 6e0f22e), B0's run b0-29 of release run r18 (1bf2938), D1's run d1-3 (5796d31), C0's run c0-10 of release run r23 (7376a97) and E0's run e0-4 of run r24 (9765766). The other runs named are r19 (5796d31), r23 with its parts b0-34 and d1-8 (7376a97) and c0-3 (6402c3d). E0 is timed at 769.2 ps against C0's limits, with the external port budgets scaled to the same share of the cycle, so its port-register limit is 38.5 ps. Run r24 also signed off A0, B0, D1 and C0 again with release 1.4's figures. A dash marks a figure that does not apply to the level or that its run records do not give. B0 reroutes 99 nets and uses placed spare cells with no cell added, moved or resized. Its outline, trunk and SLVT share are therefore A0's and were not measured again. The SYN-flood window was run for C0 only, whose power follows the traffic. Timing, power and IR figures rest on the SRAMs' typical-only views and are estimates. runs/runs.rst has a row for every run and names its record, and runs/levels.rst gives the full table of each level.
+Each column comes from one run unless a cell names another. A0's is run r15 (commit 6e0f22e), B0's run b0-29 of release run r18 (1bf2938), D1's run d1-3 (5796d31), C0's run c0-10 of release run r23 (7376a97) and E0's run e0-4 of run r24 (9765766). The other runs named are r19 (5796d31), r23 with its parts b0-34 and d1-8 (7376a97) and c0-3 (6402c3d). E0 is timed at 769.2 ps against C0's limits, with the external port budgets scaled to the same share of the cycle, so its port-register limit is 38.5 ps. Run r24 also signed off A0, B0, D1 and C0 again with release 1.4's figures. A dash marks a figure that does not apply to the level or that its run records do not give. B0 reroutes 99 nets and uses placed spare cells with no cell added, moved or resized. Its outline, trunk and SLVT share are therefore A0's and were not measured again. The SYN-flood window was run for C0 and E0 only, whose power follows the traffic, and E0's window is the same flood found again at 769.2 ps. Timing, power and IR figures rest on the SRAMs' typical-only views and are estimates. runs/runs.rst has a row for every run and names its record, and runs/levels.rst gives the full table of each level.
 
 ## 3 Closed and open
 
