@@ -435,7 +435,10 @@ with its figure.
   D1, C0's first round, E0's first, C0's second and E0's second. The
   detailed routes are not under the lock, and in run r24 those of A0, D1,
   C0 and E0 at once left 3.0 GB of the 48 GB free. A 24 GB swap file was
-  added during the run, and swap use stayed at 0 MB.
+  added during the run, and swap use stayed under 5 MB until 20:10. Later,
+  with work outside the make beside it, the swap filled and the
+  out-of-memory handler ended the ``--release`` runs of C0 and E0, but no
+  process of the make (runs/run_r24.rst, section 1).
 - E0's clock-pin slew at TT is 60.5 ps against 60 ps on three register
   clock pins of one ``u_intake`` clock net, so its sign-off fails (run e0-4,
   section 5). The fix, flow/e0_eco_clock.tcl, gives the register pins of

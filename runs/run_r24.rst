@@ -30,8 +30,10 @@ before any step ended. The ECO lock then ran the ECO rounds one at a time
 round met another. The swap in use stayed under 5 MB until 20:10. From
 then on work outside the make ran beside it (a trial ECO round in the
 working build, the family records of runs/e0_closure.rst and the
-``--release`` runs of section 5), the swap in use reached 24.0 GB at
-20:45, and no process was ended. Nothing in the make bounds the four
+``--release`` runs of section 5). The swap in use reached 24.0 GB at
+20:45, and the kernel's out-of-memory handler then ended the ``--release``
+runs of C0 and E0 (two ``python3`` processes of 7.0 and 6.9 GB). No
+process of the make was ended. Nothing in the make bounds the four
 detailed routes, which need about 45 GB together.
 
 2 A0 and B0
@@ -113,8 +115,9 @@ in the clone, each with its own output folder and three threads:
    SIGNOFF PASS iasi_scr_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS iasi_scr_d1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The ``--release`` runs of C0 and E0 had not ended when this record was
-written. E0's cannot pass, since its sign-off failed.
+The ``--release`` runs of C0 and E0, started with them, were ended by the
+out-of-memory handler (section 1). C0's was started again at 21:56, and
+E0's was not, since its sign-off had failed.
 
 6 Not done
 ==========

@@ -59,7 +59,7 @@ Open:
 - The placement stage ends with `optimize_mirroring`. Runs rep-15 to rep-20 gave run r23's placed databases bit for bit, which is observed but not proven, because the script does not fix the command's order of equal nets.
 - E0's sign-off in run r24 failed on the clock-pin slew of three `u_intake` registers (60.5 ps at TT against 60 ps) and on its missing row in runs/signoff.csv. The fix, a clock buffer beside the slow pins in E0's ECO rounds, is being run (run e0-5).
 - E0's first ECO round ended with 250 router violations after two stops on pins without access, and its second round cleared them (run e0-4). The ECO script checks that every net is routed, not that the router ended clean.
-- `make signoff` builds five levels side by side. In run r24 the ECO lock ran the ECO rounds of D1, C0 and E0 one at a time, but the four detailed routes took about 45 GB together, and the run used a swap file. Nothing in the make bounds them.
+- `make signoff` builds five levels side by side. In run r24 the ECO lock ran the ECO rounds of D1, C0 and E0 one at a time, but the four detailed routes took about 45 GB together, and the run used a swap file. The out-of-memory handler later ended two `--release` runs started beside the make's last sign-off runs. Nothing in the make bounds the detailed routes.
 - Release 1.5 is open. Run r24 passed A0, B0, D1 and C0 but not E0.
 
 Each level is flat, and D1, C0 and E0 are separate cells rather than partitions of A0, so flat timing across a hierarchy does not apply. runs/levels.rst, section 6, gives each open item in full.
