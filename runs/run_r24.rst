@@ -114,10 +114,12 @@ in the clone, each with its own output folder and three threads:
    SIGNOFF PASS iasi_scr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS iasi_scr_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS iasi_scr_d1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS iasi_scr_c0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The ``--release`` runs of C0 and E0, started with them, were ended by the
-out-of-memory handler (section 1). C0's was started again at 21:56, and
-E0's was not, since its sign-off had failed.
+The ``--release`` runs of C0 and E0, started with the others, were ended by
+the out-of-memory handler (section 1). C0's was started again at 21:56 and
+passed. E0's was not started again, since its sign-off had failed. Each
+``--release`` run judged the lock and passed it.
 
 6 Not done
 ==========
