@@ -75,3 +75,22 @@ iasi_scr_d1,setup_slack_ns,0.007242
 iasi_scr_d1,synth_cells,46192
 iasi_scr_d1,timed_endpoints,55612
 iasi_scr_d1,wire_length_um,458233
+iasi_scr_e0,bench_cycles,108359
+iasi_scr_e0,bench_header_rate_pct,100
+iasi_scr_e0,bench_install_interval_cycles,2.385
+iasi_scr_e0,bench_latency_cycles,18
+iasi_scr_e0,bench_window_end_ns,81606.1
+iasi_scr_e0,bench_window_start_ns,66827.5
+iasi_scr_e0,cell_area_um2,9501.3
+iasi_scr_e0,core_area_um2,37595.6
+iasi_scr_e0,die_area_um2,39858
+iasi_scr_e0,excepted_endpoints,2678
+iasi_scr_e0,exceptions,24
+iasi_scr_e0,hold_slack_ns,0.008003
+iasi_scr_e0,max_delays_ns,0.769
+iasi_scr_e0,period_ns,0.7692
+iasi_scr_e0,power_mw,67.3541
+iasi_scr_e0,setup_slack_ns,0.008084
+iasi_scr_e0,synth_cells,47124
+iasi_scr_e0,timed_endpoints,55660
+iasi_scr_e0,wire_length_um,474696
