@@ -767,8 +767,14 @@ E0 is not signed off. Sign-off of run e0-4 passes 27 checks, with setup
 +7.9 ps at SS and hold +8.0 ps at FF, and fails two. The clocks check finds
 3 of 13,063 clock pins above the 60 ps slew limit at TT, the worst
 at 60.5 ps (``u_intake/s1_ts[17]``), in both modes. The record check finds
-no recorded row of figures for E0. Release 1.5, which is to carry E0, is
-open.
+no recorded row of figures for E0. Run e0-5, which builds E0 again from
+e0-4's routed database with a clock buffer beside those pins, passes
+sign-off (setup +8.1 ps, hold +8.0 ps, clock-pin slew 47.4 ps at TT) and
+recorded E0's row, but it ran in a working build, not a release run.
+Release 1.5, which is to carry E0, is open. The other figures of this
+section are run e0-4's, and e0-5 repeats them to the digits given where
+it measured them again (insertion delay, bench power and drop, and the
+spare clusters).
 
 12.1 What the parent changes
 ----------------------------

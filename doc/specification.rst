@@ -3294,8 +3294,12 @@ DRC and LVS pass, and two checks fail:
 
 The fix for the slew is flow/e0_eco_clock.tcl, which both ECO rounds
 source. It gives the register pins of a clock net that are above 60 ps at
-SS one shared ``BUFx12`` at their centre. E0 stays unsigned until a run
-with the fix passes and its row is recorded.
+SS one shared ``BUFx12`` at their centre. Run e0-5, which builds E0 with
+the fix from run e0-4's routed database in the working build, buffered the
+15 pins in its first ECO round and passes sign-off with ``--record``:
+setup +8.1 ps, hold +8.0 ps and a clock-pin slew of 47.4 ps at TT, and
+runs/signoff.csv now holds E0's row. No fresh-clone build has run with
+the fix yet.
 
 Table 51 gives the worst setup slack at SS of each family of Table 43 on
 the final databases with extracted parasitics, E0's at 769.2 ps and C0's at

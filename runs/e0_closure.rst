@@ -299,13 +299,46 @@ same inputs. Its first ECO round gave the 15 slow pins their buffer:
    clock slew: 15 register clock pins of clknet_4_7__leaf_clk_tap_1 over 60.0 ps at SS, buffer clk_slew_1
    clock slew: 1 clock nets with register clock pins over 60.0 ps at SS buffered
 
-Its detailed routing stopped on the same two pins as run e0-4's. The run
-had not ended when this record was written, so it has no sign-off yet.
+Its detailed routing stopped on DRT-1231 twice, as run e0-4's did, and the
+third attempt ended with 245 violations, which the second round cleared
+(0 violations, 68 nets rerouted). Its clock script found no pin above
+60 ps at SS. The first round left +9.0 ps of setup
+and +5.1 ps of hold on its own extraction. Sign-off of the final database,
+run with ``--record``, passed:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 742 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS iasi_scr_e0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Table 5 gives the figures of the two runs side by side.
+
+Table 5. Run e0-5 against run e0-4.
+
+=======================================  ============  ============
+Figure                                   e0-4          e0-5
+=======================================  ============  ============
+setup at SS, mode ``func``               +7.9 ps       +8.1 ps
+hold at FF                               +8.0 ps       +8.0 ps
+clock-pin slew at TT (limit 60 ps)       60.5 ps       47.4 ps
+port registers from the mean, ``func``   26.5 ps       26.5 ps
+power on the bench workload, TT          67.35 mW      67.35 mW
+static IR drop, bench workload           0.65%         0.65%
+placed cells                             54,707        54,712
+trunk skew at SS and FF                  14.3, 9.8 ps  14.3, 9.8 ps
+=======================================  ============  ============
+
+The floorplan check passed on the final database (``Placed cells 54712,
+SLVT 7690 (14.1%)``, ``check_floorplan: all targets met``). Run e0-5 ran
+in the working build, not from a fresh clone, so it is not a release run.
+E0's own checks other than the floorplan, the trunk skew and the SYN-flood
+run were not run again on its database.
 
 7 Before and after by family
 ============================
 
-Table 5 gives each family's worst setup slack at SS in ps, from the
+Table 6 gives each family's worst setup slack at SS in ps, from the
 first record (run e0-0, C0's global-route database at 769.2 ps), C0's final
 database of run c0-11 at its own clock and at E0's, and E0's final
 database of run e0-4, all with extracted parasitics for the final
@@ -313,7 +346,7 @@ databases (``make e0-families`` with ``STAGE=final``, ``SDC`` naming C0's
 constraints for its own clock). The number of endpoints below zero is in
 parentheses.
 
-Table 5. Worst setup slack by family, ps.
+Table 6. Worst setup slack by family, ps.
 
 =======================================  ===============  ============  ============  ============
 Family                                   e0-0, global     C0 final,     C0 final,     E0 final,

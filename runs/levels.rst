@@ -28,7 +28,8 @@ E0 is the speed grade, for switches that run their pipes 8% above line rate.
 It is C0 closed again at 1.3 GHz (769.2 ps), with C0's function, SRAM clock
 gates, outline, pins, grid, supply pins and floorplan and A0's macro
 positions, and its hand-off views name the cell ``iasi_scr``. E0 is built
-and closes timing at 769.2 ps, but it is not signed off yet (section 5).
+and closes timing at 769.2 ps. Its sign-off passes in run e0-5 of the
+working build, but not yet in a release run (section 5).
 
 Each level is flat, and D1, C0 and E0 are separate cells rather than
 partitions of A0, so flat timing across a hierarchy does not apply.
@@ -338,7 +339,7 @@ sign-off                                                ``SIGNOFF PASS``,       
                                                                                 checks passed
 ======================================================  ======================  ========================================  ========================
 
-E0 is not signed off. Its timing passes at 769.2 ps, where C0's own final
+In run r24 (part e0-4) E0 was not signed off. Its timing passes at 769.2 ps, where C0's own final
 database has 151 endpoints below zero, but the clock-pin slew misses its
 limit by 0.5 ps on three register clock pins of one clock net
 (``clknet_4_7__leaf_clk_tap_1``). The net's driver, the ``BUFx12``
@@ -443,11 +444,10 @@ with its figure.
   clock pins of one ``u_intake`` clock net, so its sign-off fails (run e0-4,
   section 5). The fix, flow/e0_eco_clock.tcl, gives the register pins of
   each clock net that are above 60 ps at SS one ``BUFx12`` at their centre
-  in both ECO rounds. Run e0-5 runs it on e0-4's routed database in the
-  working build and has no result yet.
-- runs/signoff.csv has no row for ``iasi_scr_e0``, so E0's record check
-  fails until a database that passes is run with ``--record`` and its row
-  is committed.
+  in both ECO rounds. Run e0-5 ran it on e0-4's routed database in the
+  working build and passes sign-off (47.4 ps), and its ``--record`` run
+  wrote E0's row in runs/signoff.csv. No fresh-clone ``make signoff`` has
+  run with the fix.
 - Release 1.5 is open. It needs one ``make signoff`` run that passes every
   level, E0 included.
 

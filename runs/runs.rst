@@ -156,7 +156,9 @@ folder, with an empty home folder. b0-35, d1-9, c0-11 and e0-4 are its parts
 clock-pin slew at TT (60.5 ps against 60 ps, on 3 of 13,063 clock pins) and
 on the missing E0 row of runs/signoff.csv, so r24 makes no release. No copy
 of the locked limits stood beside the clone, so the lock check did not apply
-in the make's sign-off runs, and the ``--release`` runs judged it.
+in the make's sign-off runs, and the ``--release`` runs judged it. Run e0-5 built E0 with commit 2603bc0 in the working
+build from e0-4's routed database, with a clock buffer beside the slow
+clock pins, and passed sign-off.
 
 Table 1. Runs.
 
@@ -271,4 +273,5 @@ b0-35       9765766   B0 sign-off         +12.6      0.0        +0.63     --    
 d1-9        9765766   D1 sign-off         +7.2       0.0        +0.84     --        --     --         55,764  run_r24
 c0-11       9765766   C0 sign-off         +11.3      0.0        +7.3      --        --     --         54,604  run_r24
 e0-4        9765766   E0 sign-off         +7.9       0.0        +8.0      --        0      9,500.8    54,707  e0_closure
+e0-5        2603bc0   E0 sign-off         +8.1       0.0        +8.0      --        0      9,501.3    54,712  e0_closure
 ==========  ========  ==================  =========  =========  ========  ========  =====  =========  ======  ===================
