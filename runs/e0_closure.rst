@@ -330,7 +330,8 @@ trunk skew at SS and FF                  14.3, 9.8 ps  14.3, 9.8 ps
 =======================================  ============  ============
 
 The floorplan check passed on the final database (``Placed cells 54712,
-SLVT 7690 (14.1%)``, ``check_floorplan: all targets met``). Run e0-5 ran
+SLVT 7690 (14.1%)``, ``check_floorplan: all targets met``). The SYN-flood
+run gave 127.5 mW and 1.81% of drop, as in run e0-4. Run e0-5 ran
 in the working build, not from a fresh clone, so it is not a release run.
 E0's own checks other than the floorplan, the trunk skew and the SYN-flood
 run were not run again on its database.
