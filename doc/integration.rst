@@ -411,11 +411,12 @@ their final databases. In the release run r17 both ran, B0's on the
 database of run b0-27. D1's views were first written by ``make views-d1``
 from the final database of run d1-3.
 
-The views that integration takes are those of release 1.4, which its release
-run r23 wrote for every level. A0's and B0's come from release 1.2's final
-databases (runs r18 and b0-29), D1's from run d1-8 and C0's from run c0-10.
-D1's final database of that run comes from its ECO round run again in the
-same clone, and its figures equal those of run d1-3 to the digits given.
+The views that integration takes are those of release 1.5, which its release
+run r25 wrote for every level. A0's and B0's come from release 1.2's final
+databases (runs r18 and b0-29), and D1's and C0's from release 1.4's (runs
+d1-8 and c0-10), since run r25 built those four databases again to the same
+files. E0's come from run e0-6, whose final database is recorded in
+runs/release_1.5_digests.txt.
 
 10 D1 derivative
 ================
@@ -758,23 +759,18 @@ One RTL change takes ``inst_ready`` off the clock-gate enables of the
 install queue, and every port keeps C0's cycle behaviour and its latency of
 18 cycles. E0's hand-off views name the cell ``iasi_scr``, so it takes the
 place of A0, B0 or C0 with no change to the parent's floorplan, pin map or
-power grid. The measured figures of this section come from the sign-off of
-run e0-4, the E0 of run r24. C0's figures are those of section 11
-(run c0-10). Run c0-11 of the same run signs C0 off again with the
-same setup, hold, bench power, static drop, cell count and insertion delay.
-
-E0 is not signed off. Sign-off of run e0-4 passes 27 checks, with setup
-+7.9 ps at SS and hold +8.0 ps at FF, and fails two. The clocks check finds
-3 of 13,063 clock pins above the 60 ps slew limit at TT, the worst
-at 60.5 ps (``u_intake/s1_ts[17]``), in both modes. The record check finds
-no recorded row of figures for E0. Run e0-5, which builds E0 again from
-e0-4's routed database with a clock buffer beside those pins, passes
-sign-off (setup +8.1 ps, hold +8.0 ps, clock-pin slew 47.4 ps at TT) and
-recorded E0's row, but it ran in a working build, not a release run.
-Release 1.5, which is to carry E0, is open. The other figures of this
-section are run e0-4's, and e0-5 repeats them to the digits given where
-it measured them again (insertion delay, bench power and drop, and the
-spare clusters).
+power grid. E0 is signed off in release 1.5, by run e0-6 of release run
+r25, with setup +8.1 ps at SS, hold +8.0 ps at FF and clock-pin slew
+47.4 ps at TT, and its views are those of run e0-6. The measured figures of
+this section come from the sign-off of run e0-4, the E0 of run r24, and
+run e0-6 repeats them to the digits given (insertion delay, bench and
+flood power, supply currents and drop, and the spare clusters), but for
+three figures that the clock buffer of E0's ECO rounds changed: setup
++8.1 ps where e0-4 had +7.9 ps, clock-pin slew 47.4 ps where e0-4 had
+60.5 ps, over the 60 ps limit, and 54,712 placed cells where e0-4 had
+54,707. C0's figures are those of section 11 (run c0-10). Runs c0-11 and
+c0-12 sign C0 off again with the same setup, hold, bench power, static
+drop, cell count and insertion delay.
 
 12.1 What the parent changes
 ----------------------------
@@ -927,5 +923,5 @@ spare cells                         1,568, none used                      1,568,
 The parent's flow must keep E0's tie cells, long-net drivers and 26 SRAM
 clock gates as they are, as for C0. E0's views share the cell name
 ``iasi_scr`` with A0's, B0's and C0's, because a parent holds one of them
-in the slot. The hand-off name check reads E0's views of run e0-4 beside
-D1's and finds no name in both.
+in the slot. The hand-off name check reads E0's views of runs e0-4 and
+e0-6 beside D1's and finds no name in both.

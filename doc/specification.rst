@@ -3298,8 +3298,12 @@ SS one shared ``BUFx12`` at their centre. Run e0-5, which builds E0 with
 the fix from run e0-4's routed database in the working build, buffered the
 15 pins in its first ECO round and passes sign-off with ``--record``:
 setup +8.1 ps, hold +8.0 ps and a clock-pin slew of 47.4 ps at TT, and
-runs/signoff.csv now holds E0's row. No fresh-clone build has run with
-the fix yet.
+runs/signoff.csv now holds E0's row. Run e0-6, E0's part of release run
+r25 on a fresh clone of commit 4b9d735, gave run e0-5's figures to the
+digits given, with 245 violations after its first ECO round and none after
+its second. Its sign-off passes with the record check judged against E0's
+row, and ``signoff run --release`` passes on its final database, so E0 is
+signed off in release 1.5.
 
 Table 51 gives the worst setup slack at SS of each family of Table 43 on
 the final databases with extracted parasitics, E0's at 769.2 ps and C0's at

@@ -15,7 +15,7 @@ working build, c0-4 to c0-6 in a clone that took c0-3's placed database.
 Runs rep-1 to rep-12 ran the tree stage again and again from one placed
 database to find why it did not repeat. Release runs r20 to r23 build C0
 from fresh clones as c0-7 to c0-10 (runs/run_r20.rst, runs/run_r22.rst
-and runs/release.rst), and c0-10 is the C0 of release 1.4.
+and runs/release_1.4.rst), and c0-10 is the C0 of release 1.4.
 
 1 Run c0-1: gates inside the register trees
 ===========================================

@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------
 .. e0_closure.rst
-.. Runs e0-0 to e0-5, E0 closure at 769.2 ps
+.. Runs e0-0 to e0-6, E0 closure at 769.2 ps
 .. ----------------------------------------------------------------------
 
 ==========================================
-Runs e0-0 to e0-5: E0 closure at 769.2 ps
+Runs e0-0 to e0-6: E0 closure at 769.2 ps
 ==========================================
 
 E0 is C0 closed again at 769.2 ps (Iasi-SCR block specification, section
@@ -12,8 +12,9 @@ E0 is C0 closed again at 769.2 ps (Iasi-SCR block specification, section
 pinned six threads, with E0's constraints in every stage. Run e0-0 timed
 C0's release databases at E0's clock (runs/e0_first_record.rst). Runs e0-1
 to e0-3 ran E0's own flow in the working build, run e0-4 is E0's part of
-run r24, ``make signoff`` on a fresh clone, and run e0-5 ran the fix of
-e0-4's one sign-off miss in the working build.
+run r24, ``make signoff`` on a fresh clone, run e0-5 ran the fix of
+e0-4's one sign-off miss in the working build, and run e0-6 is E0's part of
+release run r25, in which E0 is signed off.
 
 1 Run e0-0: C0 at 769.2 ps
 ==========================
@@ -336,7 +337,46 @@ in the working build, not from a fresh clone, so it is not a release run.
 E0's own checks other than the floorplan, the trunk skew and the SYN-flood
 run were not run again on its database.
 
-7 Before and after by family
+7 Run e0-6: release run r25
+===========================
+
+Run e0-6 is E0's part of release run r25, ``make signoff`` on a fresh
+clone of commit 4b9d735 (runs/release.rst). Its stages to global route
+gave run e0-2's figures (-46.5 ps and -356.4 ps of TNS at global route),
+and its first ECO round buffered the same 15 clock pins as run e0-5:
+
+.. code-block:: text
+
+   clock slew: 15 register clock pins of clknet_4_7__leaf_clk_tap_1 over 60.0 ps at SS, buffer clk_slew_1
+   ECO: 533 new, resized or moved cells; 530 changed nets and 527 new nets
+   [ERROR DRT-1231] Pin u_filter/g_entry\[47\].tuple\[94\]$_DFF_P_/D does not have access point
+   [ERROR DRT-1231] Pin u_filter/g_entry\[12\].tuple\[34\]$_DFF_P_/SI does not have access point
+   ECO: attempt 1 stopped on 2 pins without access; wires of 1765 nets around them and beside the changed cells destroyed
+   [ERROR DRT-1231] Pin u_filter/g_entry\[3\].tuple\[82\]$_DFF_P_/SE does not have access point
+   ECO: attempt 2 stopped on 1 pins without access; wires of 24 nets around them and beside the changed cells destroyed
+
+The third attempt ended with 245 violations, as in run e0-5, and the
+second round (32 cells) cleared them (0 violations, 68 nets rerouted).
+Sign-off passed with the record check judged against the row that run
+e0-5 wrote:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS iasi_scr_e0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal run e0-5's in Table 5 to the last digit given: setup
++8.1 ps at SS, hold +8.0 ps at FF, clock-pin slew 47.4 ps at TT, port
+registers 26.5 ps from the mean in both modes, 67.35 mW and 0.65% on the
+bench workload, 127.5 mW and 1.81% in the SYN flood, 54,712 placed cells,
+48.2% utilization, 14.1% SLVT cells, and trunk skew 14.3 ps at SS and
+9.8 ps at FF. Every own check passed with its failing case
+(runs/release.rst, section 4), and ``signoff run --release`` passed on its
+final database (section 6 there). runs/e0_paths_e0-6.rst gives its worst
+paths, the same setup path as run e0-4's with +8.1 ps, and
+runs/layout_e0-6.png its layout.
+
+8 Before and after by family
 ============================
 
 Table 6 gives each family's worst setup slack at SS in ps, from the
@@ -378,7 +418,7 @@ at ``u_meter/u_ram_rate0`` (+7.9 ps), the block's worst setup path in this
 count. SLVT cells are 14.06% of E0's 54,707 standard cells in the final
 database (C0: 11.64%).
 
-8 Not checked
+9 Not checked
 =============
 
 The logs of runs e0-1 to e0-3 were lost with the machine that ran them, so

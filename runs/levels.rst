@@ -293,64 +293,66 @@ external port budgets scaled to the same share of the cycle: 305 ps for the
 header and result ports and 388 ps for the install and completion ports. The
 ring clock, scan shift, uncertainties, corners, OCV, the IR limit and the
 110 mW power goal are C0's. Table 5 gives its targets and the figures of run
-e0-4, E0's part of run r24.
+e0-6, E0's part of release run r25.
 
 Table 5. E0 targets and results.
 
 ======================================================  ======================  ========================================  ========================
 Target                                                  Required                Measured                                  Run, commit
 ======================================================  ======================  ========================================  ========================
-power on the bench workload, TT                         at most 110 mW          67.35 mW (SRAM clock pins 4.37 mW,        e0-4 (r24), 9765766
+power on the bench workload, TT                         at most 110 mW          67.35 mW (SRAM clock pins 4.37 mW,        e0-6 (r25), 4b9d735
                                                                                 against C0's 4.30 mW)
-power and IR drop in a SYN flood                        -- (budgeted by the     127.5 mW (182 mA a rail, above the        e0-4 (r24), 9765766
+power and IR drop in a SYN flood                        -- (budgeted by the     127.5 mW (182 mA a rail, above the        e0-6 (r25), 4b9d735
                                                         parent)                 160 mA of the supply plan), IR drop
                                                                                 1.81%; sign-off's power and ir checks
                                                                                 pass
-die area                                                A0's                    39,858.0 um2                              e0-4 (r24), 9765766
-setup at SS, hold at FF                                 0 ps                    +7.9 ps, +8.0 ps in mode ``func``         e0-4 (r24), 9765766
-                                                                                (+224.3 ps, +8.0 ps in mode ``shift``)
+die area                                                A0's                    39,858.0 um2                              e0-6 (r25), 4b9d735
+setup at SS, hold at FF                                 0 ps                    +8.1 ps, +8.0 ps in mode ``func``         e0-6 (r25), 4b9d735
+                                                                                (+224.2 ps, +8.0 ps in mode ``shift``)
 setup at SS by path family, with the clock-gating       0 ps                    no endpoint below zero, worst the         e0-4 and c0-11 (r24),
 checks                                                                          window-end adds (+7.9 ps) and every gate  9765766
                                                                                 enable family at +62.4 ps or more (C0's
                                                                                 final database at 769.2 ps: 151
                                                                                 endpoints below zero, -52.8 ps)
-tap-to-tap skew of the trunk                            15 ps                   14.3 ps SS, 9.8 ps FF (final parasitics)  e0-4 (r24), 9765766
-port registers from the mean clock arrival              38.5 ps (5%)            26.5 ps in mode ``func`` (26.5 ps in      e0-4 (r24), 9765766
+tap-to-tap skew of the trunk                            15 ps                   14.3 ps SS, 9.8 ps FF (final parasitics)  e0-6 (r25), 4b9d735
+port registers from the mean clock arrival              38.5 ps (5%)            26.5 ps in mode ``func`` (26.5 ps in      e0-6 (r25), 4b9d735
                                                                                 mode ``shift``, whose window is 500 ps)
-clock-pin slew at TT                                    60 ps                   60.5 ps, 3 of 13,063 pins over the limit  e0-4 (r24), 9765766
-                                                                                (fails)
-static IR drop, bench workload                          2.0%                    0.65% (4.53 mV)                           e0-4 (r24), 9765766
-placed cells                                            about 55,000            54,707, of which 16 tie cells on the 607  e0-4 (r24), 9765766
+clock-pin slew at TT                                    60 ps                   47.4 ps (60.5 ps in run e0-4, before the  e0-6 (r25), 4b9d735
+                                                                                clock buffer of the ECO rounds)
+static IR drop, bench workload                          2.0%                    0.65% (4.53 mV)                           e0-6 (r25), 4b9d735
+placed cells                                            about 55,000            54,712, of which 16 tie cells on the 607  e0-6 (r25), 4b9d735
                                                                                 constant SRAM pins
-utilization, SLVT share, spares                         47% to 49%; at most     48.2%; 14.06% (7,690 cells); 2.06%, 23.5  e0-4 (r24), 9765766
+utilization, SLVT share, spares                         47% to 49%; at most     48.2%; 14.06% (7,690 cells); 2.06%, 23.5  e0-6 (r25), 4b9d735
                                                         35%; about 2%, 25 um    um
-header rate, install interval, latency at 769.2 ps      100%, at most           100%, 2.385 cycles, 18 cycles             e0-4 (r24), 9765766
+header rate, install interval, latency at 769.2 ps      100%, at most           100%, 2.385 cycles, 18 cycles             e0-6 (r25), 4b9d735
                                                         4 cycles, at most
                                                         25 cycles
-line and branch coverage, mutants caught                90%; 26 of 30, 14 of    99.4% and 98.8%; 100% of all and of       e0-4 (r24), 9765766
+line and branch coverage, mutants caught                90%; 26 of 30, 14 of    99.4% and 98.8%; 100% of all and of       e0-6 (r25), 4b9d735
                                                         20                      control
-RTL in lockstep with C0's                               every output equal in   12 bench runs equal at 769.2 ps; the      e0-4 (r24), 9765766
+RTL in lockstep with C0's                               every output equal in   12 bench runs equal at 769.2 ps; the      e0-6 (r25), 4b9d735
                                                         every cycle             failing case fails
-scan chains shift, four-state reset run                 pass                    17 chains, 13,055 flops pass; pass        e0-4 (r24), 9765766
-DRC, LVS, router violations                             pass, 0                 pass, 0                                   e0-4 (r24), 9765766
-sign-off                                                ``SIGNOFF PASS``,       ``SIGNOFF FAIL`` on the clock-pin slew    e0-4 (r24), 9765766
-                                                        ``--release``           (clocks check) and on the missing E0 row
-                                                                                of runs/signoff.csv (record check), 27
-                                                                                checks passed
+scan chains shift, four-state reset run                 pass                    17 chains, 13,055 flops pass; pass        e0-6 (r25), 4b9d735
+DRC, LVS, router violations                             pass, 0                 pass, 0                                   e0-6 (r25), 4b9d735
+sign-off                                                ``SIGNOFF PASS``,       ``SIGNOFF PASS`` (29 checks passed, the   e0-6 (r25), 4b9d735
+                                                        ``--release``           record among them) and ``--release``
+                                                                                passes
 ======================================================  ======================  ========================================  ========================
 
-In run r24 (part e0-4) E0 was not signed off. Its timing passes at 769.2 ps, where C0's own final
-database has 151 endpoints below zero, but the clock-pin slew misses its
-limit by 0.5 ps on three register clock pins of one clock net
-(``clknet_4_7__leaf_clk_tap_1``). The net's driver, the ``BUFx12``
-``clkbuf_4_7__f_clk_tap_1`` of tap 1's tree, stands about 30 um across and
-30 to 42 um below its 16 ``u_intake`` register loads, and 15 of those pins
-are above 60 ps at SS (64.9 ps worst). The record check fails because
-runs/signoff.csv has no E0 row, since no E0 database had passed to record
-one. runs/e0_closure.rst compares each path family with C0's at every stage,
-and runs/e0_paths_e0-4.rst gives the worst setup and hold paths. The results
-of ``make e0-against-a0`` in run r24 (drop-in abstract, SRAM clock arrivals
-against C0's and hand-off names) are not recorded here yet.
+E0 is signed off in release run r25 (part e0-6). Its timing passes at
+769.2 ps, where C0's own final database has 151 endpoints below zero. In run
+r24 (part e0-4) its sign-off had failed on the clock-pin slew, 0.5 ps over
+the limit on three register clock pins of one clock net
+(``clknet_4_7__leaf_clk_tap_1``), whose ``BUFx12`` stands about 30 um
+across and 30 to 42 um below its 16 ``u_intake`` register loads, and on its
+missing row in runs/signoff.csv. E0's ECO rounds now give the register pins
+of a clock net above 60 ps at SS one ``BUFx12`` at their centre
+(flow/e0_eco_clock.tcl). Run e0-5 in the working build and run e0-6 of the
+release run gave the same figures, and e0-5's ``--record`` run wrote E0's
+row. runs/e0_closure.rst compares each path family with C0's at every stage,
+and runs/e0_paths_e0-6.rst gives the worst setup and hold paths. The checks
+against the other levels (drop-in abstract against A0's, SRAM clock
+arrivals against C0's and hand-off names against D1's) pass in run r25
+(runs/release.rst, section 4).
 
 Closed for E0:
 
@@ -363,13 +365,15 @@ Closed for E0:
   every stage, whose tree stage puts the 300 registers of the meter loop on
   a clock root of their own beside tap 2 and hangs each register clock gate
   again beside the root buffer of its tree
-- setup and hold at 769.2 ps in both modes, every clock-gate enable and the
-  port registers (run e0-4)
+- setup and hold at 769.2 ps in both modes, every clock-gate enable, the
+  port registers and the clock-pin slew (runs e0-4 and e0-6)
+- sign-off, ``SIGNOFF PASS`` with ``--record`` (run e0-5) and in release
+  1.5 with ``--release`` (run e0-6)
 - its bench figures, coverage and mutants at 769.2 ps with the testbench
-  unchanged, DRC, LVS and routing (run e0-4)
+  unchanged, DRC, LVS and routing (runs e0-4 and e0-6)
 - the lockstep run against C0 with its failing case, scan shift, the
   four-state reset run, the floorplan targets, trunk skew with its failing
-  case, and the power and IR drop of a SYN flood (run e0-4)
+  case, and the power and IR drop of a SYN flood (runs e0-4 and e0-6)
 
 6 Open items
 ============
@@ -425,36 +429,51 @@ with its figure.
   because the logic outside the SRAMs draws 39 mW there. The power goal on
   the bench workload passes (66.6 mW), and the integration notes give both
   currents for the parent's budget. E0 draws 127.5 mW in the same flood at
-  769.2 ps, 182 mA a rail, with a static drop of 1.81% against 2.0% (run
-  e0-4).
+  769.2 ps, 182 mA a rail, with a static drop of 1.81% against 2.0% (runs
+  e0-4 and e0-6).
 - When the ECO rounds of two levels and a sign-off run met in ``make
   signoff``, the make needed more than a 48 GB machine has, and the kernel's
   out-of-memory handler ended an ECO round (D1's in runs r20 and r23, C0's
   in r22). The stage was run again from its saved inputs. Since release 1.4,
   the ECO rounds of D1, C0 and E0 take one lock (``flock build/eco.lock``)
-  and run one at a time. In run r24 the lock ran them in the order
-  D1, C0's first round, E0's first, C0's second and E0's second. The
-  detailed routes are not under the lock, and in run r24 those of A0, D1,
-  C0 and E0 at once left 3.0 GB of the 48 GB free. A 24 GB swap file was
-  added during the run, and swap use stayed under 5 MB until 20:10. Later,
+  and run one at a time. The detailed routes are not under the lock. In run
+  r24 those of A0, D1, C0 and E0 at once left 3.0 GB of the 48 GB free, and
+  in release run r25 0.7 GB as read every 30 seconds, with no swap in use
+  (runs/release.rst, section 1). Both runs had a 24 GB swap file. In r24,
   with work outside the make beside it, the swap filled and the
   out-of-memory handler ended the ``--release`` runs of C0 and E0, but no
-  process of the make (runs/run_r24.rst, section 1).
-- E0's clock-pin slew at TT is 60.5 ps against 60 ps on three register
-  clock pins of one ``u_intake`` clock net, so its sign-off fails (run e0-4,
-  section 5). The fix, flow/e0_eco_clock.tcl, gives the register pins of
-  each clock net that are above 60 ps at SS one ``BUFx12`` at their centre
-  in both ECO rounds. Run e0-5 ran it on e0-4's routed database in the
-  working build and passes sign-off (47.4 ps), and its ``--record`` run
-  wrote E0's row in runs/signoff.csv. No fresh-clone ``make signoff`` has
-  run with the fix.
-- Release 1.5 is open. It needs one ``make signoff`` run that passes every
-  level, E0 included.
+  process of the make (runs/run_r24.rst, section 1). Nothing in the make
+  bounds the detailed routes.
+- E0's first ECO round ends with router violations (250 in run e0-4, 245
+  in runs e0-5 and e0-6) after its detailed routing has stopped twice on
+  pins without access points (DRT-1231), and only the second round's
+  detailed routing, which starts from every marker in the block, clears
+  them. The ECO script checks that every net is routed, not that the router
+  ended clean, so a level whose last ECO round left violations would reach
+  sign-off with them, where the routing and DRC checks would fail it
+  (runs/e0_closure.rst, section 5.1).
 
 7 Releases
 ==========
 
-Release 1.4 is commit 95eef10, which adds runs/release.rst, the record of
+Release 1.5 is the commit that adds runs/release.rst, the record of run
+r25, and it is the latest release. It carries A0, B0, D1, C0 and E0, which
+are all signed off. Run r25 is ``make signoff`` at eight threads on a fresh
+clone of commit 4b9d735 in an empty build folder, with an empty home folder
+and a copy of the locked limits beside the clone, and took 4 hours 17
+minutes. It gave ``SIGNOFF PASS`` for ``iasi_scr``, ``iasi_scr_b0``,
+``iasi_scr_d1``, ``iasi_scr_c0`` and ``iasi_scr_e0``, each run judging the
+lock, and ``signoff run --release`` passes on each level's final database
+of that run. No step was ended or run again. The make ended with an error
+only on A0's placed-cell target, the project's own check, which stands in
+signoff/pending. A0's and B0's final databases are release 1.2's files and
+D1's and C0's release 1.4's (``make levels-unchanged``), and E0's figures
+equal those of run e0-5. runs/release_1.5_digests.txt holds the digests of
+E0's final database and layout. Between commit 4b9d735 and the release
+only documents, run records, the digests file and the layout picture
+changed.
+
+Release 1.4 is commit 95eef10, which adds runs/release_1.4.rst, the record of
 run r23. It carries A0, B0, D1 and C0, which are all signed off. Run r23 is
 ``make signoff`` at eight threads on a fresh clone of commit 7376a97 in an
 empty build folder, and took 157 minutes. It gave ``SIGNOFF PASS`` for
@@ -471,7 +490,7 @@ those of every earlier D1 run. A0's and B0's final databases are release
 1.2's files (``make levels-unchanged``). C0's figures in the release run are
 setup +11.3 ps at SS, hold +7.3 ps at FF, 66.6 mW on the bench workload, IR
 drop 0.59% and 54,604 placed cells, and its own checks pass
-(runs/release.rst, runs/c0_closure.rst). The project's own floorplan check
+(runs/release_1.4.rst, runs/c0_closure.rst). The project's own floorplan check
 fails on A0's placed-cell target, which stands in signoff/pending.
 
 After the release, main adds the lock that runs the ECO rounds one at a
@@ -484,12 +503,13 @@ Run r24 (runs/run_r24.rst) is ``make signoff`` on a fresh clone of commit
 1.5, and the first full run with the lock. It gave ``SIGNOFF PASS`` for
 ``iasi_scr``, ``iasi_scr_b0``, ``iasi_scr_d1`` and ``iasi_scr_c0`` again,
 with C0's figures equal to release 1.4's, and ``signoff run --release``
-passes on A0's, B0's and D1's final databases of that run. C0's and E0's
-``--release`` results are not recorded yet. No copy of the locked limits
+passes on A0's, B0's, D1's and C0's final databases of that run. E0's
+``--release`` run was ended by the out-of-memory handler and not started
+again, since its sign-off had failed. No copy of the locked limits
 stood beside the clone, so the lock check did not apply in the make's
 sign-off runs, and the ``--release`` runs judged it. E0's sign-off failed on
-the clock-pin slew and on its missing record row (section 5), so release 1.4
-stays the latest release and release 1.5 is open.
+the clock-pin slew and on its missing record row (section 5), so it made
+no release.
 
 Release 1.3 (commit c68e426, run r19, runs/release_1.3.rst) carried A0, B0
 and D1, and release 1.2 (commit 3654f72, run r18, runs/release_1.2.rst) A0

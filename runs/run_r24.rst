@@ -13,7 +13,7 @@ started at 16:36 and meant as the run of release 1.5. It built A0 and B0,
 and beside them D1, C0 and E0, each at its pinned six threads. Its parts
 are b0-35 (B0), d1-9 (D1), c0-11 (C0) and e0-4 (E0). A0, B0, D1 and C0
 passed sign-off again, with the databases of release 1.4. E0 failed
-(section 4), so release 1.5 was not made and release 1.4 (runs/release.rst)
+(section 4), so release 1.5 was not made and release 1.4 (runs/release_1.4.rst)
 stays the latest release.
 
 The make's own sign-off runs found no copy of the locked limits beside the

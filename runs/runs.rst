@@ -127,7 +127,7 @@ cut short (runs/run_r22.rst). Run r23 (``*``) is ``make signoff`` on a
 fresh clone of commit 7376a97, the run of release 1.4; b0-34, d1-8 and
 c0-10 are its parts, and d1-8's stages from the ECO round on were run
 again in the same clone after the out-of-memory handler ended its ECO
-round (runs/release.rst). The records of runs r14 and r15 are the
+round (runs/release_1.4.rst). The records of runs r14 and r15 are the
 versions of runs/release.rst in commit 2f34742 (``release@2f34742``).
 Runs rep-13 (A0) and rep-14 (C0) ran the tree stage of commit ba70c4f,
 whose cell report counts hold buffers inside modules, on run r23's placed
@@ -136,7 +136,7 @@ databases; both gave r23's tree-stage databases bit for bit
 stage twice a level (A0, D1, C0) from run r23's scan-chain databases, and
 each gave r23's placed database bit for bit.
 
-Runs e0-0 to e0-4 belong to E0 (runs/e0_closure.rst). Run e0-0 (``*``) timed
+Runs e0-0 to e0-6 belong to E0 (runs/e0_closure.rst). Run e0-0 (``*``) timed
 C0's placed, tree-stage and global-route databases of run c0-10 (commit
 7376a97) at 769.2 ps with E0's functional constraints, from the working tree
 after commit c73bcce, in which E0's constraints and level file were not yet
@@ -158,7 +158,11 @@ on the missing E0 row of runs/signoff.csv, so r24 makes no release. No copy
 of the locked limits stood beside the clone, so the lock check did not apply
 in the make's sign-off runs, and the ``--release`` runs judged it. Run e0-5 built E0 with commit 2603bc0 in the working
 build from e0-4's routed database, with a clock buffer beside the slow
-clock pins, and passed sign-off.
+clock pins, and passed sign-off. Run r25 (``*``) is ``make signoff`` on a fresh clone of
+commit 4b9d735 in an empty build folder, with an empty home folder, the run
+of release 1.5 (runs/release.rst). b0-36, d1-10, c0-12 and e0-6 are its
+parts. Every level passed sign-off in the make and under ``--release``,
+each make sign-off run judging the lock, and e0-6 gave e0-5's figures.
 
 Table 1. Runs.
 
@@ -252,10 +256,10 @@ r22         b2d1195*  sign-off            +12.6      0.0        +0.45     0     
 b0-33       b2d1195*  B0 sign-off         +12.6      0.0        +0.63     --        --     --         --      run_r22
 d1-7        b2d1195   D1 sign-off         +7.2       0.0        +0.84     0         0      --         55,764  run_r22
 c0-9        b2d1195*  C0 sign-off         +11.3      0.0        +7.3      0         0      9,451.2    54,604  run_r22
-r23         7376a97*  sign-off            +12.6      0.0        +0.45     0         0      9,486.6    55,328  release
-b0-34       7376a97   B0 sign-off         +12.6      0.0        +0.63     --        0      --         --      release
-d1-8        7376a97*  D1 sign-off         +7.2       0.0        +0.84     0         0      --         55,764  release
-c0-10       7376a97   C0 sign-off         +11.3      0.0        +7.3      0         0      9,451.2    54,604  release
+r23         7376a97*  sign-off            +12.6      0.0        +0.45     0         0      9,486.6    55,328  release_1.4
+b0-34       7376a97   B0 sign-off         +12.6      0.0        +0.63     --        0      --         --      release_1.4
+d1-8        7376a97*  D1 sign-off         +7.2       0.0        +0.84     0         0      --         55,764  release_1.4
+c0-10       7376a97   C0 sign-off         +11.3      0.0        +7.3      0         0      9,451.2    54,604  release_1.4
 rep-13      ba70c4f   A0 clock tree       --         --         --        --        --     --         --      c0_closure
 rep-14      ba70c4f   C0 clock tree       --         --         --        --        --     --         --      c0_closure
 rep-15      2603e99   A0 placement        --         --         --        --        --     --         --      c0_closure
@@ -274,4 +278,9 @@ d1-9        9765766   D1 sign-off         +7.2       0.0        +0.84     --    
 c0-11       9765766   C0 sign-off         +11.3      0.0        +7.3      --        --     --         54,604  run_r24
 e0-4        9765766   E0 sign-off         +7.9       0.0        +8.0      --        0      9,500.8    54,707  e0_closure
 e0-5        2603bc0   E0 sign-off         +8.1       0.0        +8.0      --        0      9,501.3    54,712  e0_closure
+r25         4b9d735*  sign-off            +12.6      0.0        +0.45     --        0      9,486.6    55,328  release
+b0-36       4b9d735   B0 sign-off         +12.6      0.0        +0.63     --        0      --         --      release
+d1-10       4b9d735   D1 sign-off         +7.2       0.0        +0.84     --        0      --         55,764  release
+c0-12       4b9d735   C0 sign-off         +11.3      0.0        +7.3      --        0      9,451.2    54,604  release
+e0-6        4b9d735   E0 sign-off         +8.1       0.0        +8.0      --        0      9,501.3    54,712  release
 ==========  ========  ==================  =========  =========  ========  ========  =====  =========  ======  ===================
