@@ -546,13 +546,14 @@ compare-layers-bad:
 	echo "compare_layers failed on the moved cells, on the missing layout and on an M1 shape on a net of B0's exception list, and passed the added wire, as expected"
 
 # Final databases and layouts against the release that last built them:
-# A0 and B0 against release 1.2, D1 and C0 against release 1.4. Databases
-# are compared by SHA-256 and layouts by a digest without their timestamps
-# (scripts/gds_digest.py). Every comparison runs, and a missing database,
-# layout or digest line fails. D1 and C0 must be finished first, so make
-# signoff runs this after their parts.
+# A0 and B0 against release 1.2, D1 and C0 against release 1.4, E0 against
+# release 1.5. Databases are compared by SHA-256 and layouts by a digest
+# without their timestamps (scripts/gds_digest.py). Every comparison runs,
+# and a missing database, layout or digest line fails. D1, C0 and E0 must
+# be finished first, so make signoff runs this after their parts.
 RELEASE_1.2_DIGESTS := runs/release_1.2_digests.txt
 RELEASE_1.4_DIGESTS := runs/release_1.4_digests.txt
+RELEASE_1.5_DIGESTS := runs/release_1.5_digests.txt
 LEVELS_BAD          ?= $(FLOW)/bad
 
 # Folders $(2) against digests file $(1), setting status on a failure
@@ -568,6 +569,8 @@ levels-unchanged:
 	  $(call levels_layouts,$(RELEASE_1.2_DIGESTS),$(FLOW) $(B0)); \
 	  $(call levels_databases,$(RELEASE_1.4_DIGESTS),$(D1) $(C0)); \
 	  $(call levels_layouts,$(RELEASE_1.4_DIGESTS),$(D1) $(C0)); \
+	  $(call levels_databases,$(RELEASE_1.5_DIGESTS),$(E0)); \
+	  $(call levels_layouts,$(RELEASE_1.5_DIGESTS),$(E0)); \
 	  exit $$status ) 2>&1 | tee $(LOGS)/levels_unchanged.log
 
 # A layout with one cell moved (compare-layers-bad's copy when it is
