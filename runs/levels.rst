@@ -456,8 +456,8 @@ with its figure.
 7 Releases
 ==========
 
-Release 1.5 is the commit that adds runs/release.rst, the record of run
-r25, and it is the latest release. It carries A0, B0, D1, C0 and E0, which
+Release 1.5 is commit fbcb0af, which adds runs/release.rst, the record of
+run r25, and it is the latest release. It carries A0, B0, D1, C0 and E0, which
 are all signed off. Run r25 is ``make signoff`` at eight threads on a fresh
 clone of commit 4b9d735 in an empty build folder, with an empty home folder
 and a copy of the locked limits beside the clone, and took 4 hours 17
@@ -643,8 +643,8 @@ make targets follow.
 
 ``make levels-unchanged``, ``make levels-unchanged-bad``
    A0's and B0's final databases and layouts compared with release 1.2's,
-   and D1's and C0's with release 1.4's (runs/release_1.4_digests.txt), and
-   the failing cases of a moved cell, a changed digest and a missing
+   D1's and C0's with release 1.4's (runs/release_1.4_digests.txt) and E0's
+   with release 1.5's (runs/release_1.5_digests.txt), and the failing cases of a moved cell, a changed digest and a missing
    database.
 
 ``make d1-power-sources``, ``make d1-pin-map RUN=...``, ``make d1-spare-map RUN=...``, ``make d1-image``

@@ -236,7 +236,10 @@ ports. D1's views name the cell ``iasi_scr_d1``. C0's and E0's name it
 are timed at 769.2 ps. The Iasi-SCR integration notes give C0's and E0's
 sections with the supply currents of the bench workload and the SYN flood.
 runs/release_1.5_digests.txt holds the SHA-256 of E0's final database and
-the digest of its layout from this run (``make levels-record``).
+the digest of its layout from this run (``make levels-record``). After the release,
+``make levels-unchanged`` compares E0's final database and layout with
+them too; in run r25's clone it gave ``build/e0/final.odb: OK`` and
+``GDS DIGEST MATCH: 1 layouts as in runs/release_1.5_digests.txt``.
 
 8 Not done
 ==========

@@ -66,7 +66,7 @@ Each level is flat, and D1, C0 and E0 are separate cells rather than partitions 
 
 ## 4 Release
 
-Release 1.5 is the commit that adds its record, runs/release.rst, and it is the latest release. Its run r25 is `make signoff` on a fresh clone of commit 4b9d735 in an empty build folder and gave `SIGNOFF PASS` for `iasi_scr`, `iasi_scr_b0`, `iasi_scr_d1`, `iasi_scr_c0` and `iasi_scr_e0`, and `signoff run --release` passes on each level's final database of that run. A0's and B0's final databases are release 1.2's files and D1's and C0's release 1.4's (`make levels-unchanged`). Release 1.4 (commit 95eef10, runs/release_1.4.rst) carried A0, B0, D1 and C0, and the earlier releases are listed in runs/levels.rst, section 7.
+Release 1.5 is commit fbcb0af, which adds its record, runs/release.rst, and it is the latest release. Its run r25 is `make signoff` on a fresh clone of commit 4b9d735 in an empty build folder and gave `SIGNOFF PASS` for `iasi_scr`, `iasi_scr_b0`, `iasi_scr_d1`, `iasi_scr_c0` and `iasi_scr_e0`, and `signoff run --release` passes on each level's final database of that run. A0's and B0's final databases are release 1.2's files and D1's and C0's release 1.4's (`make levels-unchanged`). Release 1.4 (commit 95eef10, runs/release_1.4.rst) carried A0, B0, D1 and C0, and the earlier releases are listed in runs/levels.rst, section 7.
 
 Each level's hand-off views are the GDS, LEF, netlist, SPEF of the slow and fast corners, the SDC of modes `func` and `shift` and one Liberty view a corner. The Iasi-SCR integration notes (doc/integration.rst) say what the parent does with each.
 
@@ -83,6 +83,6 @@ The project needs the `signoff` command installed on the machine, with OpenROAD,
 | `make d1-place`, `make d1-final`, `make views-d1`, `make signoff-d1-all` | D1 in build/d1 to a stage, its views, and its sign-off with its own checks |
 | `make c0-place`, `make c0-final`, `make views-c0`, `make signoff-c0-all`, `make c0-flood` | C0 in build/c0 to a stage, its views, its sign-off with its own checks, and the SYN-flood power and IR run |
 | `make e0-place`, `make e0-final`, `make views-e0`, `make signoff-e0-all`, `make e0-flood`, `make e0-families` | E0 in build/e0 to a stage, its views, its sign-off with its own checks, the SYN-flood power and IR run at 769.2 ps, and the failing endpoints by path family |
-| `make levels-unchanged`, `make compare-layers`, `make handoff-names` | checks across levels: A0's and B0's databases against release 1.2's and D1's and C0's against release 1.4's, the layer comparison of A0 and B0, and distinct hand-off names |
+| `make levels-unchanged`, `make compare-layers`, `make handoff-names` | checks across levels: A0's and B0's databases against release 1.2's, D1's and C0's against release 1.4's and E0's against release 1.5's, the layer comparison of A0 and B0, and distinct hand-off names |
 
 `THREADS` (default 8) pins the thread count of A0's and B0's tools, and D1's, C0's and E0's stages run at six threads whatever it is. runs/levels.rst, section 8, lists every target.
