@@ -16,7 +16,7 @@ OPENROAD = openroad -no_init -threads $(THREADS) -exit
 
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
-.PHONY: all synth floorplan scan taps pdn spares place_global scan_chains place cts route_global route eco final views views-b0 views-d1 handoff-names handoff-names-bad signoff compare-layers compare-layers-record compare-layers-bad spare-map spare-map-bad pin-map \
+.PHONY: all synth floorplan scan taps pdn spares place_global scan_chains place cts route_global route eco final views views-b0 views-d1 handoff-names handoff-names-bad signoff compare-layers compare-layers-record compare-layers-bad spare-map spare-map-bad pin-map trunk-taps \
         ci-flow image power-sources power-sources-check power-sources-check-bad budget-reports check-floorplan-spares-bad check-floorplan-utilization-bad scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad check-constraints check-constraints-bad check-floorplan check-floorplan-bad early clean-flow FORCE
 
 all: place
@@ -645,6 +645,17 @@ pin-map:
 	PIN_DB=$(FLOW)/final.odb PIN_RUN=$(RUN) PIN_TABLE=doc/pin_map.inc PIN_SUPPLY=doc/supply_pins.inc \
 	    $(OPENROAD) scripts/pin_map.tcl > $(LOGS)/pin_map.log 2>&1 || { tail -20 $(LOGS)/pin_map.log; exit 1; }
 	tail -1 $(LOGS)/pin_map.log
+
+# Table of the clock trunk's taps in the specification, section 16.1, from
+# A0's floorplan database of run RUN (or the database that TAP_DB names)
+TAP_DB ?= $(FLOW)/2_floorplan.odb
+
+trunk-taps:
+	$(if $(RUN),,$(error RUN must name the run that made $(TAP_DB)))
+	mkdir -p $(LOGS)
+	TAP_DB=$(TAP_DB) TAP_RUN=$(RUN) TAP_TABLE=doc/trunk_taps.inc \
+	    $(OPENROAD) scripts/trunk_taps.tcl > $(LOGS)/trunk_taps.log 2>&1 || { tail -20 $(LOGS)/trunk_taps.log; exit 1; }
+	tail -1 $(LOGS)/trunk_taps.log
 
 # D1's pin, supply-pin and spare tables of the integration notes and its
 # spare picture, from D1's final database of run RUN
