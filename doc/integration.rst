@@ -154,8 +154,8 @@ The block's share follows from its register files, which draw about 21 times
 the block's mean current density. Sign-off's IR analysis of run r13
 measured 11.9 mV (1.69%) on VDD and 11.7 mV (1.67%) on VSS, worst at the
 context register files (Iasi-SCR block specification, section 15.5). The block's sign-off feeds the IR analysis at the M8
-crossings, with a crossing every 10.8 um along each M7 strap, seven on each
-strap and 553 a net. Since the block's position on the parent grid is not
+crossings, with a crossing every 10.8 um along each M7 strap, eight on each
+of the 80 straps and 640 a net. Since the block's position on the parent grid is not
 known yet, each net is fed at the alignment least favourable to it. The
 first crossing lies 10.8 um from the south end of every VDD strap and
 10.8 um from the north end of every VSS strap, which leaves each net the
@@ -203,10 +203,12 @@ with the clock running. The two resets are independent, and either can be
 asserted alone while the other domain runs.
 
 After a core reset the block clears its meter state in a 128-cycle sweep
-before the core leaves reset, about 132 ``clk`` cycles after ``rst_n`` rises.
-No port accepts a transfer while the logic behind it is in reset. Until then
-headers give no result, ``res_valid`` and ``inst_valid`` stay low,
-completions are ignored, and ring accesses to the block return busy. A read
+before the core leaves reset. The internal core reset releases at the 132nd
+``clk`` edge after ``rst_n`` rises, and the first header processed is the one
+sampled at the 133rd. No port accepts a transfer while the logic behind it is
+in reset. Until then headers give no result, ``res_valid`` and ``inst_valid``
+stay low, completions are ignored, and ring reads and writes at the block
+return busy. A read
 of ``ID`` over the ring that returns done shows that the core is out of
 reset. Table 7 lists what the parent must do after a core reset.
 
@@ -892,7 +894,8 @@ The tables and the figure are generated from E0's final database by
 ------------------------
 
 Table 31 lists what a parent sees differently in E0. The C0 entries are
-those of run c0-10, and the E0 entries those of run e0-4.
+those of run c0-10, and the E0 entries those of run e0-4 unless an entry
+names another run.
 
 Table 31. E0 against C0.
 
@@ -913,8 +916,7 @@ power on the bench workload, TT     66.6 mW, 95 mA a rail                 67.35 
 power in the SYN flood, TT          121.4 mW, 173 mA a rail               127.5 mW, 182 mA a rail
 static drop, bench workload         0.59%                                 0.65%
 static drop, SYN flood              1.70%                                 1.81%
-sign-off                            passed                                not passed (clock pin slew
-                                                                          60.5 ps at TT)
+sign-off                            passed                                passed (run e0-6)
 cell name                           ``iasi_scr``                          ``iasi_scr``
 base layers                         C0's own                              E0's own
 spare cells                         1,568, none used                      1,568, none used

@@ -113,6 +113,7 @@ upstream depth, from the flow lookup to ``hdr_*``      at most 24 cycles
 ``ADMIT_GUARD``                                        above the longest completion latency (4,095 at reset)
 keys and rates                                         written for every VIP before ``CONTROL.enable``
 key change                                             at least once every 2^14 slots (78.2 hours)
+``ts_ns`` of each valid header                         not below that of the previous valid header, modulo 2^48
 =====================================================  ===============================================
 
 3 Register ring
@@ -142,7 +143,7 @@ that no node executes returns with the status that it was sent with.
 
 The executing node writes the status into word 0 and, for a read, the register
 data into words 2 and 3. A command other than 1 (read) or 2 (write) returns
-``error``.
+``error``, also while the core is in reset.
 
 3.3 Status, busy and retry
 --------------------------
@@ -157,10 +158,12 @@ Code    Status   Returned when
 0       none     never written by the node (the frame was not executed)
 1       done     the write has taken effect, or the read data are in words 2 and 3
 2       busy     the core did not acknowledge in time to write the status, the previous
-                 handshake had not returned to idle, the core is in reset, or a key commit
-                 falls inside the epoch window (section 4)
-3       error    unknown command, read of a write-only register or an unused address,
-                 write to a read-only register
+                 handshake had not returned to idle, a frame whose word 0 arrives fewer than
+                 16 ``ring_clk`` cycles after word 0 of the previous frame that this node
+                 passed to the core, a read or write while the core is in reset, or a key
+                 commit falls inside the epoch window (section 4)
+3       error    unknown command, read of a write-only register, read or write of an unused
+                 address, write to a read-only register
 ======  =======  ==================================================================================
 
 The host retries every busy access with the same frame. Every register write
@@ -193,12 +196,14 @@ counters                        0x0020-0x002A  done         error        none (3
 ``KEY_COMMIT``                  0x0100-0x02FF  error        done, busy   writes the staged key into the idle epoch of the VIP
                                                             in window
 ``RATE``                        0x1000-0x11FF  error        done         enters the rate buffer (section 6, rate write)
-other                           --             error        --           --
+other                           --             error        error        none
 ==============================  =============  ===========  ===========  =============================================================
 
 Every access in Table 4 also returns busy under the conditions of Table 3.
-After ``CONTROL.enable`` is written from 0 to 1, validated new flows are
-punted for ``ADMIT_GUARD`` cycles. After ``CONTROL.epoch`` changes, the epoch
+Writing ``CONTROL.enable`` from 0 to 1 starts the admission guard, which runs
+for ``ADMIT_GUARD`` cycles from the edge at which the core executes the write
+and punts every validated new flow decided (cycle 16) while it runs. The guard
+runs on while the block is disabled. After ``CONTROL.epoch`` changes, the epoch
 window lasts until the slot of the latest header is at least the slot at the
 switch plus 2, which is between one and two slots (17.2 to 34.4 s). SYNs use
 ``CONTROL.epoch``, while ACKs use the epoch written in their cookie. Keys and
@@ -225,13 +230,15 @@ Table 5. Ports during and after a core reset.
 ==============  ===============================================  ==========================================================
 Port            While the internal core reset is held            After it ends
 ==============  ===============================================  ==========================================================
-``hdr_*``       headers give no result                           a header sampled in the first cycle is processed normally
+``hdr_*``       headers give no result                           the first header processed is the one sampled at the
+                                                                 133rd ``clk`` edge after ``rst_n`` rises
 ``res_*``       ``res_valid`` low, headers in flight are lost    results 18 cycles after each header
 ``inst_*``      ``inst_valid`` low, queued records are lost      records of new flows only
 ``cmpl_*``      completions ignored                              completions for records sent before the reset find
                                                                  invalid entries and are ignored and counted
-ring            accesses to this node return busy, other         accesses served, configuration at its reset values
-                frames pass with their 16-cycle latency
+ring            reads and writes at this node return busy, an    accesses served, configuration at its reset values
+                unknown command returns error, other frames
+                pass with their 16-cycle latency
 ==============  ===============================================  ==========================================================
 
 The end of the sweep can be seen on the ring, where a read of ``ID`` returns
@@ -346,8 +353,10 @@ Table 7. Requests that meet on one resource.
        filter before the free and gets ``ACK_DUPLICATE``, because the free
        follows the completion by the upstream depth (24) plus 16 cycles.
    * - A ring access during a core reset
-     - Returns busy. Frames for other nodes pass unchanged. As for any busy
-       write, a write may still take effect after the reset has ended.
+     - While the core is in reset every read and write returns busy. A frame
+       with an unknown command returns error. Frames for other nodes pass
+       unchanged. As for any busy write, a write may still take effect after
+       the reset has ended.
    * - A key commit right after an epoch switch
      - Returns busy until the slot of the latest header is at least the slot at
        the switch plus 2, so the keys of cookies issued before the switch stay
@@ -357,7 +366,9 @@ Table 7. Requests that meet on one resource.
        ``enable`` and ``epoch``, the later ones the new values. Each header
        takes them once, in cycle 1.
    * - ``CONTROL.enable`` written from 0 to 1 while ACKs are in flight
-     - Validated new flows get ``ACK_PUNTED`` for ``ADMIT_GUARD`` cycles.
+     - The admission guard runs for ``ADMIT_GUARD`` cycles from the edge at
+       which the core executes the write, and every validated new flow
+       decided (cycle 16) while it runs gets ``ACK_PUNTED``.
    * - ``inst_ready`` held low for a long time
      - Records wait in the queue, and ``inst_valid`` stays high with the oldest
        record. Entries stay valid until their completions, so the filter fills

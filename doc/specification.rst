@@ -185,7 +185,8 @@ An ``ACK_INSTALLED`` result queues one install record. Records leave on
 ``inst_*`` in the order of their results. A record is transferred at every edge
 where ``inst_valid`` and ``inst_ready`` are both high. ``inst_valid`` is
 never withdrawn, and ``inst_data`` is stable, until the transfer. Records
-may be transferred at consecutive edges. With ``inst_ready`` high and the queue
+may be transferred at consecutive edges. With ``inst_ready`` high, a backlog
+leaves one record a cycle. With ``inst_ready`` high and the queue
 empty, a record's ``inst_valid`` rises at most four cycles after its result's
 ``res_valid``.
 
@@ -345,13 +346,13 @@ holds a valid flag, a 48-bit TAT in ns and a 14-bit refusal count.
 For a SYN at ``t = ts_ns``, let ``d = (TAT - t) mod 2^48``, ``i = 64 I`` and
 ``tau = 64 T``.
 
-==============================================  =========  ================================
+==============================================  =========  ======================================
 Condition                                       Decision   New state
-==============================================  =========  ================================
-valid flag clear, or ``d > tau + i`` (stale)    conform    TAT = t + i, valid
-``d <= tau``                                    conform    TAT = TAT + i
+==============================================  =========  ======================================
+valid flag clear, or ``d > tau + i`` (stale)    conform    TAT = t + i, valid, refusals unchanged
+``d <= tau``                                    conform    TAT = TAT + i, refusals unchanged
 ``tau < d <= tau + i``                          refuse     TAT unchanged, refusals + 1
-==============================================  =========  ================================
+==============================================  =========  ======================================
 
 All additions are modulo 2^48, and the refusal count saturates at 16383. A TAT
 behind ``t`` gives a large ``d`` and is treated as stale, which gives the same
@@ -434,11 +435,13 @@ entry whose free-pending flag is set is ignored and counted.
 8.5 Admission guard
 -------------------
 
-After the block is enabled (``CONTROL.enable`` written from 0 to 1) validated
-ACKs are punted for ``ADMIT_GUARD`` cycles. Writing 1 while ``enable`` is
-already 1 does not restart the guard. While the block is disabled the filter
+Writing ``CONTROL.enable`` from 0 to 1 starts the admission guard. The guard
+runs for ``ADMIT_GUARD`` cycles from the edge at which the core executes the
+write, and punts every validated new flow decided (cycle 16) while it runs.
+Writing 1 while ``enable`` is already 1 does not restart the guard. The guard
+runs on while the block is disabled. While the block is disabled the filter
 still accepts completions and frees entries, and the queue still sends its
-records. Its reset value, 4,095 cycles, is
+records. The reset value of ``ADMIT_GUARD``, 4,095 cycles, is
 more than the flow table's longest completion latency, so a completion issued
 before a core reset finds no entry that a new flow could have taken.
 
@@ -497,14 +500,16 @@ over a four-phase request and acknowledge handshake with two-flop
 synchronizers on both sides. Each side waits for the other to return to idle
 before it starts a new request. An access that has not been acknowledged in
 time to write its status returns ``busy``, and so does an access that arrives
-while the previous handshake has not returned to idle, or while the previous
-frame that this node executed is still inside it. Frames for one node are
+while the previous handshake has not returned to idle, or whose word 0
+arrives fewer than 16 ``ring_clk`` cycles after word 0 of the previous frame
+that this node passed to the core. Frames for one node are
 therefore sent at least 16 ``ring_clk`` cycles apart. A busy write may still
 take effect later. Every register write is idempotent, so the host retries
 each busy access. A read of a write-only register or of an unused address, and
 a write to a read-only register or to an unused address, return ``error``.
-While the core is in reset, every access returns ``busy``, because the core
-does not answer. Unused register bits read 0 and ignore writes.
+While the core is in reset every read and write returns ``busy``, because the
+core does not answer. A frame with an unknown command returns ``error``.
+Unused register bits read 0 and ignore writes.
 
 11 Registers
 ============
@@ -598,9 +603,10 @@ A core reset alone (``rst_n`` low, ``ring_rst_n`` high) flushes the pipeline,
 clears the filter, the install queue, the counters and the configuration,
 and then runs the 128-cycle meter sweep. The internal core reset is held until
 the sweep ends. While it is held, headers give no result, ``inst_valid`` is
-low, completions are ignored, and ring accesses to core registers return
-busy. The first header sampled in the first cycle after the sweep is
-processed normally. The ring node keeps running and forwarding. A rate write
+low, completions are ignored, and ring reads and writes of core registers
+return busy. The internal core reset releases at the 132nd ``clk`` edge after
+``rst_n`` rises, and the first header processed is the one sampled at the
+133rd. The ring node keeps running and forwarding. A rate write
 waiting in the meter's buffer is lost, and the key staging registers keep
 their contents. Completions during the reset are not counted. A ring write
 that was started during the reset may take effect after it, because its
@@ -981,26 +987,15 @@ to the middle of the core's height, where an equal-depth binary trunk on M6
 runs along the length. The trunk splits three times, into two, four and then
 eight branches, and every tap is reached through the same buffers and the
 same length of wire. The taps are at the centres of eight equal sections of
-the core, 52.4 um apart. The tree builder makes the tree below each tap for
+the die length, 54.6 um apart. The tree builder makes the tree below each tap for
 the registers of its section. The clock gates of a section hang on a gate
 feed, a second buffer beside the tap that level 3 drives, and the gated
-trees are built below the gates. Clock buffers are LVT. Table 20 gives the
-tap positions for the core of Table 12.
+trees are built below the gates. Clock buffers are LVT. A register, gate
+or macro belongs to the section that holds its clock pin. Table 20 gives
+the tap positions and the macros of each section for the die of Table 12,
+in die coordinates.
 
-Table 20. Trunk taps.
-
-===  ========  ==============================================
-Tap  x (um)    Macros in the section
-===  ========  ==============================================
-0    28.4      key macros, rate macros, meter-state macro 0
-1    80.8      key macros, meter-state macros 1 and 2
-2    133.2     key macros, meter-state macro 3
-3    185.6     key macros up to x = 170
-4    238.0     none
-5    290.4     context macros 0 and 1
-6    342.8     context macro 2, install-queue macros 0 and 1
-7    395.2     install-queue macro 2
-===  ========  ==============================================
+.. include:: trunk_taps.inc
 
 The skew from tap to tap must not exceed 15 ps at either corner. The header
 port registers lie under taps 0 to 2 and those of the result and install

@@ -51,7 +51,7 @@ Target                                      Required                Measured    
 ==========================================  ======================  ========================================  ========================
 header rate                                 100%                    100%                                      r15, 6e0f22e (bench
                                                                                                               workload)
-install interval                            at most 4 cycles        2.385 cycles                              r15, 6e0f22e
+mean install interval, bench workload       at most 4 cycles        2.385 cycles                              r15, 6e0f22e
 header to result latency                    at most 25 cycles       18 cycles                                 r15, 6e0f22e
 line and branch coverage                    90%                     99.4% and 98.7%                           r15, 6e0f22e
 mutants caught, all and control             26 of 30, 14 of 20      30 of 30, 20 of 20                        r15, 6e0f22e
@@ -324,7 +324,7 @@ placed cells                                            about 55,000            
                                                                                 constant SRAM pins
 utilization, SLVT share, spares                         47% to 49%; at most     48.2%; 14.06% (7,690 cells); 2.06%, 23.5  e0-6 (r25), 4b9d735
                                                         35%; about 2%, 25 um    um
-header rate, install interval, latency at 769.2 ps      100%, at most           100%, 2.385 cycles, 18 cycles             e0-6 (r25), 4b9d735
+header rate, mean install interval, latency (769.2 ps)  100%, at most           100%, 2.385 cycles, 18 cycles             e0-6 (r25), 4b9d735
                                                         4 cycles, at most
                                                         25 cycles
 line and branch coverage, mutants caught                90%; 26 of 30, 14 of    99.4% and 98.8%; 100% of all and of       e0-6 (r25), 4b9d735

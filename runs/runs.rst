@@ -163,6 +163,12 @@ commit 4b9d735 in an empty build folder, with an empty home folder, the run
 of release 1.5 (runs/release.rst). b0-36, d1-10, c0-12 and e0-6 are its
 parts. Every level passed sign-off in the make and under ``--release``,
 each make sign-off run judging the lock, and e0-6 gave e0-5's figures.
+Run fp-1 is ``make floorplan`` on commit 5ebf2fa in an empty build folder
+and then ``make trunk-taps RUN=fp-1`` on commit f7061cf, which adds the
+table's script and changes no input of the floorplan (make found the
+floorplan database up to date). It wrote Table 20 of the specification (the
+trunk's taps and the macros of each section) and has no figures in the
+other columns.
 
 Table 1. Runs.
 
@@ -283,4 +289,5 @@ b0-36       4b9d735   B0 sign-off         +12.6      0.0        +0.63     --    
 d1-10       4b9d735   D1 sign-off         +7.2       0.0        +0.84     --        0      --         55,764  release
 c0-12       4b9d735   C0 sign-off         +11.3      0.0        +7.3      --        0      9,451.2    54,604  release
 e0-6        4b9d735   E0 sign-off         +8.1       0.0        +8.0      --        0      9,501.3    54,712  release
+fp-1        f7061cf   floorplan           --         --         --        --        --     --         --      --
 ==========  ========  ==================  =========  =========  ========  ========  =====  =========  ======  ===================

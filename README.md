@@ -28,7 +28,7 @@ Table 1 gives each target against the figure measured at each level.
 | SLVT share of cells | at most 35% | 12.4% | -- | 11.3% | 11.6% | 14.1% |
 | spare area, farthest point from a spare set | about 2%, 25 um | 2.06%, 23.5 um | 52 of A0's 1,568 spares used | 2.10%, 22.1 um | 2.07%, 23.5 um | 2.06%, 23.5 um |
 | die area | 39,838 to 39,878 um2 (D1: 38,600 to 40,200 um2) | 39,858.0 um2 | A0's | 39,363.7 um2 | 39,858.0 um2 (c0-3) | 39,858.0 um2 |
-| header rate, install interval, header to result latency | 100%, at most 4 cycles, at most 25 cycles | 100%, 2.385 cycles, 18 cycles | -- | -- | -- | 100%, 2.385 cycles, 18 cycles |
+| header rate, mean install interval on the bench workload, header to result latency | 100%, at most 4 cycles, at most 25 cycles | 100%, 2.385 cycles, 18 cycles | -- | -- | -- | 100%, 2.385 cycles, 18 cycles |
 | line and branch coverage | 90% | 99.4%, 98.7% | pass | -- | pass (c0-3) | 99.4%, 98.8% |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | pass | -- | pass (c0-3) | 30 of 30, 20 of 20 |
 | scan shift through the 17 chains | pass | 13,054 flops pass | 13,054 flops pass | pass | 13,055 flops pass | 13,055 flops pass |
